@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Rows DR
+are the first review, rows R2 the second, which added cases to design in, and rows S the faults found while the
+specification was written. Every fix is in *Mercedario-BPU design specification* and *Mercedario-BPU ports and
+registers*. The last column names what covers each case, not a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The sequential address was the address register plus 64. A block entered at 0x1014 (slot 5) was followed by
+       0x1054, so slots 0 to 4 of the next line were never fetched.
+     - serious
+     - The sequential address is the next line, VA[47:6] plus one with VA[5:0] zero.
+     - ``+test=midline``
+   * - DR-2
+     - History was shifted at enqueue, but the next block was hashed in P1 a cycle earlier, so a lookup saw up to two
+       fewer blocks of history than the retire recompute. Updates went to entries that lookups never read.
+     - serious
+     - Each block writes its history bit at its own FTQ pointer as it leaves P1. An override rewinds the pointer to
+       just after the overridden block.
+     - ``+test=workload``, ``+test=wrongpath`` (lookup and retire hashes compared for every retired block)
+   * - DR-3
+     - The single-port macros have no write mask, so stepping one counter needed the rest of the word, which neither
+       the retire port nor the retire copy carried.
+     - serious
+     - Counter steps are read-modify-write in the update path. The retire copy keeps only index and tag bits, leaving
+       40 bits of metadata with saturation flags. New entries are whole-word writes.
+     - ``+test=workload`` (table contents against the model), mutants in CI
+   * - DR-4
+     - Redirect bubbles freed no bank cycle, updates waited for a full buffer and each forced idle cycle cost two
+       blocks, so 1.7 blocks per cycle was unproven. Writes below the start slot put a write select into the loop.
+     - serious
+     - Grants are decided from registers only (full-queue stalls and the high-water mark). The enqueue rate is
+       derived from pairing, override and grant rates.
+     - ``+test=workload`` (``blocks_per_cycle``)
+   * - DR-5
+     - A toggle synchronizer for BIST start fired by itself after ``rst_n`` alone was pulsed, starting BIST while
+       fetch restarted.
+     - serious
+     - Level request and acknowledge. The request is cleared by ``hresetn`` and when the core reset is seen, and a
+       core reset aborts a run.
+     - ``+test=resets``
+   * - DR-6
+     - A two-stage reset synchronizer released the slave two ``hclk`` edges late, so a write in the first cycle
+       completed OKAY and was lost. Valid-only ``clk`` inputs were dropped likewise.
+     - serious
+     - Both resets are synchronous, from the parent. A transfer in the first cycle after release is accepted.
+       Writes behind ``clk`` get ERROR while the core reset is seen.
+     - ``+test=resets``, ``+test=ahb``
+   * - DR-7
+     - The loop budget assumed 100 um of wire, no OCV, and a bank write select in the loop. Recomputed, 837 ps was
+       left against 875 ps needed at LVT.
+     - serious
+     - Budget redone with 250 um of wire and OCV. Loop cells are SLVT (about 730 ps), and bank writes are out of the
+       loop.
+     - placed timing in runs/
+   * - DR-8
+     - Pairing after a return or an indirect branch used the block of whichever call site trained it last.
+     - moderate
+     - No pair when A ends in a return. For jumps see S-7.
+     - ``+test=callsites``
+   * - DR-9
+     - With pointer-only recovery a wrong-path pop and push overwrote the entry that the correct path later returned
+       to.
+     - moderate
+     - Linked return stack, with the top and allocation pointers checkpointed per FTQ entry.
+     - ``+test=wrongpath``
+   * - DR-10
+     - A second BIST run read done still set from the first run and reported a pass it had not run.
+     - moderate
+     - ``hclk`` done flag cleared by a start and set only by that run's acknowledge, with results captured then.
+     - ``+test=bist_twice``
+   * - DR-11
+     - With the queue full, a freed slot was refilled while its retire recompute still needed the oldest history bit.
+     - moderate
+     - An entry is freed only after its update has been formed.
+     - ``+test=ftq_full``
+   * - DR-12
+     - A wrong-path decode redirect naming a flushed and reused index flushed the correct path.
+     - moderate
+     - Decode redirects are dropped for 8 cycles after an execute redirect.
+     - ``+test=decode_window``
+   * - DR-13
+     - The west BTB group had 103 um for 83.6 um of macros, about 2.5 um per pin channel.
+     - moderate
+     - Keep-out moved about 10 um east, lower-left corner near (113, 94).
+     - floorplan check in CI
+   * - DR-14
+     - Feeding every M9 strap along its length hid the drop of about 1.6 W/mm2 of macro power.
+     - moderate
+     - The IR analysis feeds each rail at 50 um bump sites on M9.
+     - signoff ir
+   * - DR-15
+     - The 256x34 macros have every pin on one 42 um edge, so they cannot face north, and rotated they break the
+       M4 to M5 supply join.
+     - minor
+     - Mirrored R0 and MY pairs with channels opening north.
+     - floorplan check in CI
+   * - R2-1
+     - A TAT entry whose second slot is below B's start slot gives B a slot range that runs backwards.
+     - moderate
+     - P2 drops B and overrides to B's start address.
+     - ``+test=two_ahead_alias``
+   * - R2-2
+     - A block held on a fetch port across a redirect is taken after the flush and decoded as the new path.
+     - serious
+     - Valids are low in n+2 and n+3, and fetch discards what it took in n and n+1.
+     - ``+test=redirect``
+   * - R2-3
+     - BIST started while predicting reads march data as predictions and lets retire updates write the macros in
+       mid-march, giving false fails.
+     - serious
+     - BIST holds the pipeline and queue in reset with fetch valids low and inputs ignored. Fetch restarts with an
+       execute redirect.
+     - ``+test=bist``
+   * - R2-4
+     - In shift, the BIST controller flops carry scan data onto the macro write enables and corrupt the macros.
+     - moderate
+     - Wrapper select is ``bist_busy | test_mode``, and BIST write enables are low while ``scan_en`` is high.
+     - scan shift simulation, floorplan check in CI (chains)
+   * - R2-5
+     - After a grant the macros return the update's word, and P1 predicts from the wrong entry.
+     - serious
+     - P re-reads its held address after every grant and keeps P1 invalid for that cycle (one P1 cycle per grant).
+     - ``+test=ftq_full``, ``+test=workload``
+   * - S-1
+     - The plan took 3% of 0.7 V (21 mV), but the requirements name only 0.63 V. A rail with 20 mV of drop passes the
+       plan and fails 3%.
+     - moderate
+     - The limit is 18.9 mV per rail, and the IR analysis runs at the slow corner.
+     - signoff ir
+   * - S-2
+     - No reset initializes the macros. After power-up the BTB valid bits are random, and in simulation an unknown
+       read reaches the next-block address and ``fetch1_valid``.
+     - moderate
+     - The last BIST background is all zero, so a run leaves every entry invalid. BIST runs once at power-on before
+       the first redirect.
+     - ``+test=bist``, ``+test=resets``
+   * - S-3
+     - A start written just after done was seen raised the request while the acknowledge was still high. The
+       ``clk`` side never saw the request fall, so no second run started and busy stayed set.
+     - moderate
+     - A start in that window is held until the acknowledge falls, with busy set from the write.
+     - ``+test=bist_twice``
+   * - S-4
+     - A ``rst_n`` pulse shorter than two ``hclk`` periods was missed by the ``hclk`` side. The request stayed high
+       and the freshly reset ``clk`` side started a run (DR-5 again).
+     - serious
+     - Minimum reset lengths (8 ``clk``, 4 ``hclk`` cycles). A run starts only on a rising request seen after the
+       ``clk`` side's own reset.
+     - ``+test=resets``
+   * - S-5
+     - The first execute redirect after reset carries no meaningful index. Taking q+1 left entries 0 to q allocated
+       and never retired, and the queue deadlocked when it filled.
+     - serious
+     - The first redirect after a reset or BIST run ignores its index and starts the queue at 0.
+     - ``+test=resets``, ``+test=bist``
+   * - S-6
+     - Retire has no ready and can bring two untrained blocks per cycle, each needing a write, against at most one
+       grant per cycle. The update buffer overflowed on a cold start.
+     - moderate
+     - An update is dropped when the buffer is full, and the entry is freed anyway.
+     - ``+test=workload``, ``+test=ftq_full``
+   * - S-7
+     - The kind encoding does not separate indirect jumps, so DR-8's "no pair after an indirect branch" cannot be
+       built. A jump alternating between two targets paired its new target with the old target's block.
+     - moderate
+     - Every rewrite of a jump's BTB target invalidates both TAT ways at that index in the same grant.
+     - ``+test=two_ahead_alias``
+   * - S-8
+     - ``hresetn`` alone during a run left the ``clk`` side running. A start written after the reset then took the old
+       run's acknowledge as its own and reported its results.
+     - moderate
+     - A run aborts when the synchronized request falls. An aborted run raises no acknowledge.
+     - ``+test=resets``, ``+test=bist_twice``
+   * - S-9
+     - ``BIST_FAIL`` was fixed at 22 bits, so with five tagged tables the last two FTQ fail bits were lost.
+     - minor
+     - The field is 14+2N bits wide.
+     - ``+test=bist``

@@ -1,0 +1,34 @@
+module bpu_bist_compare #(
+  parameter WIDTH = 64
+) (
+  input  wire             clk,
+  input  wire             rst_n,
+  input  wire             clear,
+  input  wire             compare_en,
+  input  wire             expect_even,
+  input  wire             expect_odd,
+  input  wire [WIDTH-1:0] rdata,
+  output reg              fail
+);
+
+  wire [WIDTH-1:0] expected;
+
+  genvar i;
+  generate
+    for (i = 0; i < WIDTH; i = i + 1) begin : bit_expect
+      assign expected[i] = (i % 2 == 1) ? expect_odd : expect_even;
+    end
+  endgenerate
+
+  wire mismatch = |(rdata ^ expected);
+
+  // sticky fail flag
+  always @(posedge clk) begin
+    if (!rst_n || clear) begin
+      fail <= 1'b0;
+    end else if (compare_en && mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule

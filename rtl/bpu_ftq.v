@@ -1,0 +1,246 @@
+module bpu_ftq (
+  input  wire         clk,
+  input  wire         core_rst_n,
+
+  input  wire [1:0]   enq_valid,
+  input  wire [7:0]   enq_ptr,
+  input  wire [45:0]  enq0_pc,
+  input  wire [3:0]   enq0_end,
+  input  wire         enq0_taken,
+  input  wire [7:0]   enq0_index,
+  input  wire [11:0]  enq0_tag12,
+  input  wire [39:0]  enq0_meta,
+  input  wire [45:0]  enq1_pc,
+  input  wire [3:0]   enq1_end,
+  input  wire         enq1_taken,
+  input  wire [7:0]   enq1_index,
+  input  wire [11:0]  enq1_tag12,
+  input  wire [39:0]  enq1_meta,
+
+  input  wire         flush_valid,
+  input  wire [7:0]   flush_ptr,
+
+  output reg          fetch0_valid,
+  input  wire         fetch0_ready,
+  output wire [47:0]  fetch0_addr,
+  output reg  [15:0]  fetch0_slots,
+  output reg  [6:0]   fetch0_qidx,
+  output reg          fetch1_valid,
+  input  wire         fetch1_ready,
+  output wire [47:0]  fetch1_addr,
+  output reg  [15:0]  fetch1_slots,
+  output reg  [6:0]   fetch1_qidx,
+
+  input  wire         retire_read,
+  input  wire [6:0]   retire_qidx,
+  output wire [63:0]  retire0_word,
+  output wire [63:0]  retire1_word,
+
+  input  wire         bist_sel,
+  input  wire         brf_re,
+  input  wire         brf_we,
+  input  wire [5:0]   brf_addr,
+  input  wire [63:0]  brf_wdata,
+  output wire [255:0] ftq_rdata
+);
+
+  reg  [7:0]  fetch_ptr;
+  reg  [7:0]  written_ptr;
+  reg  [7:0]  readable_ptr;
+  reg  [45:0] fetch0_pc;
+  reg  [45:0] fetch1_pc;
+  reg         retire_odd_first;
+
+  wire [63:0] fetch_even_rdata;
+  wire [63:0] fetch_odd_rdata;
+  wire [63:0] retire_even_rdata;
+  wire [63:0] retire_odd_rdata;
+
+  // enqueue, block 0 at enq_ptr and block 1 at enq_ptr + 1
+  wire        enq_write = !flush_valid && enq_valid[0];
+  wire        enq_odd_first = enq_ptr[0];
+  wire [5:0]  enq_row = enq_ptr[6:1];
+  wire [5:0]  enq_row_next = enq_ptr[6:1] + 6'd1;
+
+  wire [63:0] enq0_fetch_word = {enq0_pc, enq0_end, enq0_taken, 13'd0};
+  wire [63:0] enq1_fetch_word = {enq1_pc, enq1_end, enq1_taken, 13'd0};
+  wire [63:0] enq0_retire_word = {enq0_index, enq0_tag12, enq0_pc[3:0], enq0_meta};
+  wire [63:0] enq1_retire_word = {enq1_index, enq1_tag12, enq1_pc[3:0], enq1_meta};
+
+  wire        even_we = enq_write && (enq_odd_first ? enq_valid[1] : 1'b1);
+  wire        odd_we = enq_write && (enq_odd_first ? 1'b1 : enq_valid[1]);
+  wire [5:0]  even_waddr = enq_odd_first ? enq_row_next : enq_row;
+  wire [5:0]  odd_waddr = enq_row;
+  wire [63:0] even_fetch_wdata = enq_odd_first ? enq1_fetch_word : enq0_fetch_word;
+  wire [63:0] odd_fetch_wdata = enq_odd_first ? enq0_fetch_word : enq1_fetch_word;
+  wire [63:0] even_retire_wdata = enq_odd_first ? enq1_retire_word : enq0_retire_word;
+  wire [63:0] odd_retire_wdata = enq_odd_first ? enq0_retire_word : enq1_retire_word;
+
+  wire [7:0]  enq_count = {6'd0, enq_valid[1] & enq_valid[0], enq_valid[0] & ~enq_valid[1]};
+  wire [7:0]  enq_end_ptr = enq_ptr + enq_count;
+
+  // entries held in the macro read data
+  wire [7:0]  readable_count = readable_ptr - fetch_ptr;
+  wire        readable_in_range = !readable_count[7] || (readable_count == 8'd128);
+  wire        stored0_valid = readable_in_range && (readable_count != 8'd0);
+  wire        stored1_valid = readable_in_range && (readable_count[7:1] != 7'd0);
+
+  wire [49:0] stored0_range = fetch_ptr[0] ? fetch_odd_rdata[63:14] : fetch_even_rdata[63:14];
+  wire [49:0] stored1_range = fetch_ptr[0] ? fetch_even_rdata[63:14] : fetch_odd_rdata[63:14];
+
+  // bypass of the enqueued pair when nothing else is waiting
+  wire        bypass = enq_write && (enq_ptr == fetch_ptr) && !stored0_valid;
+
+  wire        supply0_valid = stored0_valid || bypass;
+  wire        supply1_valid = stored0_valid ? stored1_valid : (bypass && enq_valid[1]);
+  wire [49:0] supply0_range = stored0_valid ? stored0_range : {enq0_pc, enq0_end};
+  wire [49:0] supply1_range = stored0_valid ? stored1_range : {enq1_pc, enq1_end};
+  wire [45:0] supply0_pc = supply0_range[49:4];
+  wire [45:0] supply1_pc = supply1_range[49:4];
+
+  // ones from the start slot to the end slot
+  wire [15:0] supply0_slots = (16'hffff << supply0_range[7:4]) & (16'hffff >> ~supply0_range[3:0]);
+  wire [15:0] supply1_slots = (16'hffff << supply1_range[7:4]) & (16'hffff >> ~supply1_range[3:0]);
+
+  // transfers on the fetch port
+  wire        take0 = fetch0_valid && fetch0_ready;
+  wire        take1 = take0 && fetch1_valid && fetch1_ready;
+  wire        keep0 = fetch0_valid && !take0;
+  wire        keep1 = fetch1_valid && !take1;
+  wire        shift1 = take0 && keep1;
+  wire        hold_both = keep0 && keep1;
+  wire        hold_one = (keep0 && !keep1) || shift1;
+
+  wire        load0 = !hold_one && !hold_both && supply0_valid;
+  wire        load1_from0 = hold_one && supply0_valid;
+  wire        load1_from1 = !hold_one && !hold_both && supply1_valid;
+
+  wire [7:0]  loaded = {6'd0, load0 && load1_from1, (load0 && !load1_from1) || load1_from0};
+  wire [7:0]  fetch_ptr_next = flush_valid ? flush_ptr : fetch_ptr + loaded;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      fetch0_valid <= 1'b0;
+      fetch1_valid <= 1'b0;
+      fetch_ptr <= 8'd0;
+      written_ptr <= 8'd0;
+      readable_ptr <= 8'd0;
+    end else begin
+      fetch0_valid <= !flush_valid && (keep0 || shift1 || load0);
+      fetch1_valid <= !flush_valid && (hold_both || load1_from0 || load1_from1);
+      fetch_ptr <= fetch_ptr_next;
+      readable_ptr <= flush_valid ? flush_ptr : written_ptr;
+      if (flush_valid) begin
+        written_ptr <= flush_ptr;
+      end else if (enq_valid[0]) begin
+        written_ptr <= enq_end_ptr;
+      end
+    end
+  end
+
+  // output registers
+  always @(posedge clk) begin
+    if (shift1) begin
+      fetch0_pc <= fetch1_pc;
+      fetch0_slots <= fetch1_slots;
+      fetch0_qidx <= fetch1_qidx;
+    end else if (load0) begin
+      fetch0_pc <= supply0_pc;
+      fetch0_slots <= supply0_slots;
+      fetch0_qidx <= fetch_ptr[6:0];
+    end
+
+    if (load1_from0) begin
+      fetch1_pc <= supply0_pc;
+      fetch1_slots <= supply0_slots;
+      fetch1_qidx <= fetch_ptr[6:0];
+    end else if (load1_from1) begin
+      fetch1_pc <= supply1_pc;
+      fetch1_slots <= supply1_slots;
+      fetch1_qidx <= fetch_ptr[6:0] + 7'd1;
+    end
+  end
+
+  assign fetch0_addr = {fetch0_pc, 2'b00};
+  assign fetch1_addr = {fetch1_pc, 2'b00};
+
+  // fetch copy reads, the pair starting at the next fetch pointer
+  wire [5:0]  fetch_even_raddr = fetch_ptr_next[6:1] + {5'd0, fetch_ptr_next[0]};
+  wire [5:0]  fetch_odd_raddr = fetch_ptr_next[6:1];
+
+  // retire copy reads, the older block first
+  wire [5:0]  retire_even_raddr = retire_qidx[6:1] + {5'd0, retire_qidx[0]};
+  wire [5:0]  retire_odd_raddr = retire_qidx[6:1];
+
+  always @(posedge clk) begin
+    if (retire_read) begin
+      retire_odd_first <= retire_qidx[0];
+    end
+  end
+
+  assign retire0_word = retire_odd_first ? retire_odd_rdata : retire_even_rdata;
+  assign retire1_word = retire_odd_first ? retire_even_rdata : retire_odd_rdata;
+
+  bpu_rf_64x64 u_fetch_even (
+    .clk        (clk),
+    .re         (1'b1),
+    .raddr      (fetch_even_raddr),
+    .we         (even_we),
+    .waddr      (even_waddr),
+    .wdata      (even_fetch_wdata),
+    .rdata      (fetch_even_rdata),
+    .bist_sel   (bist_sel),
+    .bist_re    (brf_re),
+    .bist_we    (brf_we),
+    .bist_addr  (brf_addr),
+    .bist_wdata (brf_wdata)
+  );
+
+  bpu_rf_64x64 u_fetch_odd (
+    .clk        (clk),
+    .re         (1'b1),
+    .raddr      (fetch_odd_raddr),
+    .we         (odd_we),
+    .waddr      (odd_waddr),
+    .wdata      (odd_fetch_wdata),
+    .rdata      (fetch_odd_rdata),
+    .bist_sel   (bist_sel),
+    .bist_re    (brf_re),
+    .bist_we    (brf_we),
+    .bist_addr  (brf_addr),
+    .bist_wdata (brf_wdata)
+  );
+
+  bpu_rf_64x64 u_retire_even (
+    .clk        (clk),
+    .re         (retire_read),
+    .raddr      (retire_even_raddr),
+    .we         (even_we),
+    .waddr      (even_waddr),
+    .wdata      (even_retire_wdata),
+    .rdata      (retire_even_rdata),
+    .bist_sel   (bist_sel),
+    .bist_re    (brf_re),
+    .bist_we    (brf_we),
+    .bist_addr  (brf_addr),
+    .bist_wdata (brf_wdata)
+  );
+
+  bpu_rf_64x64 u_retire_odd (
+    .clk        (clk),
+    .re         (retire_read),
+    .raddr      (retire_odd_raddr),
+    .we         (odd_we),
+    .waddr      (odd_waddr),
+    .wdata      (odd_retire_wdata),
+    .rdata      (retire_odd_rdata),
+    .bist_sel   (bist_sel),
+    .bist_re    (brf_re),
+    .bist_we    (brf_we),
+    .bist_addr  (brf_addr),
+    .bist_wdata (brf_wdata)
+  );
+
+  assign ftq_rdata = {retire_odd_rdata, retire_even_rdata, fetch_odd_rdata, fetch_even_rdata};
+
+endmodule
