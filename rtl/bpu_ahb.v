@@ -138,7 +138,7 @@ module bpu_ahb #(
 
   bpu_clock_gate u_result_gate (
     .clk     (hclk),
-    .en      (finish | start | ~hresetn),
+    .en      (finish | ~hresetn),
     .test_en (scan_en),
     .gclk    (result_clk)
   );
@@ -148,7 +148,7 @@ module bpu_ahb #(
   reg [15:0]          result_cycles;
 
   always @(posedge result_clk) begin
-    if (!hresetn || start) begin
+    if (!hresetn) begin
       result_fail <= {FAIL_BITS{1'b0}};
       result_any <= 1'b0;
       result_cycles <= 16'd0;

@@ -8,13 +8,24 @@ module fakeram_256x64 (
 );
 
   reg [63:0] mem [0:255];
+  reg        counted = 1'b0;
 
   // a write cycle reads the old word; the output holds while ce_in is low
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] | bpu_tb_pkg::stuck_bits(bpu_tb_pkg::fault_256x64, int'(addr_in));
       if (we_in) begin
         mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+  // initial content census
+  always @(posedge clk) begin
+    if (!counted) begin
+      counted <= 1'b1;
+      for (int i = 0; i < 256; i++) begin
+        if (mem[i][63]) bpu_tb_pkg::dirty_words++;
       end
     end
   end
