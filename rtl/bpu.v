@@ -94,6 +94,7 @@ module bpu #(
   wire                 p1_advance;
   wire [45:0]          sequential_pc;
   wire [7:0]           redirect_ptr;
+  wire [3:0]           redirect_slot;
   wire [1:0]           redirect_kind;
   wire                 redirect_taken;
 
@@ -163,6 +164,8 @@ module bpu #(
   wire [6:0]       retire_qidx;
   wire [63:0]      retire0_word;
   wire [63:0]      retire1_word;
+  wire [41:0]      fetch_even_line;
+  wire [41:0]      fetch_odd_line;
 
   // test and bus
   localparam FAIL_BITS = 14 + 2 * N;
@@ -252,44 +255,47 @@ module bpu #(
 
   // queue and update units
   bpu_ftq u_ftq (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .enq_valid    (enq_valid),
-    .enq_ptr      (enq_ptr),
-    .enq0_pc      (enq0_pc),
-    .enq0_end     (enq0_end),
-    .enq0_taken   (enq0_taken),
-    .enq0_index   (enq0_index),
-    .enq0_tag12   (enq0_tag12),
-    .enq0_meta    (enq0_meta),
-    .enq1_pc      (enq1_pc),
-    .enq1_end     (enq1_end),
-    .enq1_taken   (enq1_taken),
-    .enq1_index   (enq1_index),
-    .enq1_tag12   (enq1_tag12),
-    .enq1_meta    (enq1_meta),
-    .flush_valid  (flush_valid),
-    .flush_ptr    (flush_ptr),
-    .fetch0_valid (fetch0_valid),
-    .fetch0_ready (fetch0_ready),
-    .fetch0_addr  (fetch0_addr),
-    .fetch0_slots (fetch0_slots),
-    .fetch0_qidx  (fetch0_qidx),
-    .fetch1_valid (fetch1_valid),
-    .fetch1_ready (fetch1_ready),
-    .fetch1_addr  (fetch1_addr),
-    .fetch1_slots (fetch1_slots),
-    .fetch1_qidx  (fetch1_qidx),
-    .retire_read  (retire_read),
-    .retire_qidx  (retire_qidx),
-    .retire0_word (retire0_word),
-    .retire1_word (retire1_word),
-    .bist_sel     (bist_sel),
-    .brf_re       (brf_re),
-    .brf_we       (brf_we),
-    .brf_addr     (brf_addr),
-    .brf_wdata    (brf_wdata),
-    .ftq_rdata    (ftq_rdata)
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .enq_valid       (enq_valid),
+    .enq_ptr         (enq_ptr),
+    .enq0_pc         (enq0_pc),
+    .enq0_end        (enq0_end),
+    .enq0_taken      (enq0_taken),
+    .enq0_index      (enq0_index),
+    .enq0_tag12      (enq0_tag12),
+    .enq0_meta       (enq0_meta),
+    .enq1_pc         (enq1_pc),
+    .enq1_end        (enq1_end),
+    .enq1_taken      (enq1_taken),
+    .enq1_index      (enq1_index),
+    .enq1_tag12      (enq1_tag12),
+    .enq1_meta       (enq1_meta),
+    .flush_valid     (flush_valid),
+    .flush_ptr       (flush_ptr),
+    .redirect_qidx   (redirect_ptr[6:0]),
+    .fetch_even_line (fetch_even_line),
+    .fetch_odd_line  (fetch_odd_line),
+    .fetch0_valid    (fetch0_valid),
+    .fetch0_ready    (fetch0_ready),
+    .fetch0_addr     (fetch0_addr),
+    .fetch0_slots    (fetch0_slots),
+    .fetch0_qidx     (fetch0_qidx),
+    .fetch1_valid    (fetch1_valid),
+    .fetch1_ready    (fetch1_ready),
+    .fetch1_addr     (fetch1_addr),
+    .fetch1_slots    (fetch1_slots),
+    .fetch1_qidx     (fetch1_qidx),
+    .retire_read     (retire_read),
+    .retire_qidx     (retire_qidx),
+    .retire0_word    (retire0_word),
+    .retire1_word    (retire1_word),
+    .bist_sel        (bist_sel),
+    .brf_re          (brf_re),
+    .brf_we          (brf_we),
+    .brf_addr        (brf_addr),
+    .brf_wdata       (brf_wdata),
+    .ftq_rdata       (ftq_rdata)
   );
 
   bpu_update #(
@@ -348,11 +354,13 @@ module bpu #(
     .core_rst_n          (core_rst_n),
     .exe_redirect_valid  (exe_redirect_valid),
     .exe_redirect_qidx   (exe_redirect_qidx),
+    .exe_redirect_slot   (exe_redirect_slot),
     .exe_redirect_kind   (exe_redirect_kind),
     .exe_redirect_taken  (exe_redirect_taken),
     .exe_redirect_pc     (exe_redirect_target[47:2]),
     .dec_redirect_valid  (dec_redirect_valid),
     .dec_redirect_qidx   (dec_redirect_qidx),
+    .dec_redirect_slot   (dec_redirect_slot),
     .dec_redirect_kind   (dec_redirect_kind),
     .dec_redirect_pc     (dec_redirect_target[47:2]),
     .head_ptr            (head_ptr),
@@ -375,6 +383,7 @@ module bpu #(
     .flush_valid         (flush_valid),
     .flush_ptr           (flush_ptr),
     .redirect_ptr        (redirect_ptr),
+    .redirect_slot       (redirect_slot),
     .redirect_kind       (redirect_kind),
     .redirect_taken      (redirect_taken)
   );
@@ -453,8 +462,11 @@ module bpu #(
     .started             (started),
     .flush_valid         (flush_valid),
     .redirect_qidx       (redirect_ptr[6:0]),
+    .redirect_slot       (redirect_slot),
     .redirect_kind       (redirect_kind),
     .redirect_taken      (redirect_taken),
+    .fetch_even_line     (fetch_even_line),
+    .fetch_odd_line      (fetch_odd_line),
     .override_valid      (override_valid),
     .override_ras_top    (override_ras_top),
     .override_ras_free   (override_ras_free),

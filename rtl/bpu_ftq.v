@@ -19,6 +19,9 @@ module bpu_ftq (
 
   input  wire         flush_valid,
   input  wire [7:0]   flush_ptr,
+  input  wire [6:0]   redirect_qidx,
+  output wire [41:0]  fetch_even_line,
+  output wire [41:0]  fetch_odd_line,
 
   output reg          fetch0_valid,
   input  wire         fetch0_ready,
@@ -116,7 +119,8 @@ module bpu_ftq (
   wire        load1_from1 = !hold_one && !hold_both && supply1_valid;
 
   wire [7:0]  loaded = {6'd0, load0 && load1_from1, (load0 && !load1_from1) || load1_from0};
-  wire [7:0]  fetch_ptr_next = flush_valid ? flush_ptr : fetch_ptr + loaded;
+  wire [7:0]  fetch_ptr_stepped = fetch_ptr + loaded;
+  wire [7:0]  fetch_ptr_next = flush_valid ? flush_ptr : fetch_ptr_stepped;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -165,8 +169,11 @@ module bpu_ftq (
   assign fetch1_addr = {fetch1_pc, 2'b00};
 
   // fetch copy reads, the pair starting at the next fetch pointer
-  wire [5:0]  fetch_even_raddr = fetch_ptr_next[6:1] + {5'd0, fetch_ptr_next[0]};
-  wire [5:0]  fetch_odd_raddr = fetch_ptr_next[6:1];
+  // The flush cycle reads the redirected entry instead, for the return stack. Nothing reads
+  // that data for fetch, because readable_ptr equals the restarted fetch pointer in the next cycle.
+  wire [6:0]  fetch_read_qidx = flush_valid ? redirect_qidx : fetch_ptr_stepped[6:0];
+  wire [5:0]  fetch_even_raddr = fetch_read_qidx[6:1] + {5'd0, fetch_read_qidx[0]};
+  wire [5:0]  fetch_odd_raddr = fetch_read_qidx[6:1];
 
   // retire copy reads, the older block first
   wire [5:0]  retire_even_raddr = retire_qidx[6:1] + {5'd0, retire_qidx[0]};
@@ -240,6 +247,10 @@ module bpu_ftq (
     .bist_addr  (brf_addr),
     .bist_wdata (brf_wdata)
   );
+
+  // block lines for the return stack, one cycle after a flush
+  assign fetch_even_line = fetch_even_rdata[63:22];
+  assign fetch_odd_line = fetch_odd_rdata[63:22];
 
   assign ftq_rdata = {retire_odd_rdata, retire_even_rdata, fetch_odd_rdata, fetch_even_rdata};
 

@@ -4,11 +4,13 @@ module bpu_nba (
 
   input  wire          exe_redirect_valid,
   input  wire [6:0]    exe_redirect_qidx,
+  input  wire [3:0]    exe_redirect_slot,
   input  wire [1:0]    exe_redirect_kind,
   input  wire          exe_redirect_taken,
   input  wire [45:0]   exe_redirect_pc,
   input  wire          dec_redirect_valid,
   input  wire [6:0]    dec_redirect_qidx,
+  input  wire [3:0]    dec_redirect_slot,
   input  wire [1:0]    dec_redirect_kind,
   input  wire [45:0]   dec_redirect_pc,
 
@@ -36,6 +38,7 @@ module bpu_nba (
   output reg           flush_valid,
   output reg  [7:0]    flush_ptr,
   output reg  [7:0]    redirect_ptr,
+  output reg  [3:0]    redirect_slot,
   output reg  [1:0]    redirect_kind,
   output reg           redirect_taken
 );
@@ -80,6 +83,7 @@ module bpu_nba (
   // decode redirects count as taken
   always @(posedge clk) begin
     redirect_pc <= exe_redirect_valid ? exe_redirect_pc : dec_redirect_pc;
+    redirect_slot <= exe_redirect_valid ? exe_redirect_slot : dec_redirect_slot;
     redirect_kind <= exe_redirect_valid ? exe_redirect_kind : dec_redirect_kind;
     redirect_taken <= exe_redirect_valid ? exe_redirect_taken : 1'b1;
   end

@@ -13,8 +13,11 @@ module bpu_ras (
   input  wire          started,
   input  wire          flush_valid,
   input  wire [6:0]    redirect_qidx,
+  input  wire [3:0]    redirect_slot,
   input  wire [1:0]    redirect_kind,
   input  wire          redirect_taken,
+  input  wire [41:0]   fetch_even_line,
+  input  wire [41:0]   fetch_odd_line,
 
   input  wire          override_valid,
   input  wire [3:0]    override_ras_top,
@@ -41,8 +44,6 @@ module bpu_ras (
   // checkpoint per queue entry: {free, top} before the block
   wire [7:0] checkpoint [0:127];
 
-  assign ras_top_pc = entry_pc[ras_top];
-
   // block leaving P1
   wire p1_push = p1_advance & btb_taken & (btb_end_kind == 2'b01);
   wire p1_pop = p1_advance & btb_taken & (btb_end_kind == 2'b10);
@@ -52,10 +53,10 @@ module bpu_ras (
   assign ras_after_free = p1_push ? ras_free + 4'd1 : ras_free;
 
   // A redirect restores the checkpoint of the redirected block and replays its outcome.
-  // The first redirect after reset finds no checkpoint and keeps the reset state.
+  // The first redirect after reset names no block, so it keeps the reset state and moves nothing.
   wire [7:0] redirect_checkpoint = started ? checkpoint[redirect_qidx] : {ras_free, ras_top};
-  wire       redirect_push = redirect_taken & (redirect_kind == 2'b01);
-  wire       redirect_pop = redirect_taken & (redirect_kind == 2'b10);
+  wire       redirect_push = started & redirect_taken & (redirect_kind == 2'b01);
+  wire       redirect_pop = started & redirect_taken & (redirect_kind == 2'b10);
 
   reg  [3:0]  base_top;
   reg  [3:0]  base_free;
@@ -91,6 +92,45 @@ module bpu_ras (
 
   wire [3:0] base_link = entry_link[base_top];
 
+  // return address of a redirected call
+  // The flush cycle only links the pushed entry. The queue reads the redirected block's line
+  // in that cycle, and the address is written one cycle later unless a newer redirect is flushing.
+  reg  [3:0] fix_entry;
+  reg  [3:0] fix_slot;
+  reg  [3:0] fix_select;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      fix_select <= 4'd0;
+    end else begin
+      fix_select[0] <= flush_valid & redirect_push & ~redirect_qidx[0] & (redirect_slot != 4'd15);
+      fix_select[1] <= flush_valid & redirect_push & ~redirect_qidx[0] & (redirect_slot == 4'd15);
+      fix_select[2] <= flush_valid & redirect_push & redirect_qidx[0] & (redirect_slot != 4'd15);
+      fix_select[3] <= flush_valid & redirect_push & redirect_qidx[0] & (redirect_slot == 4'd15);
+    end
+  end
+
+  always @(posedge clk) begin
+    fix_entry <= redirect_checkpoint[7:4];
+    fix_slot <= redirect_slot + 4'd1;
+  end
+
+  wire        fix_valid = |fix_select;
+  wire        fix_write = fix_valid & ~flush_valid;
+  wire [41:0] even_next_line = fetch_even_line + 42'd1;
+  wire [41:0] odd_next_line = fetch_odd_line + 42'd1;
+
+  // The fixed entry is the top while the first new block is in P1, so its address bypasses the
+  // stack. The path starts at the queue macro and joins the next-block loop, so it is kept to the
+  // incrementer and one AND-OR with register selects.
+  wire [41:0] fix_line = ({42{fix_select[0]}} & fetch_even_line)
+                       | ({42{fix_select[1]}} & even_next_line)
+                       | ({42{fix_select[2]}} & fetch_odd_line)
+                       | ({42{fix_select[3]}} & odd_next_line);
+  wire [45:0] fix_pc = {fix_line, fix_slot};
+
+  assign ras_top_pc = ({46{fix_valid}} & fix_pc) | ({46{~fix_valid}} & entry_pc[ras_top]);
+
   always @(posedge clk) begin
     if (!core_rst_n) begin
       ras_top <= 4'd0;
@@ -101,25 +141,25 @@ module bpu_ras (
     end
   end
 
-  // A redirect never writes a return address, because the port does not carry the
-  // block address. The entry keeps what the predicted push left there (the same entry
-  // when the call was predicted) and gets its link, so the depth stays right.
+  // entries
+  // A P1 push and the fix of a redirected call can land in the same cycle on different entries.
   genvar e;
   generate
     for (e = 0; e < 16; e = e + 1) begin : entry
       wire select = push & (base_free == e);
+      wire fix = fix_write & (fix_entry == e);
       wire pc_clock;
       reg  [45:0] return_address;
 
       bpu_clock_gate u_pc_gate (
         .clk     (clk),
-        .en      (select & write_pc),
+        .en      ((select & write_pc) | fix),
         .test_en (scan_en),
         .gclk    (pc_clock)
       );
 
       always @(posedge pc_clock) begin
-        return_address <= push_pc;
+        return_address <= fix ? fix_pc : push_pc;
       end
 
       assign entry_pc[e] = return_address;
