@@ -269,7 +269,11 @@ to its link and leaves the entry intact. Each FTQ entry checkpoints the top and 
 before its block's own push or pop (8 bits per entry, 1,024 flops).
 
 A redirect at entry q restores entry q's checkpoint and then applies the redirecting branch. A call pushes the return
-address of the redirect's slot, a return pops, and a conditional branch or a jump leaves the stack alone. An
+address of the redirect's slot, a return pops, and a conditional branch or a jump leaves the stack alone. The
+redirect ports carry no block address, so the queue reads entry q's fetch copy in the flush cycle (n+1), and the
+return address (the slot after the call) is written into the pushed entry in n+2. In that cycle the address also
+bypasses the stack top, because the first block of the new path is in P1 and may end in a return. The first
+execute redirect after reset neither pushes nor pops. An
 override restores the overridden block's checkpoint and applies its corrected end in the same way. Wrong-path pushes
 take new entries, so they never overwrite an entry that the correct path returns to until the allocation pointer
 wraps.
