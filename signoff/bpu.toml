@@ -6,6 +6,18 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/bpu.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bpu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpu.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]

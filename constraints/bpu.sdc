@@ -1,0 +1,134 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func bist shift flow}} {
+  error "bpu.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+  create_clock -name hclk -period 10000 [get_ports hclk]
+} else {
+  create_clock -name clk -period 1250 [get_ports clk]
+  create_clock -name hclk -period 2500 [get_ports hclk]
+}
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+if {$mode eq "shift"} {
+  # scan shift runs with the test mode set
+  set_case_analysis 1 [get_ports test_mode]
+  # every flop shifts
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode ne "flow"} {
+  # functional and BIST modes run with the test mode off
+  set_case_analysis 0 [get_ports test_mode]
+  # no shift outside scan
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# The BIST select register tells func from bist. Its flop has only an inverting output, so the case value on that
+# pin is the inverse of the select. In shift test_mode forces the wrapper select instead. The flow mode leaves the
+# test pins and this register free, so that repair sees the paths of every mode at the core period.
+set bist_select [get_pins {u_bist.bist_busy$*/QN}]
+if {$mode eq "func"} {
+  # select low, functional inputs reach the macros
+  set_case_analysis 1 $bist_select
+} elseif {$mode eq "bist"} {
+  # select high, the BIST controllers drive the macros and hold the core in reset
+  set_case_analysis 0 $bist_select
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+set east_in [get_ports {fetch*_ready dec_redirect_*}]
+set east_out [get_ports {fetch*_valid fetch*_addr* fetch*_slots* fetch*_qidx*}]
+set south_in [get_ports {exe_redirect_* ret*_* rst_n}]
+set ahb_in [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set ahb_out [get_ports {hreadyout hrdata* hresp}]
+set test_in [get_ports {test_mode scan_en scan_in*}]
+set test_out [get_ports {scan_out*}]
+
+if {$mode eq "shift"} {
+  # every port at 30% of the shift period
+  set_input_delay {*}$core -min 0 [concat $east_in $south_in $test_in]
+  set_input_delay {*}$core -max 3000 [concat $east_in $south_in $test_in]
+  set_output_delay {*}$core -min 0 [concat $east_out $test_out]
+  set_output_delay {*}$core -max 3000 [concat $east_out $test_out]
+  set_input_delay {*}$fabric -min 0 $ahb_in
+  set_input_delay {*}$fabric -max 3000 $ahb_in
+  set_output_delay {*}$fabric -min 0 $ahb_out
+  set_output_delay {*}$fabric -max 3000 $ahb_out
+} else {
+  # east edge, fetch and decode
+  set_input_delay {*}$core -min 0 $east_in
+  set_input_delay {*}$core -max 450 $east_in
+  set_output_delay {*}$core -min 0 $east_out
+  set_output_delay {*}$core -max 500 $east_out
+
+  # south edge, execute redirect, retire and core reset
+  set_input_delay {*}$core -min 0 $south_in
+  set_input_delay {*}$core -max 680 $south_in
+
+  # west edge, AHB-Lite
+  set_input_delay {*}$fabric -min 0 $ahb_in
+  set_input_delay {*}$fabric -max 1100 $ahb_in
+  set_output_delay {*}$fabric -min 0 $ahb_out
+  set_output_delay {*}$fabric -max 1100 $ahb_out
+
+  # west edge, test pins at 30% of the core period
+  set_input_delay {*}$core -min 0 $test_in
+  set_input_delay {*}$core -max 375 $test_in
+  set_output_delay {*}$core -min 0 $test_out
+  set_output_delay {*}$core -max 375 $test_out
+}
+
+# The flow mode times the scan enable, which the sign-off modes hold by case analysis, and it only has to
+# settle within one shift period, eight core cycles.
+if {$mode eq "flow"} {
+  set_multicycle_path 8 -setup -from [get_ports scan_en]
+  # hold stays at the launch edge
+  set_multicycle_path 7 -hold -from [get_ports scan_en]
+}
+
+# crossings between clk and hclk
+if {$mode ne "shift"} {
+  set into_fabric [get_pins {u_ahb.u_ack_sync.stage1*/D u_ahb.u_core_reset_sync.stage1*/D}]
+  set into_core [get_pins {u_ahb.u_req_sync.stage1*/D u_ahb.enable_sync*.u_sync.stage1*/D}]
+  set held_results [get_pins {u_ahb.result_*/D}]
+
+  # The clocks are asynchronous, so a synchronizer's first stage only needs its input to settle within one core
+  # period, whatever the clock latencies.
+  set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $into_fabric
+  # first stages sample at any phase, so there is no hold relation
+  set_false_path -hold -from [get_clocks clk] -to $into_fabric
+  # same bound for the start request and the enables into clk
+  set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $into_core
+  # no hold relation into clk either
+  set_false_path -hold -from [get_clocks hclk] -to $into_core
+
+  # The BIST result words stay stable while the acknowledge crosses, and hclk captures them only once its
+  # synchronizer has seen it, so the path is held to one core period and has no hold relation.
+  set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $held_results
+  # results are stable at capture
+  set_false_path -hold -from [get_clocks clk] -to $held_results
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a typical view only, so their own delays take 10% either way.
+set macros [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
