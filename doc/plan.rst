@@ -39,8 +39,9 @@ Pipeline
        target differs from P1's raises an override.
    * - EQ
      - end of t+1
-     - Confirmed blocks are written into the FTQ, two per cycle. When the queue is empty they also load the fetch
-       output registers directly (bypass).
+     - Confirmed blocks are written into the FTQ fetch copy, two per cycle. When the queue is empty they also load the
+       fetch output registers directly (bypass). The retire copy is written from registers one cycle later, which
+       keeps the late metadata off the macro pins.
 
 The next-block loop runs from the address register through the BTB read, tag compare, first-taken select, target
 mux, two-ahead select and redirect mux, and back through the BIST mux to the macro address pins and the address

@@ -76,11 +76,35 @@ module bpu_ftq (
   wire [5:0]  odd_waddr = enq_row;
   wire [63:0] even_fetch_wdata = enq_odd_first ? enq1_fetch_word : enq0_fetch_word;
   wire [63:0] odd_fetch_wdata = enq_odd_first ? enq0_fetch_word : enq1_fetch_word;
-  wire [63:0] even_retire_wdata = enq_odd_first ? enq1_retire_word : enq0_retire_word;
-  wire [63:0] odd_retire_wdata = enq_odd_first ? enq0_retire_word : enq1_retire_word;
 
-  wire [7:0]  enq_count = {6'd0, enq_valid[1] & enq_valid[0], enq_valid[0] & ~enq_valid[1]};
-  wire [7:0]  enq_end_ptr = enq_ptr + enq_count;
+  // The retire copy is written one cycle after the fetch copy, to keep the late metadata off the
+  // macro inputs. Its entries are read only after their block was fetched, which is later still.
+  reg         retire_even_we;
+  reg         retire_odd_we;
+  reg  [5:0]  retire_even_waddr;
+  reg  [5:0]  retire_odd_waddr;
+  reg  [63:0] retire_even_wdata;
+  reg  [63:0] retire_odd_wdata;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      retire_even_we <= 1'b0;
+      retire_odd_we <= 1'b0;
+    end else begin
+      retire_even_we <= even_we;
+      retire_odd_we <= odd_we;
+    end
+  end
+
+  always @(posedge clk) begin
+    retire_even_waddr <= even_waddr;
+    retire_odd_waddr <= odd_waddr;
+    retire_even_wdata <= enq_odd_first ? enq1_retire_word : enq0_retire_word;
+    retire_odd_wdata <= enq_odd_first ? enq0_retire_word : enq1_retire_word;
+  end
+
+  // enq_valid[1] settles late, so it only selects between precomputed pointers
+  wire [7:0]  enq_end_ptr = enq_valid[1] ? enq_ptr + 8'd2 : enq_ptr + 8'd1;
 
   // entries held in the macro read data
   wire [7:0]  readable_count = readable_ptr - fetch_ptr;
@@ -91,18 +115,19 @@ module bpu_ftq (
   wire [49:0] stored0_range = fetch_ptr[0] ? fetch_odd_rdata[63:14] : fetch_even_rdata[63:14];
   wire [49:0] stored1_range = fetch_ptr[0] ? fetch_even_rdata[63:14] : fetch_odd_rdata[63:14];
 
+  // ones from the start slot to the end slot, decoded from enq0_end ahead of the mux because it settles late
+  wire [15:0] stored0_slots = (16'hffff << stored0_range[7:4]) & (16'hffff >> ~stored0_range[3:0]);
+  wire [15:0] enq0_slots = (16'hffff << enq0_pc[3:0]) & (16'hffff >> ~enq0_end);
+
   // bypass of the enqueued pair when nothing else is waiting
   wire        bypass = enq_write && (enq_ptr == fetch_ptr) && !stored0_valid;
 
   wire        supply0_valid = stored0_valid || bypass;
   wire        supply1_valid = stored0_valid ? stored1_valid : (bypass && enq_valid[1]);
-  wire [49:0] supply0_range = stored0_valid ? stored0_range : {enq0_pc, enq0_end};
+  wire [45:0] supply0_pc = stored0_valid ? stored0_range[49:4] : enq0_pc;
+  wire [15:0] supply0_slots = stored0_valid ? stored0_slots : enq0_slots;
   wire [49:0] supply1_range = stored0_valid ? stored1_range : {enq1_pc, enq1_end};
-  wire [45:0] supply0_pc = supply0_range[49:4];
   wire [45:0] supply1_pc = supply1_range[49:4];
-
-  // ones from the start slot to the end slot
-  wire [15:0] supply0_slots = (16'hffff << supply0_range[7:4]) & (16'hffff >> ~supply0_range[3:0]);
   wire [15:0] supply1_slots = (16'hffff << supply1_range[7:4]) & (16'hffff >> ~supply1_range[3:0]);
 
   // transfers on the fetch port
@@ -118,8 +143,11 @@ module bpu_ftq (
   wire        load1_from0 = hold_one && supply0_valid;
   wire        load1_from1 = !hold_one && !hold_both && supply1_valid;
 
-  wire [7:0]  loaded = {6'd0, load0 && load1_from1, (load0 && !load1_from1) || load1_from0};
-  wire [7:0]  fetch_ptr_stepped = fetch_ptr + loaded;
+  wire [7:0]  fetch_ptr_one = fetch_ptr + 8'd1;
+  wire [7:0]  fetch_ptr_two = fetch_ptr + 8'd2;
+  wire        loaded_any = load0 || load1_from0;
+  wire        loaded_two = load0 && load1_from1;
+  wire [7:0]  fetch_ptr_stepped = loaded_two ? fetch_ptr_two : (loaded_any ? fetch_ptr_one : fetch_ptr);
   wire [7:0]  fetch_ptr_next = flush_valid ? flush_ptr : fetch_ptr_stepped;
 
   always @(posedge clk) begin
@@ -142,26 +170,26 @@ module bpu_ftq (
     end
   end
 
-  // output registers
+  // The bypass keeps a block at enq_ptr == written_ptr, so the next cycle's read data is never used.
   always @(posedge clk) begin
-    if (shift1) begin
-      fetch0_pc <= fetch1_pc;
-      fetch0_slots <= fetch1_slots;
-      fetch0_qidx <= fetch1_qidx;
-    end else if (load0) begin
-      fetch0_pc <= supply0_pc;
-      fetch0_slots <= supply0_slots;
-      fetch0_qidx <= fetch_ptr[6:0];
+    if (core_rst_n && bypass) begin
+      assert (enq_ptr == written_ptr) else $error("bypassed block at %0d, queue written to %0d", enq_ptr, written_ptr);
+    end
+  end
+
+  // output registers
+  // A register that is not kept loads even without a block, so the late enq_valid[1] reaches only the valids.
+  always @(posedge clk) begin
+    if (!keep0) begin
+      fetch0_pc <= shift1 ? fetch1_pc : supply0_pc;
+      fetch0_slots <= shift1 ? fetch1_slots : supply0_slots;
+      fetch0_qidx <= shift1 ? fetch1_qidx : fetch_ptr[6:0];
     end
 
-    if (load1_from0) begin
-      fetch1_pc <= supply0_pc;
-      fetch1_slots <= supply0_slots;
-      fetch1_qidx <= fetch_ptr[6:0];
-    end else if (load1_from1) begin
-      fetch1_pc <= supply1_pc;
-      fetch1_slots <= supply1_slots;
-      fetch1_qidx <= fetch_ptr[6:0] + 7'd1;
+    if (!hold_both) begin
+      fetch1_pc <= hold_one ? supply0_pc : supply1_pc;
+      fetch1_slots <= hold_one ? supply0_slots : supply1_slots;
+      fetch1_qidx <= hold_one ? fetch_ptr[6:0] : fetch_ptr_one[6:0];
     end
   end
 
@@ -169,9 +197,13 @@ module bpu_ftq (
   assign fetch1_addr = {fetch1_pc, 2'b00};
 
   // fetch copy reads, the pair starting at the next fetch pointer
-  // The flush cycle reads the redirected entry instead, for the return stack. Nothing reads
-  // that data for fetch, because readable_ptr equals the restarted fetch pointer in the next cycle.
-  wire [6:0]  fetch_read_qidx = flush_valid ? redirect_qidx : fetch_ptr_stepped[6:0];
+  // The address counts only blocks taken from the read data, to keep the late enqueue off the macro
+  // inputs. After a bypass nothing is readable beyond the fetch pointer, so that read is never used.
+  // The flush cycle reads the redirected entry for the return stack, and that data is not used for fetch.
+  wire        read_any = stored0_valid && !hold_both;
+  wire        read_two = stored0_valid && stored1_valid && !hold_one && !hold_both;
+  wire [6:0]  read_qidx = read_two ? fetch_ptr_two[6:0] : (read_any ? fetch_ptr_one[6:0] : fetch_ptr[6:0]);
+  wire [6:0]  fetch_read_qidx = flush_valid ? redirect_qidx : read_qidx;
   wire [5:0]  fetch_even_raddr = fetch_read_qidx[6:1] + {5'd0, fetch_read_qidx[0]};
   wire [5:0]  fetch_odd_raddr = fetch_read_qidx[6:1];
 
@@ -222,9 +254,9 @@ module bpu_ftq (
     .clk        (clk),
     .re         (retire_read),
     .raddr      (retire_even_raddr),
-    .we         (even_we),
-    .waddr      (even_waddr),
-    .wdata      (even_retire_wdata),
+    .we         (retire_even_we),
+    .waddr      (retire_even_waddr),
+    .wdata      (retire_even_wdata),
     .rdata      (retire_even_rdata),
     .bist_sel   (bist_sel),
     .bist_re    (brf_re),
@@ -237,9 +269,9 @@ module bpu_ftq (
     .clk        (clk),
     .re         (retire_read),
     .raddr      (retire_odd_raddr),
-    .we         (odd_we),
-    .waddr      (odd_waddr),
-    .wdata      (odd_retire_wdata),
+    .we         (retire_odd_we),
+    .waddr      (retire_odd_waddr),
+    .wdata      (retire_odd_wdata),
     .rdata      (retire_odd_rdata),
     .bist_sel   (bist_sel),
     .bist_re    (brf_re),
