@@ -346,4 +346,109 @@ package bpu_programs_pkg;
     return code;
   endfunction
 
+  // a branch that alternates, so only the global history separates its two outcomes
+  function automatic program_model history_program(longint unsigned seed, output int watched);
+    program_model code;
+    int main;
+    int far;
+    int merge;
+    int tail;
+    code = new(seed);
+    main = code.new_label();
+    far = code.new_label();
+    merge = code.new_label();
+    tail = code.new_label();
+
+    // third segment, apart from the lines of the other programs
+    code.place(512, 2);
+    code.mark(main);
+    code.plain(1);
+    watched = code.cursor;
+    code.branch(KIND_COND, far, PATTERN_PERIOD, 2, 64'h1);
+    code.pad_to(0);
+    code.plain(3);
+    code.jump(merge);
+
+    code.place(518, 4);
+    code.mark(far);
+    code.plain(2);
+    code.jump(merge);
+
+    code.place(522, 5);
+    code.mark(merge);
+    code.plain(2);
+    code.jump(tail);
+
+    code.place(530, 0);
+    code.mark(tail);
+    code.jump(main);
+
+    code.finish(main);
+    return code;
+  endfunction
+
+  // an even ring of blocks in distinct lines, each ending in a jump or an always-taken branch,
+  // with the ending slots spread over every btb bank
+  function automatic program_model ring_program(longint unsigned seed);
+    program_model code;
+    int hops;
+    int labels[$];
+    hops = 32;
+    code = new(seed);
+    for (int h = 0; h < hops; h++) labels.push_back(code.new_label());
+    for (int h = 0; h < hops; h++) begin
+      int slot;
+      slot = (h * 5) % 16;
+      code.place(768 + 64 + 2 * h + code.random.below(2), code.random.below(slot + 1));
+      code.mark(labels[h]);
+      code.pad_to(slot);
+      if (h % 4 == 0) code.jump(labels[(h + 1) % hops]);
+      else code.branch(KIND_COND, labels[(h + 1) % hops], PATTERN_ALWAYS);
+    end
+    code.finish(labels[0]);
+    return code;
+  endfunction
+
+  // a line whose btb index and tag equal those of a rarely executed line with a jump at slot 6,
+  // so the jump shows up as a branch that is not there until training clears it
+  function automatic program_model phantom_program(longint unsigned seed, output int phantom_line, output int rare_branch);
+    program_model code;
+    int main;
+    int rare;
+    int shadow;
+    int resume;
+    code = new(seed);
+    main = code.new_label();
+    rare = code.new_label();
+    shadow = code.new_label();
+    resume = code.new_label();
+    code.segment_base[2] = code.segment_base[0] ^ (48'd1 << 14) ^ (48'd1 << 26);
+
+    code.place(100, 0);
+    code.mark(main);
+    code.plain(1);
+    rare_branch = code.cursor;
+    code.branch(KIND_COND, rare, PATTERN_PERIOD, 16, 64'h1);
+    code.jump(shadow);
+
+    code.place(70, 0);
+    code.mark(rare);
+    code.pad_to(6);
+    code.jump(resume);
+
+    code.place(512 + 70, 0);
+    code.mark(shadow);
+    phantom_line = code.cursor;
+    code.pad_to(12);
+    code.jump(resume);
+
+    code.place(24, 3);
+    code.mark(resume);
+    code.plain(2);
+    code.jump(main);
+
+    code.finish(main);
+    return code;
+  endfunction
+
 endpackage

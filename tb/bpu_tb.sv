@@ -194,6 +194,9 @@ module bpu_tb;
   int retire_delay_high = 2;
   bit ready1_alone = 1'b0;
   int spurious_percent = 0;
+  int spurious_decode_percent = 0;
+  bit cold_expected = 1'b0;
+  bit retire_in_pairs = 1'b0;
   int double_percent = 0;
   bit second_pending = 1'b0;
   int second_qidx = 0;
@@ -245,8 +248,8 @@ module bpu_tb;
   bit rst_n_before = 1'b1;
   bit shown0 = 1'b0;
   bit shown1 = 1'b0;
-  logic [69:0] shown0_block = '0;
-  logic [69:0] shown1_block = '0;
+  logic [70:0] shown0_block = '0;
+  logic [70:0] shown1_block = '0;
   bit shown0_moved = 1'b0;
 
   // statistics
@@ -345,6 +348,9 @@ module bpu_tb;
     logic [47:0] sequential;
     transfers++;
     last_transfer = cycle;
+    if (cold_expected && !in_window(0, 1) && last_slot(slots) != 15) begin
+      fail($sformatf("%s block %h ends at slot %0d before any retire after BIST cleared the tables", port, addr, last_slot(slots)));
+    end
     if (burst_counting) burst_blocks++;
     if (cycle >= window_start && cycle < window_end) window_blocks++;
     if (stream_stopped || in_window(0, 1)) begin
@@ -384,6 +390,7 @@ module bpu_tb;
         end
       end
     end
+    if (shadow_index >= 0 && code.index_of(addr) == shadow_index && last_slot(slots) == 6) shadow_phantoms++;
     block.addr = addr;
     block.first = int'(addr[5:2]);
     block.last = last_slot(slots);
@@ -430,13 +437,13 @@ module bpu_tb;
     // a block stays on its port until it transfers
     if (!in_window(1, 4) && !stream_stopped && !quiet_expected) begin
       if (shown0 && !shown0_moved && (!fetch0_valid || {fetch0_addr, fetch0_slots, fetch0_qidx} != shown0_block)) begin
-        fail($sformatf("fetch0 block %h withdrawn or changed before it transferred", shown0_block[69:22]));
+        fail($sformatf("fetch0 block %h withdrawn or changed before it transferred", shown0_block[70:23]));
       end
       if (shown1 && shown0_moved && (!fetch0_valid || {fetch0_addr, fetch0_slots, fetch0_qidx} != shown1_block)) begin
-        fail($sformatf("fetch1 block %h did not move to fetch0 after fetch0 transferred alone", shown1_block[69:22]));
+        fail($sformatf("fetch1 block %h did not move to fetch0 after fetch0 transferred alone", shown1_block[70:23]));
       end
       if (shown1 && !shown0_moved && (!fetch1_valid || {fetch1_addr, fetch1_slots, fetch1_qidx} != shown1_block)) begin
-        fail($sformatf("fetch1 block %h withdrawn or changed before it transferred", shown1_block[69:22]));
+        fail($sformatf("fetch1 block %h withdrawn or changed before it transferred", shown1_block[70:23]));
       end
     end
 
@@ -609,6 +616,11 @@ module bpu_tb;
       if (index < 0) continue;
       line_base = index - index % 16;
       slot = code.decode_slot(line_base, fetch_queue[i].first, fetch_queue[i].last);
+      if (slot < 0 && code.kind[line_base + fetch_queue[i].last] == KIND_JUMP && spurious_decode_percent > 0 &&
+          bench_random.chance(spurious_decode_percent)) begin
+        // a redirect to the path already predicted
+        slot = fetch_queue[i].last;
+      end
       if (slot >= 0) begin
         kind = 2'(code.kind[line_base + slot]);
         target = code.address(code.target[line_base + slot]);
@@ -657,12 +669,14 @@ module bpu_tb;
   endtask
 
   task automatic retire();
+    if (retire_in_pairs && (retire_queue.size() < 2 || retire_queue[1].ready > cycle)) return;
     for (int port = 0; port < 2; port++) begin
       retire_t record;
       if (retire_queue.size() == 0 || retire_queue[0].ready > cycle) break;
       if (retire_percent < 100 && !bench_random.chance(retire_percent)) break;
       record = retire_queue.pop_front();
       retired++;
+      cold_expected = 1'b0;
       if (port == 0) begin
         ret0_valid <= 1'b1;
         ret0_qidx <= 7'(record.qidx);
@@ -716,6 +730,17 @@ module bpu_tb;
       rst_n <= 1'b0;
       clear_core_state();
       if (junk_inputs) drive_junk();
+      if (core_reset_cycles == 0) begin
+        // the last low cycle must be ignored as well
+        drive_junk();
+        exe_redirect_valid <= 1'b1;
+        dec_redirect_valid <= 1'b1;
+        ret0_valid <= 1'b1;
+        ret1_valid <= 1'b1;
+        ret1_qidx <= 7'(bench_random.next());
+        ret1_branch_mask <= 16'(bench_random.next());
+        ret1_taken_mask <= 16'h0100;
+      end
     end else if (rst_n == 1'b0 && restart_on_release) begin
       rst_n <= 1'b1;
       restart_on_release = 1'b0;
@@ -756,9 +781,14 @@ module bpu_tb;
   end
 
   // fabric side: reset response and control outputs
+  bit error_first_seen = 1'b0;
+
   always @(posedge hclk) begin
     if ($isunknown({hreadyout, hresp}) && hresetn && reset_acted) fail("unknown hreadyout or hresp");
     if (reset_acted && !hreadyout && !hresp) fail("hreadyout low outside an ERROR response");
+    if (reset_acted && error_first_seen && !(hreadyout && hresp)) fail("ERROR response without its second cycle");
+    if (reset_acted && !error_first_seen && hreadyout && hresp) fail("hresp high outside an ERROR response");
+    error_first_seen = reset_acted && !hreadyout && hresp;
   end
 
   task automatic wait_cycles(int count);
@@ -953,10 +983,22 @@ module bpu_tb;
         junk_inputs = 1'b0;
       end
     join
+    clear_faults();
     wait_cycles(4);
     quiet_expected = 1'b0;
     restart();
+    cold_expected = 1'b1;
   endtask
+
+  function automatic void clear_faults();
+    fault_256x64 = 1'b0;
+    fault_256x34 = 1'b0;
+    fault_64x64 = 1'b0;
+    fault_256x64_low = 1'b0;
+    fault_256x34_low = 1'b0;
+    fault_64x64_low = 1'b0;
+    fault_bit = 11;
+  endfunction
 
   function automatic void set_window(longint from, longint length);
     window_start = from;
@@ -981,10 +1023,12 @@ module bpu_tb;
     $display("FIGURE blocks_per_cycle %0.3f", real'(window_blocks) / 3000.0);
     note($sformatf("window: %0d blocks in 3000 cycles, %0d redirects", window_blocks, window_redirects));
     if (window_blocks == 0) fail("no blocks in the measuring window");
+    if (window_redirects != 0) fail($sformatf("%0d redirects in the measuring window after training", window_redirects));
   endtask
 
   task automatic test_redirect();
     start_program(random_program(seed));
+    spurious_decode_percent = 5;
     restart();
     wait_cycles(3000);
     spurious_percent = 2;
@@ -1020,6 +1064,7 @@ module bpu_tb;
   task automatic test_bist_twice();
     int first_cycles;
     int second_cycles;
+    int third_cycles;
     logic [31:0] status;
     start_program(random_program(seed));
     run_bist(32'h0, first_cycles);
@@ -1040,6 +1085,7 @@ module bpu_tb;
     // each reset alone after a completed run must not start another
     tables_cleared();
     restart();
+    cold_expected = 1'b1;
     wait_cycles(300);
     core_reset_alone(CORE_RESET_MIN);
     wait_cycles(800);
@@ -1054,6 +1100,15 @@ module bpu_tb;
     ahb_write(REG_CTRL, CTRL_RESET);
     wait_cycles(800);
     ahb_expect(REG_BIST_STATUS, 32'h0);
+
+    // third run in traffic, an even bit stuck at 0 in every table macro
+    fault_256x64 = 1'b1;
+    fault_256x64_low = 1'b1;
+    fault_256x34 = 1'b1;
+    fault_256x34_low = 1'b1;
+    bist_in_traffic(FAIL_BTB | FAIL_TAT | FAIL_TAGE, third_cycles);
+    tables_cleared();
+    wait_cycles(400);
     $display("FIGURE bist_cycles %0d", second_cycles);
   endtask
 
@@ -1335,6 +1390,7 @@ module bpu_tb;
     end
     ready_percent = 40;
     ready1_percent = 50;
+    spurious_decode_percent = 20;
     wait_cycles(800);
     if (transfers < 600) fail("queue did not wrap");
   endtask
@@ -1345,6 +1401,7 @@ module bpu_tb;
     wait_cycles(3000);
     note($sformatf("%0d blocks entered mid-line continued at the next line", midline_sequential));
     if (midline_sequential < 50) fail("too few mid-line entries followed by a sequential block");
+    history_phase();
   endtask
 
   task automatic test_callsites();
@@ -1353,7 +1410,7 @@ module bpu_tb;
     coin_index = coin;
     warmup_end = 1500;
     restart();
-    wait_cycles(4000);
+    wait_cycles(12000);
     note($sformatf("%0d mispredicted coin-flip branches after warm-up, %0d mispredicted returns", coin_misses, return_misses));
     foreach (return_miss_by_target[address]) note($sformatf("%0d returns to %h mispredicted", return_miss_by_target[address], address));
     if (coin_misses < 20) fail("too few wrong paths through the shared function");
@@ -1423,6 +1480,8 @@ module bpu_tb;
     restart();
     wait_cycles(3000);
     if (code.executed_blocks < 1000) fail($sformatf("only %0d blocks executed through the aliased two-ahead entries", code.executed_blocks));
+    ring_phase();
+    phantom_phase();
   endtask
 
   task automatic test_wrongpath();
@@ -1435,15 +1494,100 @@ module bpu_tb;
     execute_delay_high = 16;
     decode_delay = 2;
     spurious_percent = 3;
+    spurious_decode_percent = 5;
     double_percent = 20;
     retire_delay = 0;
     retire_delay_high = 4;
     ready1_alone = 1'b1;
     restart();
     wait_cycles(2500);
-    bist_in_traffic(32'h0, register_cycles);
+
+    // an even bit stuck at 1 in the 256x64 macros and one stuck at 0 in the queue macros
+    fault_256x64 = 1'b1;
+    fault_bit = 12;
+    fault_64x64 = 1'b1;
+    fault_64x64_low = 1'b1;
+    bist_in_traffic(FAIL_BTB | FAIL_TAT | FAIL_FTQ, register_cycles);
     tables_cleared();
     wait_cycles(1500);
+  endtask
+
+  // another program after a core reset, which keeps the tables
+  task automatic switch_program(program_model program_code);
+    @(negedge clk);
+    engine_on = 1'b1;
+    core_reset_cycles = CORE_RESET_MIN;
+    restart_on_release = 1'b1;
+    @(negedge clk);
+    start_program(program_code);
+    wait (rst_n == 1'b1);
+    wait_cycles(2);
+  endtask
+
+  // trained pairs, one per cycle
+  longint pair_cycles = 0;
+  bit pair_counting = 1'b0;
+
+  longint single_cycles = 0;
+  bit single_counting = 1'b0;
+
+  always @(posedge clk) begin
+    if (pair_counting && fetch0_valid && fetch1_valid && fetch0_ready && fetch1_ready) pair_cycles++;
+    if (single_counting && fetch0_valid && fetch0_ready) single_cycles++;
+  end
+
+  // a ring of taken branches, every one a two-ahead pair once trained
+  task automatic ring_phase();
+    // pairing off, so every other block trains its btb entry from ret1 alone
+    retire_in_pairs = 1'b1;
+    retire_percent = 100;
+    ahb_write(REG_CTRL, 32'hD);
+    switch_program(ring_program(seed));
+    wait_cycles(2500);
+    single_counting = 1'b1;
+    wait_cycles(500);
+    single_counting = 1'b0;
+    if (single_cycles != 500) fail($sformatf("trained ring without pairing transferred a block in only %0d of 500 cycles", single_cycles));
+
+    // then every block pairs
+    retire_in_pairs = 1'b0;
+    ahb_write(REG_CTRL, CTRL_RESET);
+    wait_cycles(1500);
+    pair_counting = 1'b1;
+    wait_cycles(1000);
+    pair_counting = 1'b0;
+    note($sformatf("%0d of 1000 cycles transferred a pair in the trained ring", pair_cycles));
+    if (pair_cycles != 1000) fail($sformatf("trained ring transferred a pair in only %0d of 1000 cycles", pair_cycles));
+  endtask
+
+  // stale btb entries of an aliased line, each cleared by the retire that finds no branch there
+  int shadow_index = -1;
+  int shadow_phantoms = 0;
+
+  task automatic phantom_phase();
+    int rare_runs;
+    int rare_branch;
+    switch_program(phantom_program(seed, shadow_index, rare_branch));
+    phantom_limit = 100000;
+    wait_cycles(3000);
+    rare_runs = code.count[rare_branch] / 16;
+    note($sformatf("aliased line predicted a stale branch %0d times, its twin ran %0d times", shadow_phantoms, rare_runs));
+    shadow_index = -1;
+  endtask
+
+  // a branch that alternates, which only the tagged tables predict
+  task automatic history_phase();
+    int watched;
+    // pairing off, because the second block of a pair takes its direction from the two-ahead entry
+    ahb_write(REG_CTRL, 32'hD);
+    switch_program(history_program(seed, watched));
+    coin_index = watched;
+    coin_misses = 0;
+    warmup_end = cycle + 1500;
+    wait_cycles(3000);
+    ahb_write(REG_CTRL, CTRL_RESET);
+    note($sformatf("alternating branch mispredicted %0d times after warm-up", coin_misses));
+    if (coin_misses > 2) fail($sformatf("alternating branch mispredicted %0d times after warm-up", coin_misses));
   endtask
 
   // watchdog

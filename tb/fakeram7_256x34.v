@@ -12,7 +12,7 @@ module fakeram7_256x34 (
   // a write cycle reads the old word; the output holds while ce_in is low
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in] | 34'(bpu_tb_pkg::stuck_bits(bpu_tb_pkg::fault_256x34, int'(addr_in)));
+      rd_out <= 34'(bpu_tb_pkg::read_fault(bpu_tb_pkg::fault_256x34, bpu_tb_pkg::fault_256x34_low, int'(addr_in), 64'(mem[addr_in])));
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end

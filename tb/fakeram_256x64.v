@@ -13,7 +13,7 @@ module fakeram_256x64 (
   // a write cycle reads the old word; the output holds while ce_in is low
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in] | bpu_tb_pkg::stuck_bits(bpu_tb_pkg::fault_256x64, int'(addr_in));
+      rd_out <= bpu_tb_pkg::read_fault(bpu_tb_pkg::fault_256x64, bpu_tb_pkg::fault_256x64_low, int'(addr_in), mem[addr_in]);
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end

@@ -15,7 +15,7 @@ module fakeregfile_64x64 (
   // a read of the address being written returns the old word
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in] | bpu_tb_pkg::stuck_bits(bpu_tb_pkg::fault_64x64, int'(raddr_in));
+      rdata_out <= bpu_tb_pkg::read_fault(bpu_tb_pkg::fault_64x64, bpu_tb_pkg::fault_64x64_low, int'(raddr_in), mem[raddr_in]);
     end
   end
 
