@@ -10,12 +10,13 @@ OPENROAD := openroad -no_init -exit
 # DFFLQx4 have no scan twin, and RVT is loaded for the clock gate and the port driver model alone.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)"
+        WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 SYNTH_RESULTS := $(FLOW_DIR)/results/asap7/bpu/base
 
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/bpu.sdc
 SETUP := flow/setup.tcl
+CORNERS := flow/corners.tcl
 
 # A stage reruns when the checksum of its inputs changes. The key file is rewritten only then, and the database
 # depends on the key, not on the dates of the inputs.
@@ -45,8 +46,14 @@ $(FLOW_DIR)/taps.key: $(FLOW_DIR)/floorplan.key
 $(FLOW_DIR)/grid.key: $(FLOW_DIR)/taps.key
 $(FLOW_DIR)/scan.key: $(FLOW_DIR)/grid.key
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/scan.key $(SDC)
-$(FLOW_DIR)/repair.key: $(FLOW_DIR)/place.key $(SDC)
+$(FLOW_DIR)/stitch.key: $(FLOW_DIR)/place.key $(SDC)
+$(FLOW_DIR)/repair.key: $(FLOW_DIR)/stitch.key $(SDC) $(CORNERS)
 $(FLOW_DIR)/detail.key: $(FLOW_DIR)/repair.key
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/detail.key $(SDC) $(CORNERS)
+$(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.key $(SDC) $(CORNERS)
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.key $(CORNERS)
+$(FLOW_DIR)/vt.key: $(FLOW_DIR)/route.key $(SDC) $(CORNERS)
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/vt.key $(CORNERS)
 $(FLOW_DIR)/report.key: $(FLOW_DIR)/detail.key $(SDC)
 $(FLOW_DIR)/%.key: flow/%.tcl $(SETUP) FORCE
 	$(key)
@@ -56,8 +63,13 @@ $(FLOW_DIR)/taps.odb: | $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/grid.odb: | $(FLOW_DIR)/taps.odb
 $(FLOW_DIR)/scan.odb: | $(FLOW_DIR)/grid.odb
 $(FLOW_DIR)/place.odb: | $(FLOW_DIR)/scan.odb
-$(FLOW_DIR)/repair.odb: | $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/stitch.odb: | $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/repair.odb: | $(FLOW_DIR)/stitch.odb
 $(FLOW_DIR)/detail.odb: | $(FLOW_DIR)/repair.odb
+$(FLOW_DIR)/cts.odb: | $(FLOW_DIR)/detail.odb
+$(FLOW_DIR)/grt.odb: | $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/route.odb: | $(FLOW_DIR)/grt.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/slvt.txt | $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.key
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/logs/$*.log
@@ -70,17 +82,59 @@ $(FLOW_DIR)/reports/timing.done: $(FLOW_DIR)/report.key | $(FLOW_DIR)/detail.odb
 	done
 	touch $@
 
-.PHONY: synth floorplan taps grid scan place repair detail flow-report flow
+# layout stream, kit cells merged; the fakeram and fakeregfile views have no layout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+            $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(FLOW_DIR)/klayout.lyt:
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(KIT_LEFS) --reference-dir $(abspath $(FLOW_DIR))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bpu -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+
+# SLVT swaps on the extracted routed layout, made in the final stage
+$(FLOW_DIR)/slvt.txt: $(FLOW_DIR)/vt.key | $(FLOW_DIR)/route.odb
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/vt.tcl 2>&1 | tee $(FLOW_DIR)/logs/vt.log
+
+# small pictures of the placed and the routed block
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb $(FLOW_DIR)/klayout.lyt flow/image.py
+	STAGE=$* FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/def.tcl
+	klayout -zz -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd in_file=$(FLOW_DIR)/$*_view.def -rd out_file=$@ -r flow/image.py
+
+# timing of a stage in every mode at SS and FF
+$(FLOW_DIR)/reports/%_timing.done: $(FLOW_DIR)/%.odb $(SDC) flow/timing.tcl
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	for mode in func bist shift; do \
+	  STAGE=$* SIGNOFF_MODE=$$mode FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/timing.tcl 2>&1 | tee $(FLOW_DIR)/logs/timing_$*_$$mode.log; \
+	done
+	touch $@
+
+.PHONY: synth floorplan taps grid scan place stitch repair detail cts grt route final gds flow-report flow
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 taps: $(FLOW_DIR)/taps.odb
 grid: $(FLOW_DIR)/grid.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+stitch: $(FLOW_DIR)/stitch.odb
 repair: $(FLOW_DIR)/repair.odb
 detail: $(FLOW_DIR)/detail.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 flow-report: $(FLOW_DIR)/reports/timing.done
-flow: flow-report check-floorplan
+flow: flow-report check-floorplan gds $(FLOW_DIR)/detail.png $(FLOW_DIR)/final.png
 
 # floorplan and scan targets on the placed database, and once on a copy with one macro turned
 .PHONY: check-floorplan check-floorplan-bad
@@ -101,4 +155,136 @@ flow-ci:
 	  SIGNOFF_MODE=$$mode FLOW_DIR=build/flow_ci $(OPENROAD) flow/gate.tcl 2>&1 | tee build/flow_ci/logs/gate_$$mode.log; \
 	done
 	ODB=build/flow_ci/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/flow_ci/logs/check_floorplan.log
-	signoff run signoff/bpu.toml --early build/flow_ci/place.odb
+	$(MAKE) --no-print-directory FLOW_DIR=build/flow_ci stitch
+	signoff run signoff/bpu.toml --early build/flow_ci/stitch.odb
+
+# own checks
+OWN_DIR := build/own
+CHECK_DB ?= $(FLOW_DIR)/final.odb
+OWN_CHECKS := scan-shift reset-x vt-share scan-chains check-floorplan-routed
+OWN_OPENROAD := timeout 600 $(OPENROAD)
+
+# $(call fails,COMMAND,LOG,MESSAGE) passes only when COMMAND fails and its output holds MESSAGE.
+define fails
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the check passed a bad input"; exit 1; fi
+	@cat $(2)
+	@grep -q -- '$(3)' $(2) || { echo "$@: the check failed without '$(3)'"; exit 1; }
+	@echo "$@: failed as expected with '$(3)'"
+endef
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed on $(CHECK_DB)"
+
+own-checks-bad: $(addsuffix -bad,$(OWN_CHECKS))
+
+# scan shift through every chain of the netlist written from CHECK_DB
+scan-shift:
+	scripts/scan_shift.sh $(CHECK_DB) $(OWN_DIR)/scan_shift
+
+scan-shift-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/scan_enable_cut.odb $(OWN_OPENROAD) tests/cases/scan_enable_cut.tcl
+	$(call fails,scripts/scan_shift.sh $(OWN_DIR)/bad/scan_enable_cut.odb $(OWN_DIR)/bad/scan_shift,$(OWN_DIR)/bad/scan_shift.log,chain 5: pattern never seen)
+
+# four-state RTL simulation from both resets with idle inputs
+reset-x:
+	scripts/reset_x.sh rtl $(OWN_DIR)/reset_x
+
+reset-x-bad:
+	@mkdir -p $(OWN_DIR)/bad/rtl
+	cp rtl/*.v $(OWN_DIR)/bad/rtl/
+	sed -f tests/cases/ahb_error_unreset.sed rtl/bpu_ahb.v > $(OWN_DIR)/bad/rtl/bpu_ahb.v
+	! cmp -s rtl/bpu_ahb.v $(OWN_DIR)/bad/rtl/bpu_ahb.v
+	$(call fails,scripts/reset_x.sh $(OWN_DIR)/bad/rtl $(OWN_DIR)/bad/reset_x,$(OWN_DIR)/bad/reset_x.log,hreadyout is)
+
+# threshold-voltage share
+vt-share:
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) $(OWN_OPENROAD) scripts/check_vt.tcl || { echo "$@: failed, status $$?"; exit 1; }
+
+vt-share-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/vt_all_slvt.odb $(OWN_OPENROAD) tests/cases/vt_all_slvt.tcl
+	$(call fails,env ODB=$(OWN_DIR)/bad/vt_all_slvt.odb $(OWN_OPENROAD) scripts/check_vt.tcl,$(OWN_DIR)/bad/vt_share.log,SLVT share .* is over 35%)
+
+# scan chain count, balance, ends and lockup latches
+scan-chains:
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) $(OWN_OPENROAD) scripts/check_scan_chains.tcl || { echo "$@: failed, status $$?"; exit 1; }
+
+scan-chains-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/scan_chain_bypass.odb $(OWN_OPENROAD) tests/cases/scan_chain_bypass.tcl
+	$(call fails,env ODB=$(OWN_DIR)/bad/scan_chain_bypass.odb $(OWN_OPENROAD) scripts/check_scan_chains.tcl,$(OWN_DIR)/bad/scan_chains.log,chain lengths differ)
+
+# floorplan targets on the routed database, with no signal wiring below M6 in the keep-out
+check-floorplan-routed:
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ROUTED=1 ODB=$(CHECK_DB) $(OWN_OPENROAD) scripts/check_floorplan.tcl || { echo "$@: failed, status $$?"; exit 1; }
+
+check-floorplan-routed-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/wire_in_keepout.odb $(OWN_OPENROAD) tests/cases/wire_in_keepout.tcl
+	$(call fails,env ROUTED=1 ODB=$(OWN_DIR)/bad/wire_in_keepout.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl,$(OWN_DIR)/bad/check_floorplan_routed.log,signal nets in the keep-out below M6 .*MISS)
+
+# hand-off views of the final database, one corner a session
+VIEWS_DIR := build/views
+
+.PHONY: views scan-doc
+views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/bpu.gds
+	cp constraints/bpu.sdc $(VIEWS_DIR)/bpu.sdc
+
+# scan-chain description for integration, generated from the stitch stage's chain file
+scan-doc: $(FLOW_DIR)/stitch.odb
+	python3 scripts/scan_doc.py $(FLOW_DIR)/scan_chains.txt doc/scan_chains.rst doc/scan_chain_order.txt
+
+# continuous integration: sign-off of the sources, the flow through global placement and the checks that the
+# placed database can answer, each own check also seen to fail on its bad input
+CI_DIR := build/flow_ci
+
+.PHONY: ci
+ci:
+	signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory FLOW_DIR=$(CI_DIR) CHECK_DB=$(CI_DIR)/stitch.odb OWN_DIR=build/own_ci \
+	  scan-chains scan-chains-bad scan-shift reset-x reset-x-bad vt-share-bad
+	ODB=$(CI_DIR)/place.odb TURNED=$(CI_DIR)/turned.odb $(OPENROAD) scripts/turn_macro.tcl
+	if ODB=$(CI_DIR)/turned.odb $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	  cat $(CI_DIR)/logs/check_floorplan_bad.log; echo "check_floorplan passed a turned macro"; exit 1; \
+	fi
+	@echo "ci: all checks passed"
+
+# sign-off from a clean checkout: the whole flow, the views, the sign-off command and the own checks. The command
+# fails on a miss that signoff/pending does not list, and a miss of an own check passes only when signoff/pending
+# lists it under its own name.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory flow views
+	@status=0; \
+	signoff run signoff/bpu.toml --out build/signoff/bpu -j 8 || status=$$?; \
+	for check in $(OWN_CHECKS); do \
+	  if ! $(MAKE) --no-print-directory $$check; then \
+	    if grep -q "^$$check " signoff/pending 2>/dev/null; then \
+	      echo "own check $$check failed, listed in signoff/pending"; \
+	    else \
+	      echo "own check $$check failed and is not pending"; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	exit $$status

@@ -94,32 +94,47 @@ if {$mode eq "shift"} {
 # The flow mode times the scan enable, which the sign-off modes hold by case analysis, and it only has to
 # settle within one shift period, eight core cycles.
 if {$mode eq "flow"} {
-  set_multicycle_path 8 -setup -from [get_ports scan_en]
+  set_multicycle_path 8 -setup -from [get_ports scan_en] -to [get_clocks clk]
   # hold stays at the launch edge
-  set_multicycle_path 7 -hold -from [get_ports scan_en]
+  set_multicycle_path 7 -hold -from [get_ports scan_en] -to [get_clocks clk]
+  # the same 10 ns in hclk periods
+  set_multicycle_path 4 -setup -from [get_ports scan_en] -to [get_clocks hclk]
+  # hold stays at the launch edge, counted in hclk periods
+  set_multicycle_path 3 -hold -end -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
-# crossings between clk and hclk
+# Crossings between clk and hclk. In shift the scan enable selects the scan inputs, so the data inputs of the first
+# stages and result registers capture nothing there and keep the bound of the other modes.
+set into_fabric [get_pins {u_ahb.u_ack_sync.stage1*/D u_ahb.u_core_reset_sync.stage1*/D}]
+set into_core [get_pins {u_ahb.u_req_sync.stage1*/D u_ahb.enable_sync*.u_sync.stage1*/D}]
+set held_results [get_pins {u_ahb.result_*/D}]
+
+# The clocks are asynchronous, so a synchronizer's first stage only needs its input to settle within one core
+# period, whatever the clock latencies.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $into_fabric
+# first stages sample at any phase, so there is no hold relation
+set_false_path -hold -from [get_clocks clk] -to $into_fabric
+# same bound for the start request and the enables into clk
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $into_core
+# no hold relation into clk either
+set_false_path -hold -from [get_clocks hclk] -to $into_core
+
+# The BIST result words stay stable while the acknowledge crosses, and hclk captures them only once its
+# synchronizer has seen it, so the path is held to one core period and has no hold relation.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $held_results
+# results are stable at capture
+set_false_path -hold -from [get_clocks clk] -to $held_results
+
 if {$mode ne "shift"} {
-  set into_fabric [get_pins {u_ahb.u_ack_sync.stage1*/D u_ahb.u_core_reset_sync.stage1*/D}]
-  set into_core [get_pins {u_ahb.u_req_sync.stage1*/D u_ahb.enable_sync*.u_sync.stage1*/D}]
-  set held_results [get_pins {u_ahb.result_*/D}]
-
-  # The clocks are asynchronous, so a synchronizer's first stage only needs its input to settle within one core
-  # period, whatever the clock latencies.
-  set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $into_fabric
-  # first stages sample at any phase, so there is no hold relation
-  set_false_path -hold -from [get_clocks clk] -to $into_fabric
-  # same bound for the start request and the enables into clk
-  set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $into_core
-  # no hold relation into clk either
-  set_false_path -hold -from [get_clocks hclk] -to $into_core
-
-  # The BIST result words stay stable while the acknowledge crosses, and hclk captures them only once its
-  # synchronizer has seen it, so the path is held to one core period and has no hold relation.
-  set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $held_results
-  # results are stable at capture
-  set_false_path -hold -from [get_clocks clk] -to $held_results
+  # The scan lockup latch (hclk) feeds only the scan input of a clk flop, which is sampled in shift alone, where the
+  # two clocks are in phase. Outside shift the clocks are asynchronous, so the path keeps the crossings' bound.
+  # The latch exists once the chains are stitched.
+  set lockup [get_cells -quiet scan_lockup]
+  if {[llength $lockup]} {
+    set_max_delay 1250 -ignore_clock_latency -from $lockup
+    # no hold relation between the asynchronous clocks
+    set_false_path -hold -from $lockup
+  }
 }
 
 # on-chip variation

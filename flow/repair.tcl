@@ -1,7 +1,6 @@
-set input place
-source flow/setup.tcl
+set input stitch
+source flow/corners.tcl
 read_sdc constraints/bpu.sdc
-set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
 # buffers at the ports

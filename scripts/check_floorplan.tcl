@@ -248,6 +248,7 @@ figure "supply pin layers" [join $supply_layers ,] "M9" [expr {$supply_layers eq
 set plain 0
 set scan 0
 set stitched 0
+# the only latches are the chains' lockup latches, so they are not counted as plain flops
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
@@ -255,7 +256,7 @@ foreach inst [$block getInsts] {
     if {[[$inst findITerm SI] getNet] ne "NULL"} {
       incr stitched
     }
-  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+  } elseif {[string match DFF* $master]} {
     incr plain
   }
 }
@@ -267,6 +268,49 @@ if {$stitched == 0} {
   puts "chains: not stitched yet, every scan input is open until the stitching stage"
 } else {
   figure "stitched scan inputs" $stitched "every scan flop" [expr {$stitched == $scan}]
+}
+
+# Signal wiring of a routed database on M1 to M5 in the keep-out. The top routing layer is left to sign-off, whose
+# routing check holds every signal net to M7.
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+  set routed 0
+  set crossing {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set item [odb::dbWirePathShape_shape_get $shape]
+        if {[$item isVia]} {
+          set via [$item getTechVia]
+          if {$via eq "NULL"} {
+            set via [$item getVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$item getTechLayer] getRoutingLevel]
+        }
+        if {$level <= 5 && $keepout ne "" && [overlaps $item $keepout]} {
+          lappend crossing [$net getName]
+        }
+      }
+    }
+  }
+  if {$routed == 0} {
+    error "check_floorplan: no signal wiring in $::env(ODB)"
+  }
+  set crossing [lsort -unique $crossing]
+  puts "routed signal nets: $routed"
+  figure "signal nets in the keep-out below M6" [llength $crossing] "none" [expr {[llength $crossing] == 0}]
+  foreach name [lrange $crossing 0 9] {
+    puts "  $name"
+  }
 }
 
 if {$misses} {

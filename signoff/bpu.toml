@@ -1,5 +1,6 @@
 include = "signoff/bpu.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/synth.v"
@@ -60,3 +61,51 @@ reason = "the result registers are clocked by a gate enabled by finish or the fa
 module = "bpu_bist"
 text = ["end else if (bist_busy) begin"]
 reason = "the cycle counter is clocked by a gate enabled by bist_busy, start or the core reset, so every edge takes one of the written arms"
+
+# crossings between clk and hclk, all in the AHB slave
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bist_req", "u_ahb.enable", "u_bist.bist_ack", "u_bist.core_reset_state"]
+reason = "BIST start request, quasi-static enables, BIST acknowledge and core reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.bist_cycles"]
+to = ["u_ahb.result_cycles"]
+reason = "the cycle count is held while the acknowledge crosses and is captured once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.btb_check[*].u_compare.fail", "u_bist.ftq_check[*].u_compare.fail", "u_bist.tage_check[*].u_compare.fail", "u_bist.tat_check[*].u_compare.fail"]
+to = ["u_ahb.result_any", "u_ahb.result_fail"]
+reason = "the fail bits are held while the acknowledge crosses and are captured once the synchronized acknowledge is seen"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "scan lockup latch between the last hclk flop and the first clk flop of its chain"
+
+[[allow]]
+what = "unread_input"
+names = ["dec_redirect_target[0]", "dec_redirect_target[1]", "exe_redirect_target[0]", "exe_redirect_target[1]", "ret0_target[0]", "ret0_target[1]", "ret1_target[0]", "ret1_target[1]"]
+reason = "instruction addresses are 4-byte aligned, so target bits 1 and 0 are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "the AHB slave decodes word registers only and tells a transfer from idle or busy by htrans[1]"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field lies above bit 3"
+
+[[allow]]
+what = "constant_output"
+names = ["fetch0_addr[0]", "fetch0_addr[1]", "fetch1_addr[0]", "fetch1_addr[1]"]
+reason = "fetch addresses are 4-byte aligned, so bits 1 and 0 are always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[23]", "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "these bits are zero in the identification value and reserved in every other register"

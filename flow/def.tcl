@@ -1,0 +1,2 @@
+read_db $::env(FLOW_DIR)/$::env(STAGE).odb
+write_def $::env(FLOW_DIR)/$::env(STAGE)_view.def

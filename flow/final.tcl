@@ -1,0 +1,24 @@
+set input route
+source flow/corners.tcl
+
+# SLVT swaps chosen on the extracted layout
+set db [ord::get_db]
+set swaps [split [string trim [read [open $flow_dir/slvt.txt]]] \n]
+foreach swap $swaps {
+  lassign $swap name master
+  [$block findInst $name] swapMaster [$db findMaster $master]
+}
+puts "final: [llength $swaps] cells swapped to SLVT"
+
+# Filler without decap, since decap cells placed after routing can touch the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+write_db $flow_dir/final.odb
+
+# The keep-out's routing obstructions stay in the database and are left out of the DEF for the GDS.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $flow_dir/final.def
+write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $flow_dir/final.v
