@@ -10,8 +10,8 @@ foreach swap $swaps {
 }
 puts "final: [llength $swaps] cells swapped to SLVT"
 
-# Filler without decap, since decap cells placed after routing can touch the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Filler without decap, since decap cells placed after routing can touch the wires. SLVT and RVT cells take filler of their own flavour.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 write_db $flow_dir/final.odb
@@ -21,4 +21,4 @@ foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 write_def $flow_dir/final.def
-write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $flow_dir/final.v
+write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $flow_dir/final.v
