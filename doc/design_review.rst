@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Rows DR
-are the first review, rows R2 the second, which added cases to design in, and rows S the faults found while the
-specification was written. Every fix is in *Mercedario-BPU design specification* and *Mercedario-BPU ports and
+are the first review, rows R2 the second, which added cases to design in, rows S the faults found while the
+specification was written, and rows T the faults that the testbench and the first layout runs found in the design. Every fix is in *Mercedario-BPU design specification* and *Mercedario-BPU ports and
 registers*. The last column names what covers each case, not a result.
 
 .. list-table::
@@ -187,3 +187,24 @@ registers*. The last column names what covers each case, not a result.
      - minor
      - The field is 14+2N bits wide.
      - ``+test=bist``
+   * - T-1
+     - Two calls in slots 4 and 5 of one line share a BTB word, so one of them always arrives through a redirect. The
+       redirect pushed a return-stack entry without its return address, so the function's return went to a stale
+       address (33 mispredicted returns after warm-up).
+     - moderate
+     - The queue reads the redirected entry's fetch copy in the flush cycle, and the return address is written into
+       the pushed entry one cycle later, with a bypass to the stack top for the first block of the new path.
+     - ``+test=callsites``
+   * - T-2
+     - A new BIST start cleared ``BIST_CYCLES`` while the run was still busy, so a read between start and done
+       returned 0 instead of the last completed run's length.
+     - minor
+     - The result registers change only when done is set.
+     - ``+test=bist_twice``
+   * - T-3
+     - The FTQ fetch-copy read address depended on the enqueue of the same cycle, which follows the TAGE decision in
+       P2. Placed timing at SS missed by 91 ps on the read address pins.
+     - serious
+     - The read address follows registered pointers only, the bypass is chosen at the output registers, and the
+       retire copy is written from registers one cycle after enqueue.
+     - placed timing in runs/

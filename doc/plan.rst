@@ -621,6 +621,14 @@ Macros take 8 x 702.2 + 2 x 702.2 + 8 x 375.1 + 4 x 234.1 = 10,959 um2. The cell
 (6,500 + 10,959) / 0.53 = 32,942 um2, and with a width twice the height, H = sqrt(32,942 / 2) = 128.3 um and
 W = 256.7 um, about 257 x 128 um after snapping to the row and site grid.
 
+The synthesis at RTL freeze gave 45,791 cells with 5,545 um2 of cell area (by LEF) beside the macros. At 53% that is
+H = sqrt((5,545 + 10,959) / 0.53 / 2) = 124.8 um, rounded up to the 2.16 um step of rows and tracks: the core is
+fixed at 250.56 x 125.28 um (52.6% starting utilization) and the die, with a 2.16 um margin, at 254.88 x 129.6 um.
+The keep-out's lower-left corner scales to (110.16, 92.07) in core coordinates. The cell count is below the estimate
+because the tagged-table, BTB, two-ahead, queue and BIST logic came out far smaller than planned, while the history,
+return stack and update units came out larger (runs/01-first-placement.rst). With
+22 macros fixed by the specification, NUM_TAGGED_TABLES stays at 4.
+
 IR drop
 ~~~~~~~
 

@@ -13,12 +13,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
-set height [expr {sqrt(($cell_area + $macro_area) / $utilization / 2.0)}]
-
-# rows are 0.27 um and M4 tracks 0.048 um, so the height steps by 2.16 um and the width (0.054 um sites, 0.048 um
-# M5 tracks) stays on grid at twice that
-set height [expr {ceil($height / 2.16) * 2.16}]
+# The outline was sized at RTL freeze from 53% starting utilization of the synthesized cells and macros (5,545 um2
+# and 10,959 um2), and is fixed since. Rows are 0.27 um and M4 tracks 0.048 um, so the height steps by 2.16 um and the
+# width (0.054 um sites, 0.048 um M5 tracks) stays on grid at twice that.
+set height 125.28
 set width [expr {2.0 * $height}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / $width / $height}]]

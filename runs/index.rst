@@ -1,0 +1,57 @@
+Runs
+====
+
+Every run that decided something, in order. WNS and TNS are setup at SS 0.63 V 100 C in func, hold is the worst of
+SS and FF. Figures that rest on the SRAM macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC markers
+     - Area
+   * - 01-first-placement
+     - c96283a
+     - detailed placement, ideal clocks
+     - -119.4
+     - -5,755
+     - not timed
+     - not run
+     - not run
+     - 16,594 um2 cells and macros (55%)
+   * - 01, second placement
+     - 7829eec
+     - detailed placement, ideal clocks
+     - -91.1
+     - -827
+     - not timed
+     - not run
+     - not run
+     - 16,594 um2 (55%)
+   * - 02-ftq-read-address
+     - 9e297c1
+     - detailed placement, ideal clocks
+     - 0
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 17,280 um2 (55%)
+   * - 03-first-signoff
+     - 9e297c1
+     - routed, GDS, full sign-off
+     - +11.8
+     - 0
+     - -5.8
+     - 0
+     - 1 router, 74,377 deck
+     - 6,926 um2 cells, 10,959 um2 macros, core 31,390 um2
+
+The layout picture of run 03 is layout.png (placement of run 03 in placed.png), and its sign-off figures are in
+signoff.csv.

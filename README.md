@@ -1,0 +1,68 @@
+# Mercedario-BPU
+
+Mercedario-BPU is the decoupled branch predictor and fetch-target queue of one application core: a flat ASAP7 block
+at 800 MHz with 22 SRAM macros, memory BIST over an AHB-Lite slave, and full scan. Each cycle it looks up one
+64-byte fetch block in an eight-bank BTB and a two-ahead table, so it can enqueue two blocks per cycle, and four
+tagged tables (TAGE) confirm or override the prediction one cycle later. A 128-entry queue in four register files
+hands two blocks per cycle to fetch and keeps a retire copy for training.
+
+![placed and routed layout](runs/layout.png)
+
+The specification is doc/plan.rst, the ports and registers doc/interface.rst, the review table
+doc/design_review.rst, the integration notes doc/integration.rst and the scan chains doc/scan_chains.rst.
+
+## Targets
+
+The block is **not signed off**. The last full run (runs/03-first-signoff.rst, RTL of commit 9e297c1, flow of
+commit 6f80980) ended in SIGNOFF FAIL on hold by 5.8 ps, static IR drop on VDD, the power grid's via rules and one
+supply short. Every miss is listed with its figure in signoff/pending. The figures of timing and power rest on the
+SRAM macros' typical-only views and are estimates.
+
+| Target (specification) | Limit | Measured | Source | State |
+| --- | --- | --- | --- | --- |
+| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +11.8 ps (func, bist, shift) | run 03, sign-off | met |
+| Hold at SS and FF, every mode | slack at least 0 | -2.9 ps at SS, -5.8 ps at FF on 2 to 4 scan-input endpoints | run 03, sign-off | open |
+| Next-block loop in one cycle | one cycle at 800 MHz | met within the +11.8 ps worst setup slack (+87 ps placed, ideal clocks) | runs 02 and 03 | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload | met |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist | met |
+| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | make scan-chains on build/flow/final.odb | met |
+| SLVT share | at most 35% of cells | 0.5% (270 cells) | run 03 | met |
+| Static IR drop per rail | at most 3% | VDD 6.29% (44 mV), VSS within the limit | run 03, sign-off ir | open |
+| DRC and LVS | no error beyond a stock block's | 74,377 deck markers in the M6 to M9 grid stacks, one VDD to VSS short | run 03, sign-off | open |
+| Outline | twice as wide as tall, 53% start | core 250.56 x 125.28 um, 52.6% | flow/floorplan.tcl | met |
+
+RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
+22 macros (10,959 um2), which fixed the core at 250.56 x 125.28 um and the die at 254.88 x 129.6 um. An RTL change
+after freeze needs a reason from a report, a review or a failing test, recorded in runs/.
+
+## Building and testing
+
+The project needs the installed tools: OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout,
+OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, and `signoff`, the sign-off command, which judges
+every check and prints the verdict. Only SIGNOFF PASS counts as signed off.
+
+| Command | What it does |
+| --- | --- |
+| `bash .ci/run` | the test command: `make ci` |
+| `make ci` | `signoff` lock, design, bench, coverage and mutants; the flow through global placement with its gate; `signoff --early` on the placed database; the floorplan and scan check and its bad-input run |
+| `make flow` | synthesis, floorplan, grid, taps, scan, placement, chains, repair, clock tree, routing, GDS in build/flow |
+| `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, SLVT share, chains, routed floorplan |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/bpu.toml` and the own checks |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views |
+
+build/ is not committed. Each flow stage saves a database and reruns only when the checksums of its inputs change.
+
+## Layout of the repository
+
+| Folder | Content |
+| --- | --- |
+| rtl/ | the RTL, one module per file |
+| tb/, model/ | the testbench, the macro simulation models and the port-level reference model |
+| constraints/ | the SDC of the modes func, bist and shift |
+| flow/ | synthesis settings and the Tcl stages of the flow |
+| scripts/ | the project's own checks and the scan-chain document generator |
+| tests/cases/ | bad inputs that each own check must reject |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| runs/ | the table of runs, the run records, report excerpts and the layout picture |
+| doc/ | specification, interface, review table, integration notes, scan chains |
