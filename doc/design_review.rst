@@ -126,7 +126,7 @@ registers*. The last column names what covers each case, not a result.
      - In shift, the BIST controller flops carry scan data onto the macro write enables and corrupt the macros.
      - moderate
      - Wrapper select is ``bist_busy | test_mode``, and BIST write enables are low while ``scan_en`` is high.
-     - scan shift simulation, floorplan check in CI (chains)
+     - no test yet: the scan shift simulation shifts every chain but does not watch the macro write enables
    * - R2-5
      - After a grant the macros return the update's word, and P1 predicts from the wrong entry.
      - serious

@@ -32,6 +32,10 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  # filler only occupies what the cells leave free
+  if {[$master isFiller]} {
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
