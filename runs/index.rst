@@ -52,6 +52,15 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 1 router, 74,377 deck
      - 6,926 um2 cells, 10,959 um2 macros, core 31,390 um2
+   * - 04-hold-eco-attempt
+     - be5e8fa
+     - ECO stopped in detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 768,432 at 30% of the first pass
+     - as run 03
 
 The layout picture of run 03 is layout.png (placement of run 03 in placed.png), and its sign-off figures are in
 signoff.csv.
