@@ -72,3 +72,25 @@ Diagnosis of what failed:
 SLVT: 270 cells (0.5%), all from repair's flavour swaps. The vt stage found no cell within 2 ps of failing setup.
 Power: 120.9 mW at SS with the workload run's activity, of which 111 mW is the macros. Every item that failed is
 listed in signoff/pending.
+
+The project's own checks on build/flow/final.odb (make own-checks) passed after the floorplan check learned to leave
+filler out of the placed utilization (it had read 88.1% with filler, 57.5% without):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - scan shift through every chain (netlist of the final database, Verilator)
+     - all twelve chains shift their pattern after exactly their length, 831 cycles
+   * - four-state reset (RTL, Icarus)
+     - no control output unknown after reset
+   * - SLVT share
+     - 0.5% (limit 35%)
+   * - scan chains
+     - 12 chains, 530 to 531 elements, 0.19% apart, one lockup latch, no chain ending on a synchronizer's first stage
+   * - routed floorplan
+     - every figure on target, no signal net below M6 in the keep-out
+
+Each check's bad-input target (make own-checks-bad) failed as expected on the same database.
+
