@@ -193,6 +193,8 @@ scan-shift-bad:
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
 	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/scan_enable_cut.odb $(OWN_OPENROAD) tests/cases/scan_enable_cut.tcl
 	$(call fails,scripts/scan_shift.sh $(OWN_DIR)/bad/scan_enable_cut.odb $(OWN_DIR)/bad/scan_shift,$(OWN_DIR)/bad/scan_shift.log,chain 5: pattern never seen)
+	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/write_enable_on_scan_flop.odb $(OWN_OPENROAD) tests/cases/write_enable_on_scan_flop.tcl
+	$(call fails,scripts/scan_shift.sh $(OWN_DIR)/bad/write_enable_on_scan_flop.odb $(OWN_DIR)/bad/scan_shift_write_enable,$(OWN_DIR)/bad/scan_shift_write_enable.log,macro u_ftq.u_fetch_even.u_mem pin wen_in is)
 
 # four-state RTL simulation from both resets with idle inputs
 reset-x:

@@ -10,7 +10,7 @@ mkdir -p "$out"
 # which only the bench reads, is dropped.
 sed 's/bpu_tb_pkg::dirty_words++;/;/' tb/fakeram_256x64.v > "$out/fakeram_256x64.v"
 
-iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb tb/bpu_tb_pkg.sv "$out/fakeram_256x64.v" \
+iverilog -g2012 -I scripts -o "$out/reset_x.vvp" -s reset_x_tb tb/bpu_tb_pkg.sv "$out/fakeram_256x64.v" \
   tb/fakeram7_256x34.v tb/fakeregfile_64x64.v "$rtl"/*.v scripts/reset_x_tb.sv
 status=0
 timeout 60 vvp -n "$out/reset_x.vvp" > "$out/sim.log" 2>&1 || status=$?

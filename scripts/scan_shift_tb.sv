@@ -10,6 +10,7 @@ module scan_shift_tb;
   logic clock = 1'b0;
   always #5 clock = ~clock;
 
+  logic        scan_en = 1'b1;
   logic [11:0] scan_in = '0;
   wire  [11:0] scan_out;
 
@@ -20,41 +21,13 @@ module scan_shift_tb;
     .rst_n               (1'b1),
     .hresetn             (1'b1),
     .test_mode           (1'b1),
-    .scan_en             (1'b1),
+    .scan_en             (scan_en),
     .scan_in             (scan_in),
     .scan_out            (scan_out),
     .fetch0_ready        (1'b0),
     .fetch1_ready        (1'b0),
-    .dec_redirect_valid  (1'b0),
-    .dec_redirect_qidx   (7'd0),
-    .dec_redirect_slot   (4'd0),
-    .dec_redirect_kind   (2'd0),
-    .dec_redirect_target (48'd0),
-    .exe_redirect_valid  (1'b0),
-    .exe_redirect_qidx   (7'd0),
-    .exe_redirect_slot   (4'd0),
-    .exe_redirect_kind   (2'd0),
-    .exe_redirect_taken  (1'b0),
-    .exe_redirect_target (48'd0),
-    .ret0_valid          (1'b0),
-    .ret0_qidx           (7'd0),
-    .ret0_branch_mask    (16'd0),
-    .ret0_taken_mask     (16'd0),
-    .ret0_kind           (2'd0),
-    .ret0_target         (48'd0),
-    .ret1_valid          (1'b0),
-    .ret1_qidx           (7'd0),
-    .ret1_branch_mask    (16'd0),
-    .ret1_taken_mask     (16'd0),
-    .ret1_kind           (2'd0),
-    .ret1_target         (48'd0),
-    .hsel                (1'b0),
-    .haddr               (12'd0),
-    .htrans              (2'd0),
-    .hwrite              (1'b0),
     .hsize               (3'd0),
-    .hwdata              (32'd0),
-    .hready              (1'b1),
+    `include "bpu_idle_inputs.svh"
     .fetch0_valid        (),
     .fetch0_addr         (),
     .fetch0_slots        (),
@@ -67,6 +40,27 @@ module scan_shift_tb;
     .hrdata              (),
     .hresp               ()
   );
+
+  `include "macros.svh"
+
+  // macro write enables at every rising edge in shift
+  int shift_edges = 0;
+  int write_edges [MACROS];
+
+  always @(posedge clock) begin
+    if (scan_en) begin
+      shift_edges++;
+      for (int m = 0; m < MACROS; m++) begin
+        if (macro_write_enable[m] !== 1'b0) begin
+          if (write_edges[m] == 0) begin
+            $display("scan_shift: macro %s pin %s is %b at %0.0f ns with scan_en high", MACRO_NAME[m], MACRO_PIN[m],
+                     macro_write_enable[m], $realtime);
+          end
+          write_edges[m]++;
+        end
+      end
+    end
+  end
 
   bit pattern [12][CYCLES];
   bit seen [12][CYCLES];
@@ -95,6 +89,7 @@ module scan_shift_tb;
   // drive and sample at the falling edge, so every rising edge shifts one bit
   initial begin
     int misses = 0;
+    int asserted = 0;
     int unsigned state = 32'h2545f491;
     for (int chain = 0; chain < 12; chain++) begin
       for (int t = 0; t < CYCLES; t++) begin
@@ -128,8 +123,24 @@ module scan_shift_tb;
         misses++;
       end
     end
+
+    for (int m = 0; m < MACROS; m++) begin
+      if (write_edges[m] > 0) begin
+        $display("scan_shift: macro %s pin %s asserted at %0d of %0d rising edges in shift", MACRO_NAME[m],
+                 MACRO_PIN[m], write_edges[m], shift_edges);
+        asserted++;
+      end
+    end
+    $display("scan_shift: macro write enables during shift: %0d of %0d macros asserted", asserted, MACROS);
+
     if (misses > 0) begin
       $fatal(1, "scan_shift: %0d of 12 chains do not shift", misses);
+    end
+    if (shift_edges == 0) begin
+      $fatal(1, "scan_shift: no rising edge with scan_en high, so no write enable was watched");
+    end
+    if (asserted > 0) begin
+      $fatal(1, "scan_shift: %0d of %0d macros can write while scan_en is high", asserted, MACROS);
     end
     $display("scan_shift: every chain shifts its pattern after its length, %0d cycles", CYCLES);
     $finish;
