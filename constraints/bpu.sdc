@@ -91,6 +91,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 375 $test_out
 }
 
+# The scan inputs reach the first flop of their chain through the port buffer alone, and hold on those paths came out
+# 16 ps worse after detailed routing than at global route. The flow repairs them against an input 25 ps earlier than
+# the sign-off modes state.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -min -25 [get_ports scan_in*]
+}
+
 # The flow mode times the scan enable, which the sign-off modes hold by case analysis, and it only has to
 # settle within one shift period, eight core cycles.
 if {$mode eq "flow"} {

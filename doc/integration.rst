@@ -62,7 +62,7 @@ least 8 ``clk`` and 4 ``hclk`` cycles. Every crossing between the two clocks is 
 Power
 -----
 
-``VDD`` and ``VSS`` are the M9 straps (1.6 um wide at a 10.8 um pitch, alternating). The chip's bumps are expected on a
+``VDD`` and ``VSS`` are the M9 straps (1.6 um wide, alternating, each rail at a 5.4 um pitch). The chip's bumps are expected on a
 50 um grid of each rail, directly on those straps, and the block's static IR figure is computed with sources at
 those points, so it includes the spreading in the block's own M8 and M9. The chip's grid above the block adds its
 own drop, and the two must share the 3% of the supply between them. The SRAM power assumptions, which are

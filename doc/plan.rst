@@ -452,8 +452,9 @@ North row
 Keep-out
   20 x 20 um for the core's supply-droop detector, lower-left corner at (113, 94), in the northern half and west of
   center, between the two groups. It carries a hard placement blockage (no cells, no macros) and routing blockages
-  on M1 to M5. The power grid below M6 is cut at its edges, and M6 and M7 signals and M6, M8 and M9 straps may cross
-  it.
+  on M1 to M5. The power grid below M6 is cut at its edges, and M6 and M7 signals and the M6 to M9 straps may cross it.
+  Cells keep 0.54 um from its west and east sides, so that no pin wire comes closer to the routing blockage than the M2
+  spacing rule allows.
 
 South row
   The 2N tagged-table macros stand along the south edge west of center as mirrored pairs (MY and R0) whose channels
@@ -490,9 +491,41 @@ Signals route on M1 to M7, and M8 and M9 carry only power.
 Power grid
 ----------
 
-The grid has M1 and M2 followpins on every row, M5 and M6 straps, and M8 and M9 straps. The M9 straps are the block's
-supply pins for ``VDD`` and ``VSS``. Macros join the grid from their M4 supply pins through M5. The grid below M6 is
-cut around the keep-out. The IR analysis feeds each rail at the chip's bump sites, taken as points on that rail's M9
+The grid has M1 and M2 followpins on every row and straps on M5 to M9, each layer joined to the next by via arrays.
+The M9 straps are the block's supply pins for ``VDD`` and ``VSS``. Macros join the grid from their M4 supply pins
+through M5. The grid below M6 is cut around the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each rail (um)
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.544
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+
+The M6 and M7 straps take about a quarter of those layers' tracks. They are that wide because the FTQ corner on the
+east edge draws the most macro power and lies furthest from a ``VDD`` bump. Vias between M6 and M9 use each cut
+layer's own pitch, since the default arrays break the cut spacing rules. The IR analysis feeds each rail at the chip's bump sites, taken as points on that rail's M9
 straps on a 50 um grid, so its figure includes the spreading in the block's own M8 and M9.
 
 The SRAM power assumptions are 3.0 mW per 256x64 macro, 2.0 mW per 256x34 and 1.5 mW per 64x64, which are estimates.

@@ -103,10 +103,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew
-report_tns
-report_wns
-report_worst_slack -min
-report_design_area
+report_stage
 global_connect
 write_db $flow_dir/cts.odb

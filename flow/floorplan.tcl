@@ -35,11 +35,15 @@ set keepout_y [expr {round(94.0 * $height / 128.0 / 0.27) * 0.27}]
 set keepout_box [list [expr {$margin + $keepout_x}] [expr {$margin + $keepout_y}] \
   [expr {$margin + $keepout_x + $keepout_size}] [expr {$margin + $keepout_y + $keepout_size}]]
 lassign [lmap value $keepout_box {expr {round($value * $dbu)}}] x1 y1 x2 y2
-odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x1 $y1 $x2 $y2
 }
 puts [format "keep-out: %.3f %.3f %.3f %.3f" {*}$keepout_box]
+
+# Cells keep ten sites from the keep-out's west and east sides. A cell that abutted the routing blockage had its pin
+# wire closer to it than the M2 spacing rule allows.
+set clearance [expr {round(0.54 * $dbu)}]
+odb::dbBlockage_create $block [expr {$x1 - $clearance}] $y1 [expr {$x2 + $clearance}] $y2
 
 # Rows are split at the keep-out, because the tap inserter does not see placement blockages. The rows that only
 # touch it are split too, since their shared rail is cut with the grid below M6.
@@ -54,8 +58,8 @@ foreach row [$block getRows] {
   set start [lindex [$row getOrigin] 0]
   set end [expr {$start + [$row getSiteCount] * $step}]
   odb::dbRow_destroy $row
-  set left [expr {($x1 - $start) / $step}]
-  set right_x [expr {$start + int(ceil(double($x2 - $start) / $step)) * $step}]
+  set left [expr {($x1 - $clearance - $start) / $step}]
+  set right_x [expr {$start + int(ceil(double($x2 + $clearance - $start) / $step)) * $step}]
   odb::dbRow_create $block ${name}_west $site $start $row_y $orient HORIZONTAL $left $step
   odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL [expr {($end - $right_x) / $step}] $step
 }

@@ -24,10 +24,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_final.rpt
 
 estimate_parasitics -global_routing
-report_clock_skew
-report_tns
-report_wns
-report_worst_slack -min
-report_design_area
+report_stage
 global_connect
 write_db $flow_dir/grt.odb

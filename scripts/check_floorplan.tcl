@@ -61,16 +61,31 @@ if {[file exists $synth_path]} {
   figure "utilization, synthesized (%)" "no synthesized database" "51 to 53" 0
 }
 
-# keep-out: one hard placement blockage, routing blockages on M1 to M5 only, nothing placed in it
+# keep-out: the M1 routing blockage, covered by one hard placement blockage, routing blockages on M1 to M5 only,
+# nothing placed in it
 set keepouts {}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    lappend keepouts [$blockage getBBox]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M1"} {
+    lappend keepouts $box
   }
 }
-figure "keep-out blockages" [llength $keepouts] "one hard" [expr {[llength $keepouts] == 1}]
+figure "keep-out routing blockages on M1" [llength $keepouts] "one" [expr {[llength $keepouts] == 1}]
 set keepout [lindex $keepouts 0]
 if {$keepout ne ""} {
+  set covered 0
+  set placement 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    incr placement
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin] && [$box xMax] >= [$keepout xMax] &&
+        [$box yMax] >= [$keepout yMax]} {
+      incr covered
+    }
+  }
+  figure "hard placement blockages covering it" "$covered of $placement" "one of one" \
+    [expr {$covered == 1 && $placement == 1}]
   lassign [box_um $keepout] x1 y1 x2 y2
   set plan_x [expr {$core_x + 113.0 * $width / 257.0}]
   set plan_y [expr {$core_y + 94.0 * $height / 128.0}]

@@ -2,10 +2,14 @@ include = "signoff/bpu.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's folder, another one for a trial database
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # Scan flops replace the flops after synthesis, and the chains, their lockup latch and the scan outputs are wired
 # after global placement.
@@ -18,14 +22,14 @@ reason = "scan flops, chains and the lockup latch are inserted in the layout flo
 # Bump sites on a 50 um grid for each rail, the two rails 25 um apart, each site on the nearest strap of its rail.
 [power]
 sources.VDD = [
-  ["M9", 19.36, 14.80], ["M9", 62.56, 14.80], ["M9", 116.56, 14.80], ["M9", 159.76, 14.80], ["M9", 213.76, 14.80],
-  ["M9", 19.36, 64.80], ["M9", 62.56, 64.80], ["M9", 116.56, 64.80], ["M9", 159.76, 64.80], ["M9", 213.76, 64.80],
-  ["M9", 19.36, 114.80], ["M9", 62.56, 114.80], ["M9", 116.56, 114.80], ["M9", 159.76, 114.80], ["M9", 213.76, 114.80]
+  ["M9", 16.66, 14.80], ["M9", 65.26, 14.80], ["M9", 113.86, 14.80], ["M9", 162.46, 14.80], ["M9", 216.46, 14.80],
+  ["M9", 16.66, 64.80], ["M9", 65.26, 64.80], ["M9", 113.86, 64.80], ["M9", 162.46, 64.80], ["M9", 216.46, 64.80],
+  ["M9", 16.66, 114.80], ["M9", 65.26, 114.80], ["M9", 113.86, 114.80], ["M9", 162.46, 114.80], ["M9", 216.46, 114.80]
 ]
 sources.VSS = [
-  ["M9", 35.56, 14.80], ["M9", 89.56, 14.80], ["M9", 143.56, 14.80], ["M9", 186.76, 14.80], ["M9", 240.76, 14.80],
-  ["M9", 35.56, 64.80], ["M9", 89.56, 64.80], ["M9", 143.56, 64.80], ["M9", 186.76, 64.80], ["M9", 240.76, 64.80],
-  ["M9", 35.56, 114.80], ["M9", 89.56, 114.80], ["M9", 143.56, 114.80], ["M9", 186.76, 114.80], ["M9", 240.76, 114.80]
+  ["M9", 40.96, 14.80], ["M9", 89.56, 14.80], ["M9", 138.16, 14.80], ["M9", 192.16, 14.80], ["M9", 240.76, 14.80],
+  ["M9", 40.96, 64.80], ["M9", 89.56, 64.80], ["M9", 138.16, 64.80], ["M9", 192.16, 64.80], ["M9", 240.76, 64.80],
+  ["M9", 40.96, 114.80], ["M9", 89.56, 114.80], ["M9", 138.16, 114.80], ["M9", 192.16, 114.80], ["M9", 240.76, 114.80]
 ]
 
 [[mode]]
