@@ -443,7 +443,7 @@ Unmapped offsets respond OKAY, read 0 and ignore writes, as do writes to RO regi
 set, a write to ``CTRL`` or ``BIST_CTRL`` gets an ERROR. ``BIST_STATUS[3]`` is set two to three ``hclk``
 cycles after ``rst_n`` falls. The core side holds its reset state for seven ``clk`` cycles after ``rst_n`` rises, so
 that a reset pulse of a single ``clk`` cycle is still seen on the ``hclk`` side, and the bit clears two to three
-``hclk`` cycles after that, about five to eight ``hclk`` cycles after the release. ``BIST_FAIL``, ``BIST_CYCLES`` and ``BIST_STATUS[2]`` change only in the ``hclk`` cycle
+``hclk`` cycles after that, which is 5.5 to 6.5 ``hclk`` cycles after the release at the nominal clock periods. ``BIST_FAIL``, ``BIST_CYCLES`` and ``BIST_STATUS[2]`` change only in the ``hclk`` cycle
 in which ``BIST_STATUS[1]`` is set, so every read after done was seen returns that run's results.
 
 BIST run

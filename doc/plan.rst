@@ -291,8 +291,9 @@ update buffer. When the buffer is full a further update is dropped; the entry is
 affects prediction quality and the retire port has no ready.
 
 The banks are single-port, so an update takes the macros from the prediction. A grant (``upd_go``) is decided from
-the update unit's registers only, in two cases: while P1 cannot advance because the queue has fewer than two free
-entries, and once each time the buffer passes its high-water mark. No grant is issued while a flush is in progress.
+the update unit's registers only, in three cases: while P1 cannot advance because the queue has fewer than two free
+entries, while the buffer holds more than four updates (its high-water mark), and when the oldest update has waited
+63 cycles, so that a lone update is not left waiting. No grant is issued while a flush is in progress.
 A grant in cycle c has this timing:
 
 .. list-table::

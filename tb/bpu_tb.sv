@@ -175,6 +175,7 @@ module bpu_tb;
     logic [1:0] kind;
     logic [47:0] target;
     longint ready;
+    bit before_younger;
   } retire_t;
 
   fetched_t fetch_queue[$];
@@ -197,6 +198,7 @@ module bpu_tb;
   int spurious_decode_percent = 0;
   bit cold_expected = 1'b0;
   bit retire_in_pairs = 1'b0;
+  int younger_index = -1;
   int double_percent = 0;
   bit second_pending = 1'b0;
   int second_qidx = 0;
@@ -206,6 +208,7 @@ module bpu_tb;
   logic [47:0] second_target = '0;
   longint doubles = 0;
   int core_reset_cycles = 0;
+  realtime release_ns = 0;
   bit restart_request = 1'b0;
   bit restart_on_release = 1'b0;
   bit junk_inputs = 1'b0;
@@ -551,6 +554,8 @@ module bpu_tb;
         record.kind = result.kind;
         record.target = result.target;
         record.ready = cycle + retire_delay + bench_random.below(retire_delay_high - retire_delay + 1);
+        record.before_younger = younger_index >= 0 && result.next_index / 16 == younger_index / 16 &&
+                                result.next_index <= younger_index;
         retire_queue.push_back(record);
       end
       if (miss && cycle >= warmup_end) begin
@@ -670,10 +675,13 @@ module bpu_tb;
 
   task automatic retire();
     if (retire_in_pairs && (retire_queue.size() < 2 || retire_queue[1].ready > cycle)) return;
+    // the block before the one holding younger_index retires on ret0 beside it, so that block is on ret1
+    if (retire_queue.size() > 0 && retire_queue[0].before_younger && (retire_queue.size() < 2 || retire_queue[1].ready > cycle)) return;
     for (int port = 0; port < 2; port++) begin
       retire_t record;
       if (retire_queue.size() == 0 || retire_queue[0].ready > cycle) break;
       if (retire_percent < 100 && !bench_random.chance(retire_percent)) break;
+      if (port == 1 && retire_queue[0].before_younger) break;
       record = retire_queue.pop_front();
       retired++;
       cold_expected = 1'b0;
@@ -743,10 +751,12 @@ module bpu_tb;
       end
     end else if (rst_n == 1'b0 && restart_on_release) begin
       rst_n <= 1'b1;
+      release_ns = $realtime;
       restart_on_release = 1'b0;
       restart_request = 1'b1;
     end else if (rst_n == 1'b0) begin
       rst_n <= 1'b1;
+      release_ns = $realtime;
     end else if (junk_inputs) begin
       drive_junk();
     end
@@ -1133,6 +1143,52 @@ module bpu_tb;
     register_cycles = int'(data);
   endtask
 
+  // Back-to-back reads of BIST_STATUS across a core reset, one data phase at every hclk edge. The
+  // core side holds its reset state for seven clk cycles after rst_n rises and the synchronizer adds
+  // two to three hclk cycles, so bit 3 reads clear 5.5 to 6.5 hclk periods after the release, and
+  // the check allows one sampling period beyond that.
+  task automatic watch_core_reset(int edges);
+    realtime hclk_ns;
+    realtime first_clear;
+    bit seen_set;
+    hclk_ns = 2.0 * period_ns;
+    first_clear = 0;
+    seen_set = 1'b0;
+    wait (!ahb_busy);
+    ahb_busy = 1'b1;
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = REG_BIST_STATUS;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    @(posedge hclk);
+    repeat (edges) begin
+      @(posedge hclk);
+      if (hrdata[STATUS_CORE_RESET]) seen_set = 1'b1;
+      if (seen_set && !hrdata[STATUS_CORE_RESET] && first_clear == 0) first_clear = $realtime;
+    end
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    @(posedge hclk);
+    ahb_busy = 1'b0;
+    if (!seen_set || first_clear == 0 || first_clear < release_ns) begin
+      fail("BIST_STATUS core reset bit not seen set and then clear across a core reset");
+    end else begin
+      note($sformatf("BIST_STATUS core reset bit first read clear %0.2f hclk periods after the release",
+                     (first_clear - release_ns) / hclk_ns));
+      if (first_clear < release_ns + 7.0 * period_ns + 2.0 * hclk_ns) begin
+        fail($sformatf("BIST_STATUS core reset bit read clear %0.2f hclk periods after the release",
+                       (first_clear - release_ns) / hclk_ns));
+      end
+      if (first_clear > release_ns + 8.0 * hclk_ns) begin
+        fail($sformatf("BIST_STATUS core reset bit still set %0.2f hclk periods after the release",
+                       (first_clear - release_ns) / hclk_ns));
+      end
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     start_program(random_program(seed));
@@ -1211,6 +1267,13 @@ module bpu_tb;
     restart();
     wait_cycles(400);
     core_reset_alone(CORE_RESET_MIN);
+    wait_cycles(400);
+
+    // the core reset state across a release, read at every hclk edge
+    fork
+      core_reset_alone(CORE_RESET_MIN);
+      watch_core_reset(48);
+    join
     wait_cycles(400);
     ahb_read(REG_BIST_STATUS, data);
     if (data != 0) fail($sformatf("BIST status %h after the resets", data));
@@ -1402,6 +1465,8 @@ module bpu_tb;
     note($sformatf("%0d blocks entered mid-line continued at the next line", midline_sequential));
     if (midline_sequential < 50) fail("too few mid-line entries followed by a sequential block");
     history_phase();
+    correlation_phase(788, 18, 4, 44, 3000, 5000, 1'b1);
+    correlation_phase(848, 90, 0, 130, 6000, 6000, 1'b0);
   endtask
 
   task automatic test_callsites();
@@ -1481,6 +1546,7 @@ module bpu_tb;
     wait_cycles(3000);
     if (code.executed_blocks < 1000) fail($sformatf("only %0d blocks executed through the aliased two-ahead entries", code.executed_blocks));
     ring_phase();
+    grant_phase();
     phantom_phase();
   endtask
 
@@ -1560,6 +1626,53 @@ module bpu_tb;
     if (pair_cycles != 1000) fail($sformatf("trained ring transferred a pair in only %0d of 1000 cycles", pair_cycles));
   endtask
 
+  // a ring of 80 jumps, with extra a new always-taken branch ahead of the jump at hop 40
+  function automatic program_model long_ring_program(longint unsigned seed, bit extra);
+    program_model program_code;
+    int labels[$];
+    program_code = new(seed);
+    for (int h = 0; h < 80; h++) labels.push_back(program_code.new_label());
+    for (int h = 0; h < 80; h++) begin
+      program_code.place(900 + h, 0);
+      program_code.mark(labels[h]);
+      if (extra && h == 40) begin
+        program_code.plain(5);
+        program_code.branch(KIND_COND, labels[h + 1], PATTERN_ALWAYS);
+      end
+      program_code.pad_to(9);
+      program_code.jump(labels[(h + 1) % 80]);
+    end
+    program_code.finish(labels[0]);
+    return program_code;
+  endfunction
+
+  // The new branch costs one execute redirect and queues the updates of that one block only. They
+  // wait far below the high-water mark while the queue has room, so no grant takes a P1 cycle and
+  // the trained ring transfers a block in every cycle of the 48 after the redirect.
+  task automatic grant_phase();
+    longint base;
+    ahb_write(REG_CTRL, 32'hD);
+    switch_program(long_ring_program(seed, 1'b0));
+    wait_cycles(2000);
+    single_cycles = 0;
+    single_counting = 1'b1;
+    wait_cycles(200);
+    single_counting = 1'b0;
+    if (single_cycles != 200) fail($sformatf("trained long ring transferred a block in only %0d of 200 cycles", single_cycles));
+
+    switch_program(long_ring_program(seed, 1'b1));
+    base = last_exe_port;
+    wait (last_exe_port != base);
+    while (cycle < last_exe_port + 4) @(negedge clk);
+    single_cycles = 0;
+    single_counting = 1'b1;
+    wait_cycles(48);
+    single_counting = 1'b0;
+    note($sformatf("%0d of 48 cycles transferred a block after the new branch was resolved", single_cycles));
+    if (single_cycles != 48) fail($sformatf("ring transferred a block in only %0d of the 48 cycles after one redirect", single_cycles));
+    ahb_write(REG_CTRL, CTRL_RESET);
+  endtask
+
   // stale btb entries of an aliased line, each cleared by the retire that finds no branch there
   int shadow_index = -1;
   int shadow_phantoms = 0;
@@ -1588,6 +1701,96 @@ module bpu_tb;
     ahb_write(REG_CTRL, CTRL_RESET);
     note($sformatf("alternating branch mispredicted %0d times after warm-up", coin_misses));
     if (coin_misses > 2) fail($sformatf("alternating branch mispredicted %0d times after warm-up", coin_misses));
+  endtask
+
+  // A conditional branch in slot 15 whose two paths rejoin at next after one more block each, so
+  // that its outcome is one history bit at a fixed age whichever way it was predicted.
+  function automatic int decision_block(program_model program_code, ref int line, input int label, int next,
+                                        int pattern_value, int period_value, longint unsigned bits_value);
+    int far;
+    int site;
+    far = program_code.new_label();
+    program_code.place(line, 2);
+    program_code.mark(label);
+    program_code.pad_to(15);
+    site = program_code.cursor;
+    program_code.branch(KIND_COND, far, pattern_value, period_value, bits_value);
+    program_code.plain(1);
+    program_code.jump(next);
+    program_code.place(line + 2, 5);
+    program_code.mark(far);
+    program_code.plain(1);
+    program_code.jump(next);
+    line += 3;
+    return site;
+  endfunction
+
+  function automatic void filler_block(program_model program_code, ref int line, input int label, int next);
+    program_code.place(line, 6);
+    program_code.mark(label);
+    program_code.plain(1);
+    program_code.jump(next);
+    line += 1;
+  endfunction
+
+  // Branch X repeats the exclusive or of branches Y1 and Y2 of the previous pass, which lie
+  // first_age and first_age + 8 blocks before it. Only a table whose history reaches both tells X's
+  // four cases apart, and the two bits fold onto one index bit, so the cases share two sets. Random
+  // branches after X reach only the longer tables, which then rarely see one history twice.
+  function automatic program_model correlation_program(longint unsigned seed, int first_line, int first_age, int noise,
+                                                       int iteration_blocks, output int watched);
+    program_model program_code;
+    longint unsigned first_bits;
+    longint unsigned second_bits;
+    longint unsigned both;
+    int labels[$];
+    int line;
+    int steps;
+    int lead;
+    program_code = new(seed);
+    first_bits = program_code.random.next();
+    second_bits = program_code.random.next();
+    both = first_bits ^ second_bits;
+    lead = iteration_blocks - first_age - 10 - 2 * noise;
+    steps = 1 + noise + lead + 1 + 6 + 1 + (first_age - 2);
+    for (int i = 0; i < steps; i++) labels.push_back(program_code.new_label());
+    line = first_line;
+
+    for (int i = 0; i < steps; i++) begin
+      int next;
+      next = i == steps - 1 ? labels[0] : labels[i + 1];
+      if (i == 0) begin
+        watched = decision_block(program_code, line, labels[i], next, PATTERN_PERIOD, 64, {both[62:0], both[63]});
+      end else if (i <= noise) begin
+        void'(decision_block(program_code, line, labels[i], next, PATTERN_RANDOM, 1, 0));
+      end else if (i == 1 + noise + lead) begin
+        void'(decision_block(program_code, line, labels[i], next, PATTERN_PERIOD, 64, second_bits));
+      end else if (i == 1 + noise + lead + 7) begin
+        void'(decision_block(program_code, line, labels[i], next, PATTERN_PERIOD, 64, first_bits));
+      end else begin
+        filler_block(program_code, line, labels[i], next);
+      end
+    end
+    program_code.finish(labels[0]);
+    return program_code;
+  endfunction
+
+  // a branch that only a longer history predicts, pairing off as in the history phase
+  task automatic correlation_phase(int first_line, int first_age, int noise, int iteration_blocks, int warmup, int measure,
+                                   bit on_younger);
+    int watched;
+    ahb_write(REG_CTRL, 32'hD);
+    switch_program(correlation_program(seed, first_line, first_age, noise, iteration_blocks, watched));
+    coin_index = watched;
+    if (on_younger) younger_index = watched;
+    coin_misses = 0;
+    warmup_end = cycle + warmup;
+    wait_cycles(warmup + measure);
+    younger_index = -1;
+    ahb_write(REG_CTRL, CTRL_RESET);
+    note($sformatf("branch correlated %0d blocks back mispredicted %0d times after warm-up, %0d runs", first_age,
+                   coin_misses, code.count[watched]));
+    if (coin_misses > 2) fail($sformatf("branch correlated %0d blocks back mispredicted %0d times after warm-up", first_age, coin_misses));
   endtask
 
   // watchdog
