@@ -62,5 +62,15 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 768,432 at 30% of the first pass
      - as run 03
 
-The layout picture of run 03 is layout.png (placement of run 03 in placed.png), and its sign-off figures are in
-signoff.csv.
+   * - 05-clean-rebuild
+     - dbaba31
+     - routed, GDS, full sign-off, from a clean checkout
+     - -0.33
+     - -0.33
+     - +3.1
+     - 0
+     - 0 router, 0 deck
+     - 6,944 um2 cells, 10,959 um2 macros, core 31,390 um2
+
+The layout picture is run 05's (layout.png, its placement in placed.png). signoff.csv holds run 03's sign-off
+figures, which run 05 matched within the record check's 2%.

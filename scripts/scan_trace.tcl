@@ -42,11 +42,12 @@ proc clock_root {iterm} {
 }
 
 # Scan inputs, lockup latch inputs and scan outputs reached from a net through buffers and inverters, each with the
-# number of inverters on the way. A flop's output also feeds its function, so the search stops at depth 8.
+# number of inverters on the way. A flop's output also feeds its function, so the search stops at depth 24, which
+# leaves room for the hold buffers that repair strings after a scan input port.
 proc scan_loads {net} {
   set found {}
   set level [list [list $net 0]]
-  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+  for {set depth 0} {$depth < 24 && [llength $level]} {incr depth} {
     set next {}
     foreach item $level {
       lassign $item net inversions
