@@ -1,10 +1,16 @@
 set input route
 source flow/corners.tcl
 
-# Cells on setup paths within 2 ps of failing take the SLVT flavour of the same footprint. The layouts differ only
-# in the implant, so no wire changes. The swaps are written out and made on the routed database in the final
-# stage, because extraction drops the router's patches from the database that it reads.
+# Cells on setup paths within 10 ps of failing, and the drivers of nets whose slew comes within 6% of a pin's limit
+# at either corner, take the SLVT flavour of the same footprint. The layouts differ only in the implant, so no wire
+# changes. The swaps are written out and made on the routed database in the final stage, because extraction drops
+# the router's patches from the database that it reads. Both corners read the extracted SPEF, since extraction
+# annotates only the first.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/reports/vt.spef
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/reports/vt.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/bpu.sdc
 report_wns
@@ -13,24 +19,55 @@ report_worst_slack -min
 
 set db [ord::get_db]
 set swaps {}
+proc to_slvt {inst} {
+  global db swaps
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|ICG|DFF|DLL|TAP|FILL)} $master] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return 0
+  }
+  set fast [$db findMaster ${base}_ASAP7_75t_SL]
+  if {$fast eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $fast
+  lappend swaps [list [$inst getName] [$fast getName]]
+  return 1
+}
+
+# setup paths
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
-  foreach path_end [find_timing_paths -path_delay max -slack_max 2 -group_path_count 400 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max 10 -group_path_count 400 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [$iterm getObjectType] ne "dbITerm"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|ICG|DFF|DLL|TAP|FILL)} $master] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
-      set fast [$db findMaster ${base}_ASAP7_75t_SL]
-      if {$fast eq "NULL"} continue
-      $inst swapMaster $fast
-      lappend swaps [list [$inst getName] [$fast getName]]
-      incr changed
+      if {![string match *dbITerm $iterm]} continue
+      incr changed [to_slvt [$iterm getInst]]
     }
   }
   if {!$changed} break
 }
+
+# Slew within 6% of the cells' 320 ps limit. The design-wide limit is set in this session only, to list those pins.
+set_max_transition 300 [current_design]
+report_check_types -max_slew -violators > $flow_dir/reports/vt_slew.rpt
+set slew_drivers 0
+foreach line [split [read [open $flow_dir/reports/vt_slew.rpt]] \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} continue
+  # the driver, and the drivers of its inputs for a sharper input slew
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    incr slew_drivers [to_slvt [sta::sta_to_db_inst $cell]]
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      foreach upstream [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+        incr slew_drivers [to_slvt [sta::sta_to_db_inst [get_cells -of_objects $upstream]]]
+      }
+    }
+  }
+}
+puts "vt: $slew_drivers drivers to SLVT for slew"
+report_check_types -max_slew -violators
 report_wns
 report_tns
 report_worst_slack -min
