@@ -25,6 +25,13 @@ proc to_slvt {inst} {
   if {[regexp {^(SDF|ICG|DFF|DLL|TAP|FILL)} $master] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
     return 0
   }
+  # A timing path lists its clock buffers too. Those keep their flavour, or the skew that hold was repaired
+  # against would change.
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
   set fast [$db findMaster ${base}_ASAP7_75t_SL]
   if {$fast eq "NULL"} {
     return 0
