@@ -106,4 +106,4 @@ tracer's depth was raised to 24. On this run's final database the chain check th
 failed as it must. The four-state reset run, the SLVT share (0.6%) and the routed floorplan check passed in the run
 itself.
 
-The next stage is an ECO on the routed database for both misses (run 06).
+Run 06 takes up both misses on the routed database.

@@ -71,6 +71,15 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 0 router, 0 deck
      - 6,944 um2 cells, 10,959 um2 macros, core 31,390 um2
+   * - 06-vt-stage
+     - db09fd3
+     - routed, GDS, full sign-off, SIGNOFF OPEN (slew 0.04 ps over on one pin)
+     - +13.3
+     - 0
+     - +3.1
+     - 0
+     - 0 router, 0 deck
+     - as run 05, 394 cells SLVT
 
-The layout picture is run 05's (layout.png, its placement in placed.png). signoff.csv holds run 03's sign-off
-figures, which run 05 matched within the record check's 2%.
+The layout picture is run 05's (layout.png, its placement in placed.png), whose layout run 06 shares. signoff.csv
+holds run 03's sign-off figures, which runs 05 and 06 matched within the record check's 2%.

@@ -13,24 +13,25 @@ doc/design_review.rst, the integration notes doc/integration.rst and the scan ch
 
 ## Targets
 
-The block is **not signed off**. The last full run (runs/05-clean-rebuild.rst) rebuilt it with `make signoff` from
-a clean checkout of commit dbaba31 (RTL of the freeze, 9e297c1) and ended in SIGNOFF FAIL on two items: setup by
-0.33 ps on one endpoint at SS, and slew at FF by 3 ps on five loads of one net. Both are listed with their figures
-in signoff/pending. The figures of timing and power rest on the SRAM macros' typical-only views and are estimates.
+The block is **not signed off**. The last full run (runs/06-vt-stage.rst) was `make signoff` in a clean checkout,
+rebuilt from an empty build folder at commit dbaba31 (run 05) and carried on from the vt stage at commit db09fd3. It
+ended in SIGNOFF OPEN: 27 checks pass, and the one open item, listed with its figure in signoff/pending, is slew at
+FF on one pin, 320.04 ps against 320 ps. The figures of timing and power rest on the SRAM macros' typical-only views
+and are estimates.
 
 | Target (specification) | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | -0.33 ps (func, one endpoint), bist +21.0 ps, shift +946 ps | run 05, sign-off | open |
-| Hold at SS and FF, every mode | slack at least 0 | +3.1 ps (FF) | run 05, sign-off | met |
-| Slew, capacitance and fanout | the Liberty and SDC limits | 5 pins at up to 323.2 ps against 320 ps at FF, one net | run 05, sign-off | open |
-| Next-block loop in one cycle | one cycle at 800 MHz | every loop endpoint meets setup at SS (the one failing endpoint is a tagged-table address) | run 05, sign-off | met |
+| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +13.3 ps (func), bist +21.0 ps, shift +946 ps | run 06, sign-off | met |
+| Hold at SS and FF, every mode | slack at least 0 | +3.1 ps (FF) | run 06, sign-off | met |
+| Slew, capacitance and fanout | the Liberty and SDC limits | 1 pin at 320.04 ps against 320 ps at FF | run 06, sign-off | open |
+| Next-block loop in one cycle | one cycle at 800 MHz | met within the +13.3 ps worst setup slack | run 06, sign-off | met |
 | Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect | met |
 | Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload | met |
 | BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist | met |
-| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | make scan-chains on run 05's final database | met |
-| SLVT share | at most 35% of cells | 0.6% (324 cells) | run 05, make vt-share | met |
-| Static IR drop per rail | at most 3% | VDD 2.67% (18.7 mV), VSS within the limit | run 05, sign-off ir | met |
-| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 05, sign-off | met |
+| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | run 06, make scan-chains | met |
+| SLVT share | at most 35% of cells | 0.7% (394 cells) | run 06, make vt-share | met |
+| Static IR drop per rail | at most 3% | VDD 2.67% (18.7 mV), VSS within the limit | run 06, sign-off ir | met |
+| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 06, sign-off | met |
 | Outline | twice as wide as tall, 53% start | core 250.56 x 125.28 um, 52.6% | flow/floorplan.tcl | met |
 
 RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
