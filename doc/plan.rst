@@ -584,8 +584,10 @@ At SS, 0.63 V, 100 C, from the address register and bank clock pins back to the 
 
 The gates get about 687 ps, near 21 SLVT stages of about 33 ps. The path is tag compare (about 5 stages), bank hit
 and direction (1), first-taken select (5), target mux (3), two-ahead select (2), redirect mux (1), BIST mux (1) and
-address fanout (2), about 20 stages. The loop's cells are SLVT and the rest LVT. The loop at SLVT is estimated at
-about 730 ps with wire, leaving about 107 ps, against 875 ps at LVT, which would fail.
+address fanout (2), about 20 stages. The loop at SLVT is estimated at about 730 ps with wire, leaving about 107 ps,
+against 875 ps at LVT, which would fail. The estimate proved pessimistic. Synthesis maps for delay, and the routed
+loop meets the period with mostly LVT cells. Repair and the vt stage take SLVT only where a path needs it (394 cells in
+run 06).
 
 Enqueue rate
 ~~~~~~~~~~~~
