@@ -60,9 +60,9 @@ registers*. The last column names what covers each case, not a result.
      - The loop budget assumed 100 um of wire, no OCV, and a bank write select in the loop. Recomputed, 837 ps was
        left against 875 ps needed at LVT.
      - serious
-     - Budget redone with 250 um of wire and OCV. Loop cells are SLVT (about 730 ps), and bank writes are out of the
-       loop.
-     - placed timing in runs/
+     - Budget redone with 250 um of wire and OCV. Loop cells may be SLVT (about 730 ps), and bank writes are out of
+       the loop. The routed loop met the period with mostly LVT cells.
+     - placed timing in runs/, routed sign-off in run 06
    * - DR-8
      - Pairing after a return or an indirect branch used the block of whichever call site trained it last.
      - moderate
