@@ -80,6 +80,15 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 0 router, 0 deck
      - as run 05, 394 cells SLVT
+   * - 07-slew-margin
+     - 064d8b8 (not merged)
+     - routed, GDS, sign-off; slew at SS 7.3 ps over on six pins
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - not kept
 
 The layout picture is run 05's (layout.png, its placement in placed.png), whose layout run 06 shares. signoff.csv
 holds run 03's sign-off figures, which runs 05 and 06 matched within the record check's 2%.
