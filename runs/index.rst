@@ -83,9 +83,9 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
    * - 07-slew-margin
      - 064d8b8 (not merged)
      - routed, GDS, sign-off; slew at SS 7.3 ps over on six pins
-     - not read
-     - not read
-     - not read
+     - +12.3
+     - 0
+     - +3.7
      - 0
      - 0 router
      - not kept
