@@ -16,8 +16,9 @@ doc/design_review.rst, the integration notes doc/integration.rst and the scan ch
 The block is **not signed off**. The last full run (runs/06-vt-stage.rst) was `make signoff` in a clean checkout,
 rebuilt from an empty build folder at commit dbaba31 (run 05) and carried on from the vt stage at commit db09fd3. It
 ended in SIGNOFF OPEN: 27 checks pass, and the one open item, listed with its figure in signoff/pending, is slew at
-FF on one pin, 320.04 ps against 320 ps. The figures of timing and power rest on the SRAM macros' typical-only views
-and are estimates.
+FF on one pin, 320.04 ps against 320 ps. A rebuild with slew repaired 10% inside the limit before routing (run 07)
+moved the miss to SS on other pins and was not kept. The figures of timing and power rest on the SRAM macros'
+typical-only views and are estimates.
 
 | Target (specification) | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
