@@ -31,7 +31,7 @@ unchanged cell locked in legalization, and only the eight nets of the four new o
 on run 05's database. The incremental global route wrote guides for every net (519,497), and the detailed router
 took the whole block through its first pass again: 18 minutes for that pass, 931 markers at its end, at a rate
 that would have taken about as long as the first routing. It was stopped at 20% of the second pass, and no ECO
-stage was kept. The slew is instead repaired 10% inside the limit before routing (run 07).
+stage was kept. Run 07 tried a slew margin before routing instead.
 
 The second rebuild (make signoff in the same clone of commit db09fd3, from the vt stage on, 23 minutes) ended in
 SIGNOFF OPEN, the own checks passing::
