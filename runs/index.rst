@@ -80,6 +80,24 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 0 router, 0 deck
      - as run 05, 394 cells SLVT
+   * - 06, first rebuild (stopped)
+     - a9bf319
+     - sign-off slack read, clock buffers swapped to SLVT
+     - not read
+     - not read
+     - -8.1
+     - 0
+     - not read
+     - as run 05
+   * - 06, ECO with routing (stopped)
+     - not committed
+     - detailed routing of the ECO, 20% of its second pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 931 after the first pass
+     - not kept
    * - 07-slew-margin
      - 064d8b8 (not merged)
      - routed, GDS, sign-off; slew at SS 7.3 ps over on six pins

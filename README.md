@@ -22,18 +22,18 @@ typical-only views and are estimates.
 
 | Target (specification) | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +13.3 ps (func), bist +21.0 ps, shift +946 ps | run 06, sign-off | met |
-| Hold at SS and FF, every mode | slack at least 0 | +3.1 ps (FF) | run 06, sign-off | met |
-| Slew, capacitance and fanout | the Liberty and SDC limits | 1 pin at 320.04 ps against 320 ps at FF | run 06, sign-off | open |
-| Next-block loop in one cycle | one cycle at 800 MHz | met within the +13.3 ps worst setup slack | run 06, sign-off | met |
-| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect | met |
-| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload | met |
-| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist | met |
-| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | run 06, make scan-chains | met |
-| SLVT share | at most 35% of cells | 0.7% (394 cells) | run 06, make vt-share | met |
-| Static IR drop per rail | at most 3% | VDD 2.67% (18.7 mV), VSS within the limit | run 06, sign-off ir | met |
-| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 06, sign-off | met |
-| Outline | twice as wide as tall, 53% start | core 250.56 x 125.28 um, 52.6% | flow/floorplan.tcl | met |
+| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +13.3 ps (func), bist +21.0 ps, shift +946 ps | run 06 (db09fd3), sign-off | met |
+| Hold at SS and FF, every mode | slack at least 0 | +3.1 ps (FF) | run 06 (db09fd3), sign-off | met |
+| Slew, capacitance and fanout | the Liberty and SDC limits | 1 pin at 320.04 ps against 320 ps at FF | run 06 (db09fd3), sign-off | open |
+| Next-block loop in one cycle | one cycle at 800 MHz | met within the +13.3 ps worst setup slack | run 06 (db09fd3), sign-off | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 06 (db09fd3) | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 06 (db09fd3) | met |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 06 (db09fd3) | met |
+| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | run 06 (db09fd3), make scan-chains | met |
+| SLVT share | at most 35% of cells | 0.7% (394 cells) | run 06 (db09fd3), make vt-share | met |
+| Static IR drop per rail | at most 3% | VDD 2.67% (18.7 mV), VSS within the limit | run 06 (db09fd3), sign-off ir | met |
+| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 06 (db09fd3), sign-off | met |
+| Outline | twice as wide as tall, 53% start | core 250.56 x 125.28 um, 52.6% | flow/floorplan.tcl, run 05 (dbaba31) | met |
 
 RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
 22 macros (10,959 um2), which fixed the core at 250.56 x 125.28 um and the die at 254.88 x 129.6 um. An RTL change
