@@ -88,3 +88,9 @@ max = 29999
 [[goal]]
 figure = "bench_redirect_cycles"
 max = 5
+
+# outline frozen at RTL freeze: die 254.88 x 129.6 um around a 250.56 x 125.28 um core
+[[goal]]
+figure = "die_area_um2"
+min = 33032.0
+max = 33033.0
