@@ -27,28 +27,28 @@ registers*. The last column names what covers each case, not a result.
      - serious
      - Each block writes its history bit at its own FTQ pointer as it leaves P1. An override rewinds the pointer to
        just after the overridden block.
-     - ``+test=workload``, ``+test=wrongpath`` (lookup and retire hashes compared for every retired block)
+     - ``+test=midline`` (history and correlation phases, whose branches only the tagged tables predict)
    * - DR-3
      - The single-port macros have no write mask, so stepping one counter needed the rest of the word, which neither
        the retire port nor the retire copy carried.
      - serious
      - Counter steps are read-modify-write in the update path. The retire copy keeps only index and tag bits, leaving
        40 bits of metadata with saturation flags. New entries are whole-word writes.
-     - ``+test=workload`` (table contents against the model), mutants in CI
+     - ``+test=workload`` (no redirect after training), ``+test=midline`` (tagged-table counters)
    * - DR-4
      - Redirect bubbles freed no bank cycle, updates waited for a full buffer and each forced idle cycle cost two
        blocks, so 1.7 blocks per cycle was unproven. Writes below the start slot put a write select into the loop.
      - serious
      - Grants are decided from registers only (full-queue stalls and the high-water mark). The enqueue rate is
        derived from pairing, override and grant rates.
-     - ``+test=workload`` (``blocks_per_cycle``)
+     - ``+test=workload`` (``blocks_per_cycle``), ``+test=two_ahead_alias`` (grant phase)
    * - DR-5
      - A toggle synchronizer for BIST start fired by itself after ``rst_n`` alone was pulsed, starting BIST while
        fetch restarted.
      - serious
      - Level request and acknowledge. The request is cleared by ``hresetn`` and when the core reset is seen, and a
        core reset aborts a run.
-     - ``+test=resets``
+     - ``+test=resets``, ``+test=bist_twice`` (a reset of each domain after a completed run)
    * - DR-6
      - A two-stage reset synchronizer released the slave two ``hclk`` edges late, so a write in the first cycle
        completed OKAY and was lost. Valid-only ``clk`` inputs were dropped likewise.
@@ -62,7 +62,7 @@ registers*. The last column names what covers each case, not a result.
      - serious
      - Budget redone with 250 um of wire and OCV. Loop cells may be SLVT (about 730 ps), and bank writes are out of
        the loop. The routed loop met the period with mostly LVT cells.
-     - placed timing in runs/, routed sign-off in run 06
+     - sign-off setup at SS in every mode (run 06), placed timing in runs/
    * - DR-8
      - Pairing after a return or an indirect branch used the block of whichever call site trained it last.
      - moderate
@@ -73,7 +73,7 @@ registers*. The last column names what covers each case, not a result.
        to.
      - moderate
      - Linked return stack, with the top and allocation pointers checkpointed per FTQ entry.
-     - ``+test=wrongpath``
+     - ``+test=callsites`` (wrong paths that return and call again before the branch resolves)
    * - DR-10
      - A second BIST run read done still set from the first run and reported a pass it had not run.
      - moderate
@@ -83,7 +83,7 @@ registers*. The last column names what covers each case, not a result.
      - With the queue full, a freed slot was refilled while its retire recompute still needed the oldest history bit.
      - moderate
      - An entry is freed only after its update has been formed.
-     - ``+test=ftq_full``
+     - ``+test=ftq_full`` (fills the queue and frees entries from it)
    * - DR-12
      - A wrong-path decode redirect naming a flushed and reused index flushed the correct path.
      - moderate
@@ -93,18 +93,18 @@ registers*. The last column names what covers each case, not a result.
      - The west BTB group had 103 um for 83.6 um of macros, about 2.5 um per pin channel.
      - moderate
      - Keep-out moved about 10 um east, lower-left corner near (113, 94).
-     - floorplan check in CI
+     - ``make check-floorplan`` (keep-out corner, west group against the keep-out, macro gaps), in ``make ci``
    * - DR-14
      - Feeding every M9 strap along its length hid the drop of about 1.6 W/mm2 of macro power.
      - moderate
      - The IR analysis feeds each rail at 50 um bump sites on M9.
-     - signoff ir
+     - sign-off IR check, fed at the bump sites of signoff/bpu.toml
    * - DR-15
      - The 256x34 macros have every pin on one 42 um edge, so they cannot face north, and rotated they break the
        M4 to M5 supply join.
      - minor
      - Mirrored R0 and MY pairs with channels opening north.
-     - floorplan check in CI
+     - ``make check-floorplan`` (macro orientations), failing on a turned macro in ``make check-floorplan-bad``
    * - R2-1
      - A TAT entry whose second slot is below B's start slot gives B a slot range that runs backwards.
      - moderate
@@ -114,19 +114,20 @@ registers*. The last column names what covers each case, not a result.
      - A block held on a fetch port across a redirect is taken after the flush and decoded as the new path.
      - serious
      - Valids are low in n+2 and n+3, and fetch discards what it took in n and n+1.
-     - ``+test=redirect``
+     - ``+test=wrongpath``, ``+test=ftq_full`` (fetch ready low at random, so blocks are held across redirects)
    * - R2-3
      - BIST started while predicting reads march data as predictions and lets retire updates write the macros in
        mid-march, giving false fails.
      - serious
      - BIST holds the pipeline and queue in reset with fetch valids low and inputs ignored. Fetch restarts with an
        execute redirect.
-     - ``+test=bist``
+     - ``+test=bist`` (start while predicting, junk on the core inputs during the run)
    * - R2-4
      - In shift, the BIST controller flops carry scan data onto the macro write enables and corrupt the macros.
      - moderate
      - Wrapper select is ``bist_busy | test_mode``, and BIST write enables are low while ``scan_en`` is high.
-     - no test yet: the scan shift simulation shifts every chain but does not watch the macro write enables
+     - ``make scan-shift`` (every macro write enable watched in shift), failing on
+       tests/cases/write_enable_on_scan_flop.tcl in ``make scan-shift-bad``
    * - R2-5
      - After a grant the macros return the update's word, and P1 predicts from the wrong entry.
      - serious
@@ -137,27 +138,30 @@ registers*. The last column names what covers each case, not a result.
        plan and fails 3%.
      - moderate
      - The limit is 18.9 mV per rail, and the IR analysis runs at the slow corner.
-     - signoff ir
+     - The sign-off IR check runs at TT and judges 3% of 0.7 V (21 mV). A run with the power corner at SS on run
+       06's database gave 20.7 mV on ``VDD`` (3.29% of 0.63 V), so this reading of the limit is not met
+       (*Mercedario-BPU integration notes*, section Power).
    * - S-2
      - No reset initializes the macros. After power-up the BTB valid bits are random, and in simulation an unknown
        read reaches the next-block address and ``fetch1_valid``.
      - moderate
      - The last BIST background is all zero, so a run leaves every entry invalid. BIST runs once at power-on before
        the first redirect.
-     - ``+test=bist``, ``+test=resets``
+     - ``+test=bist`` (blocks end at slot 15 until the first retire after a run), ``make reset-x`` (unwritten macros
+       after both resets)
    * - S-3
      - A start written just after done was seen raised the request while the acknowledge was still high. The
        ``clk`` side never saw the request fall, so no second run started and busy stayed set.
      - moderate
      - A start in that window is held until the acknowledge falls, with busy set from the write.
-     - ``+test=bist_twice``
+     - no test, since ``+test=bist_twice`` writes its second start only after the acknowledge has fallen
    * - S-4
      - A ``rst_n`` pulse shorter than two ``hclk`` periods was missed by the ``hclk`` side. The request stayed high
        and the freshly reset ``clk`` side started a run (DR-5 again).
      - serious
      - Minimum reset lengths (8 ``clk``, 4 ``hclk`` cycles). A run starts only on a rising request seen after the
        ``clk`` side's own reset.
-     - ``+test=resets``
+     - ``+test=resets`` (core resets of the minimum length, one during a run)
    * - S-5
      - The first execute redirect after reset carries no meaningful index. Taking q+1 left entries 0 to q allocated
        and never retired, and the queue deadlocked when it filled.
@@ -181,12 +185,12 @@ registers*. The last column names what covers each case, not a result.
        run's acknowledge as its own and reported its results.
      - moderate
      - A run aborts when the synchronized request falls. An aborted run raises no acknowledge.
-     - ``+test=resets``, ``+test=bist_twice``
+     - ``+test=resets`` (fabric reset during a run, then fetching restarts)
    * - S-9
      - ``BIST_FAIL`` was fixed at 22 bits, so with five tagged tables the last two FTQ fail bits were lost.
      - minor
      - The field is 14+2N bits wide.
-     - ``+test=bist``
+     - ``+test=bist_twice``, ``+test=wrongpath`` (queue fail bits at the top of the field, N = 4 only)
    * - T-1
      - Two calls in slots 4 and 5 of one line share a BTB word, so one of them always arrives through a redirect. The
        redirect pushed a return-stack entry without its return address, so the function's return went to a stale
@@ -207,4 +211,4 @@ registers*. The last column names what covers each case, not a result.
      - serious
      - The read address follows registered pointers only, the bypass is chosen at the output registers, and the
        retire copy is written from registers one cycle after enqueue.
-     - placed timing in runs/
+     - sign-off setup at SS in every mode (run 06), placed timing in runs/

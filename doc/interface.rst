@@ -398,53 +398,120 @@ not performed. The response is decided in the address phase.
 
 .. list-table:: Register map
    :header-rows: 1
-   :widths: 9 15 8 13 55
+   :widths: 10 16 10 16 48
 
    * - Offset
      - Name
      - Access
      - Reset
-     - Fields
+     - Content
    * - 0x000
      - ``ID``
      - RO
      - 0x4D425055
-     - constant
+     - identification, "MBPU" in ASCII
    * - 0x004
      - ``CTRL``
      - RW
      - 0x0000000F
-     - [0] taken predictions, [1] two-ahead pairing, [2] tagged override, [3] training
+     - configuration enables
    * - 0x008
      - ``BIST_CTRL``
-     - W1
-     - 0
-     - [0] write 1 to start a run, reads 0
+     - WO
+     - 0x00000000
+     - BIST start
    * - 0x00C
      - ``BIST_STATUS``
      - RO
-     - 0
-     - [0] busy, a start was accepted and its run's acknowledge not yet seen. [1] done, set by the acknowledge of the
-       run that the last start began, cleared by a start. [2] fail, any fail bit of that run. [3] core reset seen,
-       synchronized ``rst_n`` low
+     - 0x00000000
+     - BIST and core reset state
    * - 0x010
      - ``BIST_FAIL``
      - RO
-     - 0
-     - [13+2N:0] per-macro fail bits of the last completed run ([21:0] with N = 4), in the order given under
-       Memory BIST in *Mercedario-BPU design specification*
+     - 0x00000000
+     - fail bits of the last completed run
    * - 0x014
      - ``BIST_CYCLES``
      - RO
-     - 0
-     - [15:0] ``clk`` cycles with ``bist_busy`` high in the last completed run
+     - 0x00000000
+     - length of the last completed run
 
-Unmapped offsets respond OKAY, read 0 and ignore writes, as do writes to RO registers. While ``BIST_STATUS[3]`` is
-set, a write to ``CTRL`` or ``BIST_CTRL`` gets an ERROR. ``BIST_STATUS[3]`` is set two to three ``hclk``
-cycles after ``rst_n`` falls. The core side holds its reset state for seven ``clk`` cycles after ``rst_n`` rises, so
-that a reset pulse of a single ``clk`` cycle is still seen on the ``hclk`` side, and the bit clears two to three
-``hclk`` cycles after that, which is 5.5 to 6.5 ``hclk`` cycles after the release at the nominal clock periods. ``BIST_FAIL``, ``BIST_CYCLES`` and ``BIST_STATUS[2]`` change only in the ``hclk`` cycle
-in which ``BIST_STATUS[1]`` is set, so every read after done was seen returns that run's results.
+Every field is listed below. ``hresetn`` returns every field to the value in the Reset column. The last column gives
+what ``rst_n`` alone does to the field. Bits not listed read 0 and ignore writes.
+
+.. list-table:: Register fields
+   :header-rows: 1
+   :widths: 20 7 11 37 25
+
+   * - Field
+     - Access
+     - Reset
+     - Behaviour
+     - ``rst_n`` alone
+   * - ``ID[31:0]``
+     - RO
+     - 0x4D425055
+     - Constant.
+     - none
+   * - ``CTRL[3:0]`` enables
+     - RW
+     - 0xF
+     - Bit n enables the feature of bit n under Configuration enables. A write takes effect in the register at the
+       end of its data phase and in the ``clk`` domain within three ``clk`` cycles. A write while
+       ``BIST_STATUS[3]`` is set gets an ERROR and is not performed.
+     - The register keeps its value. The ``clk`` side acts on all four bits set while ``rst_n`` is low and on the
+       register's value again from the third cycle after the release.
+   * - ``BIST_CTRL[0]`` start
+     - WO
+     - 0
+     - Writing 1 starts a run (BIST run below) unless busy is set, and writing 0 does nothing. Reads 0. A write while
+       ``BIST_STATUS[3]`` is set gets an ERROR and is not performed. A start whose data phase ends after the bit has
+       been set is ignored, although its response is OKAY.
+     - No run starts because of a reset.
+   * - ``BIST_STATUS[0]`` busy
+     - RO
+     - 0
+     - Set by an accepted start at the end of its data phase. Cleared together with the setting of done.
+     - Cleared when the core reset is seen, and a run in progress is aborted without done.
+   * - ``BIST_STATUS[1]`` done
+     - RO
+     - 0
+     - Set by the acknowledge of the run that the last accepted start began, in the same ``hclk`` cycle as the
+       results. Cleared by an accepted start.
+     - Unchanged.
+   * - ``BIST_STATUS[2]`` fail
+     - RO
+     - 0
+     - OR of the ``BIST_FAIL`` bits, written with them. A start leaves it unchanged.
+     - Unchanged.
+   * - ``BIST_STATUS[3]`` core reset
+     - RO
+     - 0
+     - The core's reset flag, synchronized to ``hclk``. While it is set, writes to ``CTRL`` and ``BIST_CTRL`` get
+       an ERROR.
+     - Set two to three ``hclk`` cycles after ``rst_n`` falls, cleared 5.5 to 6.5 ``hclk`` cycles after ``rst_n``
+       rises (below).
+   * - ``BIST_FAIL[13+2N:0]``
+     - RO
+     - 0
+     - Per-macro fail bits of the last completed run ([21:0] with N = 4), in the order given under Memory BIST in
+       *Mercedario-BPU design specification*, written when done is set.
+     - Unchanged.
+   * - ``BIST_CYCLES[15:0]``
+     - RO
+     - 0
+     - ``clk`` cycles with ``bist_busy`` high in the last completed run, written when done is set.
+     - Unchanged.
+
+Unmapped offsets respond OKAY, read 0 and ignore writes, as do writes to RO registers. ``BIST_FAIL``,
+``BIST_CYCLES`` and ``BIST_STATUS[2]`` change only in the ``hclk`` cycle in which ``BIST_STATUS[1]`` is set, and on
+``hresetn``, so every read after done was seen returns that run's results.
+
+The ``clk`` side keeps its core reset flag set for seven ``clk`` cycles after ``rst_n`` rises, so that even a reset
+pulse of a single ``clk`` cycle is seen on the ``hclk`` side. The predictor itself leaves reset at the release.
+``BIST_STATUS[3]`` clears two to three ``hclk`` cycles after the flag, which is 5.5 to 6.5 ``hclk`` cycles after the
+release at the nominal clock periods. ``hresetn`` clears the bit's synchronizer, so the bit reads 0 for the first
+two ``hclk`` cycles after ``hresetn`` is released, even while ``rst_n`` is low.
 
 BIST run
 --------
@@ -480,7 +547,8 @@ cycle after either reset ends, a transfer offered on any port of that domain is 
        queue, pending updates, history and return stack are cleared. The tables keep their contents. A BIST run in
        progress is aborted. It raises no done, busy clears when the core reset is seen, and ``BIST_FAIL`` and
        ``BIST_CYCLES`` keep the last completed run. ``CTRL``, a done already set and the other ``hclk`` registers are
-       unchanged. No BIST run starts because of this reset.
+       unchanged, but the ``clk`` side acts on every ``CTRL`` bit set until the third cycle after the release. No BIST
+       run starts because of this reset.
    * - ``hresetn`` alone
      - Every register of the slave returns to its reset value, so ``CTRL`` becomes 0x0000000F and the enables reach
        ``clk`` as above. No address phase is taken while it is low. A BIST run in progress is aborted when the
@@ -489,7 +557,10 @@ cycle after either reset ends, a transfer offered on any port of that domain is 
        predictions are relied on. With no run in progress the predictor keeps running. No BIST run starts because of
        this reset.
    * - both
-     - Both outcomes above. The predictor waits for an execute redirect.
+     - Both outcomes above. The predictor waits for an execute redirect. When ``hresetn`` is released while ``rst_n``
+       is still low, ``BIST_STATUS[3]`` reads 0 for the first two ``hclk`` cycles. A write to ``CTRL`` or
+       ``BIST_CTRL`` in those cycles gets no ERROR, and a start in them is dropped when the core reset is seen, with
+       busy cleared and no done.
 
 Meeting requests
 ----------------
