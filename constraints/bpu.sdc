@@ -45,6 +45,14 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Slew at the far loads of long routed nets came out up to 25% above the global-route estimate (95th percentile,
+# runs/08), so the flow repairs to 255 ps against the cells' 320 ps and splits nets of more than 32 loads. The
+# sign-off modes keep the Liberty limits.
+if {$mode eq "flow"} {
+  set_max_transition 255 [current_design]
+  set_max_fanout 32 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]

@@ -690,6 +690,17 @@ Reset distribution
 About six buffer levels (240 ps), 150 um of wire (90 ps), the reset gate (30 ps) and setup (30 ps) take about
 390 ps, which leaves about 145 ps.
 
+Slew and fanout before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells' slew limit is 320 ps, and sign-off holds it in every mode. Repair before routing works on the
+global-route estimate, which on nets routed longer than 50 um reads the total capacitance and resistance within a
+few percent at the median but the slew at the far loads up to 1.25 times low at the 95th percentile (runs/08). The
+flow mode therefore repairs to 320 / 1.25 = 255 ps. The far-load slew of a net with many loads is set by its wire,
+not by its driver, so the flow mode also limits fanout to 32 loads, which splits those nets. Whatever still exceeds
+304 ps after routing (5% inside the limit) is repaired by the ECO stage on the routed database, as are hold paths
+under +7 ps, which leaves the +5 ps of hold that a parent's flat timing needs.
+
 References
 ----------
 

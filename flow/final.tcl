@@ -1,4 +1,4 @@
-set input route
+set input eco
 source flow/corners.tcl
 
 # SLVT swaps chosen on the extracted layout

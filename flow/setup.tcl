@@ -42,12 +42,13 @@ read_db $flow_dir/$input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cells the flow never inserts. After placement, SLVT flops and latches join them.
+# Cells the flow never inserts. After placement, SLVT flops and latches join them, and repair may size a scan flop
+# among the LVT scan flops of its own function, so that one driving a long net needs no buffer.
 if {[info exists corners]} {
   if {[[ord::get_db] findMaster NAND2x1_ASAP7_75t_SL] eq "NULL"} {
     read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   }
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_SL ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
 } else {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R}
 }
@@ -60,6 +61,16 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 if {[info exists corners]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Extraction of a routed database, read back at every corner, since extraction annotates only the first
+proc extract_routed {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc report_stage {} {

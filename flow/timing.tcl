@@ -5,13 +5,8 @@ set ::clock_tree_built [expr {$input ni {place stitch repair detail}}]
 read_sdc constraints/bpu.sdc
 
 # parasitics of the stage
-if {$input in {route final}} {
-  # Extraction annotates the first corner alone, so both corners read its SPEF.
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_dir/reports/timing_$input.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/reports/timing_$input.spef
-  }
+if {$input in {route eco final}} {
+  extract_routed $flow_dir/reports/timing_$input.spef
 } elseif {$input eq "grt" && [grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

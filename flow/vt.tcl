@@ -1,16 +1,11 @@
-set input route
+set input eco
 source flow/corners.tcl
 
 # Cells on setup paths within 10 ps of failing, and the drivers of nets whose slew comes within 6% of a pin's limit
 # at either corner, take the SLVT flavour of the same footprint. The layouts differ only in the implant, so no wire
 # changes. The swaps are written out and made on the routed database in the final stage, because extraction drops
-# the router's patches from the database that it reads. Both corners read the extracted SPEF, since extraction
-# annotates only the first.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/reports/vt.spef
-foreach corner $corners {
-  read_spef -corner $corner $flow_dir/reports/vt.spef
-}
+# the router's patches from the database that it reads.
+extract_routed $flow_dir/reports/vt.spef
 set ::clock_tree_built 1
 read_sdc constraints/bpu.sdc
 report_wns
