@@ -52,7 +52,8 @@ $(FLOW_DIR)/detail.key: $(FLOW_DIR)/repair.key
 $(FLOW_DIR)/cts.key: $(FLOW_DIR)/detail.key $(SDC) $(CORNERS)
 $(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.key $(SDC) $(CORNERS)
 $(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.key $(CORNERS)
-$(FLOW_DIR)/vt.key: $(FLOW_DIR)/route.key $(SDC) $(CORNERS)
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.key $(SDC) $(CORNERS)
+$(FLOW_DIR)/vt.key: $(FLOW_DIR)/eco.key $(SDC) $(CORNERS)
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/vt.key $(CORNERS)
 $(FLOW_DIR)/report.key: $(FLOW_DIR)/detail.key $(SDC)
 $(FLOW_DIR)/%.key: flow/%.tcl $(SETUP) FORCE
@@ -69,7 +70,8 @@ $(FLOW_DIR)/detail.odb: | $(FLOW_DIR)/repair.odb
 $(FLOW_DIR)/cts.odb: | $(FLOW_DIR)/detail.odb
 $(FLOW_DIR)/grt.odb: | $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/route.odb: | $(FLOW_DIR)/grt.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/slvt.txt | $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: | $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/slvt.txt | $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.key
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/logs/$*.log
@@ -102,11 +104,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
 
 # SLVT swaps on the extracted routed layout, made in the final stage
-$(FLOW_DIR)/slvt.txt: $(FLOW_DIR)/vt.key | $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/slvt.txt: $(FLOW_DIR)/vt.key | $(FLOW_DIR)/eco.odb
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/vt.tcl 2>&1 | tee $(FLOW_DIR)/logs/vt.log
 
 # small pictures of the placed and the routed block
-$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb $(FLOW_DIR)/klayout.lyt flow/image.py
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb $(FLOW_DIR)/klayout.lyt flow/def.tcl flow/image.py
 	STAGE=$* FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/def.tcl
 	klayout -zz -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd in_file=$(FLOW_DIR)/$*_view.def -rd out_file=$@ -r flow/image.py
 
@@ -118,7 +120,7 @@ $(FLOW_DIR)/reports/%_timing.done: $(FLOW_DIR)/%.odb $(SDC) flow/timing.tcl
 	done
 	touch $@
 
-.PHONY: synth floorplan taps grid scan place stitch repair detail cts grt route final gds flow-report flow
+.PHONY: synth floorplan taps grid scan place stitch repair detail cts grt route eco final gds flow-report flow
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 taps: $(FLOW_DIR)/taps.odb
@@ -131,6 +133,7 @@ detail: $(FLOW_DIR)/detail.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 flow-report: $(FLOW_DIR)/reports/timing.done
@@ -161,7 +164,7 @@ flow-ci:
 # own checks
 OWN_DIR := build/own
 CHECK_DB ?= $(FLOW_DIR)/final.odb
-OWN_CHECKS := scan-shift reset-x vt-share scan-chains check-floorplan-routed
+OWN_CHECKS := scan-shift reset-x vt-share scan-chains check-floorplan-routed views-check loop-report
 OWN_OPENROAD := timeout 600 $(OPENROAD)
 
 # $(call fails,COMMAND,LOG,MESSAGE) passes only when COMMAND fails and its output holds MESSAGE.
@@ -240,21 +243,61 @@ check-floorplan-routed-bad:
 	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/wire_in_keepout.odb $(OWN_OPENROAD) tests/cases/wire_in_keepout.tcl
 	$(call fails,env ROUTED=1 ODB=$(OWN_DIR)/bad/wire_in_keepout.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl,$(OWN_DIR)/bad/check_floorplan_routed.log,signal nets in the keep-out below M6 .*MISS)
 
-# hand-off views of the final database, one corner a session
+# next-block loop through the BTB banks at SS in func mode, with the parasitics of the sign-off run
+LOOP_SPEF ?= build/signoff/bpu/parasitics/SS.spef
+
+.PHONY: loop-report loop-report-bad
+loop-report:
+	@mkdir -p $(OWN_DIR)
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) SPEF=$(LOOP_SPEF) $(OWN_OPENROAD) scripts/loop_path.tcl 2>&1 | tee $(OWN_DIR)/loop_report.log \
+	  || { echo "$@: failed, status $$?"; exit 1; }
+
+loop-report-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/loop_slow_address_drivers.odb $(OWN_OPENROAD) tests/cases/loop_slow_address_drivers.tcl
+	$(call fails,env ODB=$(OWN_DIR)/bad/loop_slow_address_drivers.odb SPEF=$(LOOP_SPEF) $(OWN_OPENROAD) scripts/loop_path.tcl,$(OWN_DIR)/bad/loop_path.log,loop slack -[0-9.]* ps is negative)
+
+# Hand-off views of the final database, one corner or one mode a session. The views never rebuild a stage, so
+# the database and its stream must be there already.
 VIEWS_DIR := build/views
 
 .PHONY: views scan-doc
-views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+views:
+	@test -f $(FLOW_DIR)/final.odb || { echo "$@: no database $(FLOW_DIR)/final.odb, run the flow first"; exit 1; }
+	@test -f $(FLOW_DIR)/final.gds || { echo "$@: no stream $(FLOW_DIR)/final.gds, run the flow first"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
 	for corner in SS FF; do \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log; \
 	done
+	for mode in func bist shift; do \
+	  VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$mode.log; \
+	done
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/bpu.gds
 	cp constraints/bpu.sdc $(VIEWS_DIR)/bpu.sdc
 
-# scan-chain description for integration, generated from the stitch stage's chain file
-scan-doc: $(FLOW_DIR)/stitch.odb
-	python3 scripts/scan_doc.py $(FLOW_DIR)/scan_chains.txt doc/scan_chains.rst doc/scan_chain_order.txt
+# views read back against CHECK_DB and the RTL, and once with a timing model whose setup arc is 50 ps off
+views-check:
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) VIEWS_DIR=$(VIEWS_DIR) $(OWN_OPENROAD) scripts/check_views.tcl || { echo "$@: failed, status $$?"; exit 1; }
+
+views-check-bad:
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	@test -f $(VIEWS_DIR)/bpu_SS.lib || { echo "$@: no views in $(VIEWS_DIR)"; exit 1; }
+	@rm -rf $(OWN_DIR)/bad/views
+	@mkdir -p $(OWN_DIR)/bad/views
+	ln -s $(abspath $(wildcard $(VIEWS_DIR)/bpu*)) $(OWN_DIR)/bad/views/
+	rm $(OWN_DIR)/bad/views/bpu_SS.lib
+	LIB=$(VIEWS_DIR)/bpu_SS.lib BAD=$(OWN_DIR)/bad/views/bpu_SS.lib $(OWN_OPENROAD) tests/cases/views_setup_shift.tcl
+	$(call fails,env ODB=$(CHECK_DB) VIEWS_DIR=$(OWN_DIR)/bad/views $(OWN_OPENROAD) scripts/check_views.tcl,$(OWN_DIR)/bad/check_views.log,SS setup dec_redirect_valid rise (clk) .*MISS)
+
+# scan-chain description for integration, generated from the chains as traced in the final database
+scan-doc:
+	@mkdir -p $(OWN_DIR)
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) OUT=$(OWN_DIR)/scan_chains.txt $(OWN_OPENROAD) scripts/scan_order.tcl
+	python3 scripts/scan_doc.py $(OWN_DIR)/scan_chains.txt doc/scan_chains.rst doc/scan_chain_order.txt
 
 # continuous integration: sign-off of the sources, the flow through global placement and the checks that the
 # placed database can answer, each own check also seen to fail on its bad input
