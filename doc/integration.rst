@@ -2,29 +2,49 @@ Mercedario-BPU integration notes
 ================================
 
 The block is delivered as one flat hard macro, ``bpu``, with the same views for every one of the twelve cores. The
-views are built from the routed database by ``make views`` and written to build/views/:
+figures in these notes come from run 06 (commit db09fd3), the last full run, and are kept in tables so that the
+closing run can replace them in one place.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database and its stream in build/flow to build/views. It never
+rebuilds a flow stage, so the flow must have run first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 78
 
    * - View
-     - Content
+     - Content and use
    * - bpu.gds
-     - layout, kit cells and macro abstracts merged as the flow streams them
+     - Layout with the kit cells merged. The SRAM macros are empty cells, because their views have no layout, so the
+       chip's stream merges the macro layouts by cell name.
    * - bpu.lef
-     - abstract with pins, obstructions on M1 to M7 and the M9 supply straps as pins
+     - Abstract for placing and routing the parent. Signal pins lie on M4 and M5, and the ``VDD`` and ``VSS`` M9
+       straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.91 um strip along the
+       north edge (run 06), so the parent does not route over the block.
    * - bpu_SS.lib, bpu_FF.lib
-     - timing models at SS 0.63 V 100 C and FF 0.77 V 0 C, each written in a session with only its corner loaded
+     - Timing models for the parent's timing and clock tree, at SS 0.63 V 100 C and FF 0.77 V 0 C. Each is written in
+       a session with only its corner loaded, from the functional mode and the extracted parasitics below. Port drivers
+       are left out, since the parent times its own. The clock pins carry the block's insertion delay as
+       min_clock_tree_path and max_clock_tree_path.
    * - bpu.v
-     - routed netlist, with the scan ports and the twelve stitched chains
+     - Routed netlist without filler and tap cells, with the scan ports and the twelve stitched chains, for flat
+       timing and gate-level simulation in the parent.
    * - bpu_SS.spef, bpu_FF.spef
-     - extracted parasitics of the routed database
+     - Extracted parasitics of the routed database for flat timing with bpu.v. The kit's extraction rules have a
+       single corner, so both files hold the same values.
+   * - bpu_func.sdc, bpu_bist.sdc, bpu_shift.sdc
+     - Constraints of each mode as the timer holds them, with the port budgets resolved against the block's reference
+       registers. They time the block alone from bpu.v and the SPEF.
    * - bpu.sdc
-     - constraints of the block (constraints/bpu.sdc, which selects its mode by SIGNOFF_MODE)
+     - The source constraints (constraints/bpu.sdc). The mode is chosen by ``SIGNOFF_MODE`` (func, bist or shift).
+       The port budgets need the sign-off's helper (/opt/signoff/sdc.tcl) for the mean clock arrival and
+       ``::clock_tree_built`` set.
 
-The SRAM macros have a typical timing view only. Their delays carry a 10% derate in every corner, so every timing
-figure that involves a macro, including the timing models, is an estimate.
+The SRAM macros have a typical view only. Their delays carry a 10% derate in every corner, so every figure that
+involves a macro, including the timing models, is an estimate (see SRAM power assumptions).
 
 Outline and pins
 ----------------
@@ -32,8 +52,8 @@ Outline and pins
 The die is 254.88 x 129.6 um and the core 250.56 x 125.28 um, with a 2.16 um margin on every side. The outline was
 sized at RTL freeze from 53% starting utilization (52.6% after rounding to the row grid) and is fixed. The keep-out
 for the core's supply-droop detector is 20 x 20 um with its lower-left corner at (112.32, 94.23) in die coordinates
-(the core's (110.16, 92.07)).
-It holds no cells or macros and no wire below M6. Signal pins lie on M4 (east and west edges) and M5 (south edge).
+(the core's (110.16, 92.07)). It holds no cells or macros and no wire below M6. Signal pins lie on M4 (east and west
+edges) and M5 (south edge).
 
 .. list-table::
    :header-rows: 1
@@ -48,31 +68,362 @@ It holds no cells or macros and no wire below M6. Signal pins lie on M4 (east an
    * - West
      - ``hclk``, ``hresetn``, the AHB-Lite signals, ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
 
-Port budgets are those of doc/interface.rst and count from the mean clock arrival at the block's registers. The
-parent drives each input through a cell no stronger than BUFx2 and loads each output with at most 5 fF.
+The parent drives each input through a cell no stronger than BUFx2 and loads each output with at most 5 fF.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous in operation and run in phase at 10 ns in scan shift. The
-block's clock tree starts at each clock pin, so the parent balances to the pin. ``rst_n`` and ``hresetn`` are
-synchronous, asserted and released on their own clock by the parent's reset controllers, and must stay low for at
-least 8 ``clk`` and 4 ``hclk`` cycles. Every crossing between the two clocks is inside the block.
+``clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous in operation and run in phase at 10 ns in scan shift. Every
+crossing between the two clocks is inside the block. The block's clock tree starts at each clock pin, so the parent
+balances to the pin and counts the insertion delay below it, which the timing models carry. In run 06 the ``clk``
+pin presents about 12 fF (pin and wire to the first buffers) and the ``hclk`` pin about 4 fF.
 
-Power
------
+The insertion delays below are without OCV derate and start from an ideal edge at the pin. The port budgets count
+from the mean clock arrival at the block's registers as the SDC sees it, with OCV and the BUFx2 driver at the pin,
+which is the last column. An input with a 450 ps budget, for example, must be stable at the pin 450 ps after that
+reference, counted from the ``clk`` edge at the pin. Parent registers that exchange data with the block are best
+clocked at the reference.
 
-``VDD`` and ``VSS`` are the M9 straps (1.6 um wide, alternating, each rail at a 5.4 um pitch). The chip's bumps are expected on a
-50 um grid of each rail, directly on those straps, and the block's static IR figure is computed with sources at
-those points, so it includes the spreading in the block's own M8 and M9. The chip's grid above the block adds its
-own drop, and the two must share the 3% of the supply between them. The SRAM power assumptions, which are
-estimates, are 3.0 mW per 256x64 macro, 2.0 mW per 256x34 and 1.5 mW per 64x64 (52 mW for the 22 macros).
+.. list-table:: Clock insertion delay, run 06 (ps)
+   :header-rows: 1
+   :widths: 10 10 20 16 22 22
+
+   * - Clock
+     - Corner
+     - Registers
+     - Register mean
+     - SRAM clock pins
+     - Port reference (BUFx2 at the pin)
+   * - ``clk``
+     - SS
+     - 232.2 to 293.5
+     - 263.7
+     - 264.4 to 313.9
+     - 319.0
+   * - ``clk``
+     - FF
+     - 143.5 to 189.9
+     - 163.4
+     - 162.2 to 202.1
+     - 183.0
+   * - ``hclk``
+     - SS
+     - 111.6 to 126.2
+     - 118.7
+     - none
+     - 142.3
+   * - ``hclk``
+     - FF
+     - 67.7 to 73.5
+     - 70.3
+     - none
+     - 80.4
+
+The insertion delays were measured with OpenSTA on run 06's final database and sign-off SPEF, one corner per
+session. The port reference is the sign-off's clock arrival figure, the mean over the registers of the midpoint of
+early and late arrival.
+
+Timing margins
+--------------
+
+Setup is kept at 0 ps or better in every mode at both corners. Hold on internal paths is to be kept at +5 ps or
+better at sign-off at both corners, because the twelve instances are timed flat in the parent, where hold inside a
+block reads several ps worse than in the block alone. Run 06 does not yet meet that margin at FF, where three
+internal paths are below +5 ps in every mode, all into scan inputs of chain flops.
+
+.. list-table:: Worst slack by path class, run 06 sign-off (ps)
+   :header-rows: 1
+   :widths: 10 10 13 13 13 13 14 14
+
+   * - Mode
+     - Corner
+     - Setup, internal
+     - Setup, from inputs
+     - Setup, to outputs
+     - Hold, internal
+     - Hold, from inputs
+     - Hold, to outputs
+   * - func
+     - SS
+     - +13.3
+     - +24.0
+     - +463.1
+     - +20.8
+     - +25.4
+     - +85.9
+   * - func
+     - FF
+     - +365.5
+     - +233.8
+     - +572.7
+     - +3.1
+     - +7.1
+     - +43.1
+   * - bist
+     - SS
+     - +21.0
+     - +115.3
+     - +463.1
+     - +20.8
+     - +25.4
+     - +85.9
+   * - bist
+     - FF
+     - +374.3
+     - +285.3
+     - +572.7
+     - +3.1
+     - +7.1
+     - +43.1
+   * - shift
+     - SS
+     - +946.2
+     - +6,363.3
+     - +6,524.3
+     - +20.8
+     - +25.4
+     - +85.9
+   * - shift
+     - FF
+     - +1,094.6
+     - +6,633.0
+     - +6,734.4
+     - +3.1
+     - +7.1
+     - +43.1
+
+Internal paths start and end at registers or macro pins of the block. The worst internal setup path in func ends at
+a tagged-table macro's address pin and is an estimate. The lockup latch's path, bounded to one core period, is left
+out.
+
+The port budgets are given in *Mercedario-BPU ports and registers* and in constraints/bpu.sdc. The table gives how
+each group of ports meets its budget in func. A positive setup slack is time that the parent may add to the budget.
+Hold assumes a minimum input delay and output delay of 0 ps.
+
+.. list-table:: Port timing against the budgets, run 06, func (ps)
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Ports
+     - Budget
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - ``fetch*_ready``, ``dec_redirect_*``
+     - input 450
+     - +52.6
+     - +25.4
+     - +7.1
+   * - ``exe_redirect_*``, ``ret*``, ``rst_n``
+     - input 680
+     - +24.0
+     - +32.2
+     - +10.6
+   * - AHB-Lite inputs, ``hresetn``
+     - input 1,100
+     - +1,052.1
+     - +37.1
+     - +10.0
+   * - ``scan_in``
+     - input 375
+     - +531.3
+     - +32.1
+     - +15.5
+   * - ``fetch*_valid``, ``fetch*_addr``, ``fetch*_slots``, ``fetch*_qidx``
+     - output 500
+     - +463.1
+     - +113.2
+     - +57.0
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - output 1,100
+     - +924.3
+     - +85.9
+     - +43.1
+   * - ``scan_out``
+     - output 375
+     - +551.2
+     - +127.9
+     - +66.6
+
+The port figures were measured with OpenSTA on run 06's final database and sign-off SPEF, with the constraints as
+the sign-off reads them, and agree with the sign-off's worst port slacks in func. ``test_mode`` and ``scan_en`` are
+held constant in every mode and have no timed path.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are synchronous. Each is asserted and released on its own clock by the parent's reset
+controller and must stay low for at least 8 ``clk`` or 4 ``hclk`` cycles. The two may be released in either order.
+At power-on the parent brings the block up as follows.
+
+1. Both resets are held low with both clocks running.
+2. Both resets are released.
+3. ``BIST_STATUS[3]`` is read until it is clear, 5.5 to 6.5 ``hclk`` cycles after the release of ``rst_n``. Until
+   then a write to ``CTRL`` or ``BIST_CTRL`` gets an ERROR.
+4. BIST is started and run to done, because neither reset initializes the tables, and a completed run leaves them
+   all zero.
+5. The first execute redirect starts fetching.
+
+When ``hresetn`` is released while ``rst_n`` is still low, ``BIST_STATUS[3]`` reads 0 for the first two ``hclk``
+cycles, so step 3 must wait for the bit to be seen set and then clear. The effect of each reset on the registers is
+given in *Mercedario-BPU ports and registers*, section Resets.
 
 Test
 ----
 
-Memory BIST is started and read over the AHB-Lite slave (register map in doc/interface.rst). A run takes 5,123
-``clk`` cycles and holds the predictor and queue in reset meanwhile, so fetching restarts with an execute redirect.
-Scan has twelve chains, described in doc/scan_chains.rst, with the order of every chain in doc/scan_chain_order.txt.
-In ``shift`` and capture ``test_mode`` is high: the macros then take their inputs from the scan-loaded BIST
-registers, and their writes are blocked while ``scan_en`` is high.
+Memory BIST is started and read over the AHB-Lite slave (register map in *Mercedario-BPU ports and registers*). A
+run takes 5,123 ``clk`` cycles in run 06 and holds the predictor and queue in reset meanwhile, so fetching restarts
+with an execute redirect. Scan has twelve chains, described in *Scan chains*, with the order of every chain in
+doc/scan_chain_order.txt. In shift and capture ``test_mode`` is high. The macros then take their inputs from the
+scan-loaded BIST registers, and their writes are blocked while ``scan_en`` is high.
+
+.. list-table:: Test pins by mode
+   :header-rows: 1
+   :widths: 12 11 11 22 22 22
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - ``scan_in``
+     - ``scan_out``
+   * - func
+     - 0
+     - 0
+     - 800 and 400 MHz, asynchronous
+     - any value, timed at 375 ps
+     - toggles, ignored
+   * - bist
+     - 0
+     - 0
+     - 800 and 400 MHz, asynchronous
+     - any value, timed at 375 ps
+     - toggles, ignored
+   * - shift
+     - 1
+     - 1
+     - both 100 MHz, in phase
+     - chain data, 3 ns budget
+     - chain data, 3 ns budget
+   * - capture
+     - 1
+     - 0
+     - not constrained
+     - held
+     - ignored
+
+``test_mode`` and ``scan_en`` are static within each mode of the SDC, so their own timing is not checked at
+sign-off. ``scan_en`` must settle within one shift period (10 ns) of a change, the bound that the flow repairs
+against. Capture has no mode of its own in the SDC and was not timed. In shift every other port also has 30% of
+the 10 ns period.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's supply pins, the M9 straps (1.6 um wide, alternating, each rail at a 5.4 um
+pitch, 47 ``VDD`` and 48 ``VSS`` straps). The chip's bumps are expected on a grid of about 50 um for each rail,
+directly on those straps, and the block's static IR analysis feeds each rail at those sites. The drop therefore
+includes the spreading in the block's own M8 and M9. The sites are given in die coordinates, each a 1.6 um square
+on the nearest strap of its rail.
+
+.. list-table:: Bump sites assumed by the IR analysis (um)
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Rail
+     - x
+     - y
+   * - ``VDD``
+     - 16.66, 65.26, 113.86, 162.46, 216.46
+     - 14.8, 64.8, 114.8
+   * - ``VSS``
+     - 40.96, 89.56, 138.16, 192.16, 240.76
+     - 14.8, 64.8, 114.8
+
+The specification allows a static drop of 3% on each rail, for the block and the chip's grid above it together. The
+sign-off analysis takes the power at TT with the workload's activity and judges the drop against the 0.7 V supply
+of that corner (21 mV). The plan reads the limit against the 0.63 V of the slow corner (18.9 mV), so the same
+analysis was also run with the power corner set to SS (``signoff run --only power,ir`` on run 06's database, with
+``corner = "SS"`` under ``[power]`` in a scratch copy of the configuration).
+
+.. list-table:: Static IR drop, run 06
+   :header-rows: 1
+   :widths: 10 18 18 18 18
+
+   * - Rail
+     - TT, 0.7 V (sign-off)
+     - Share of 0.7 V
+     - SS, 0.63 V
+     - Share of 0.63 V
+   * - ``VDD``
+     - 18.7 mV
+     - 2.67%
+     - 20.7 mV
+     - 3.29%
+   * - ``VSS``
+     - 11.2 mV
+     - 1.60%
+     - 12.4 mV
+     - 1.97%
+
+The worst ``VDD`` drop lies at the east end of the south macro row, 32 um east of the last ``VDD`` bump column. The
+block leaves the parent 2.3 mV of ``VDD`` against 0.7 V, and nothing against 0.63 V, where the block alone exceeds
+3%. Both figures count the macros at their Liberty power plus the assumption (next section). With the assumption
+alone the macro current would be about half, but that analysis was not run.
+
+SRAM power assumptions
+----------------------
+
+The specification assumes 3.0 mW per 256x64 macro, 2.0 mW per 256x34 macro and 1.5 mW per 64x64 register file. The
+block has ten 256x64 macros (eight BTB banks and two TAT ways), eight 256x34 macros (two ways of each of the four
+tagged tables) and four 64x64 register files (the queue), so the assumption comes to 30 + 16 + 6 = 52 mW.
+
+The sign-off locks these figures per macro type (``macro_mw``) and adds each one on top of the power that the
+macro's own Liberty view gives at TT for the workload's activity. The IR analysis uses that sum for each macro.
+
+.. list-table:: Macro power in the IR analysis, run 06 (mW)
+   :header-rows: 1
+   :widths: 22 10 22 22 24
+
+   * - Macro
+     - Count
+     - Liberty, all of that type
+     - Assumption, all of that type
+     - In the IR analysis
+   * - 256x64
+     - 10
+     - 22.97
+     - 30.00
+     - 52.97
+   * - 256x34
+     - 8
+     - 18.27
+     - 16.00
+     - 34.27
+   * - 64x64
+     - 4
+     - 17.80
+     - 6.00
+     - 23.80
+   * - all macros
+     - 22
+     - 59.03
+     - 52.00
+     - 111.03
+   * - standard cells
+     - 
+     - 
+     - 
+     - 9.96
+   * - block
+     - 
+     - 
+     - 
+     - 120.99
+
+The macros thus draw about twice the assumption in the IR analysis. The drop under Power results from that sum, so
+it counts the Liberty power of the macros on top of the assumption. No analysis with the assumption alone was run.
+
+The macros' Liberty views are typical only, so the following figures are estimates: the macros' Liberty power and
+with it the block's power and IR drop, every timing figure through a macro (including the worst setup path in func
+and the latencies of the SRAM clock pins), and the macro arcs in the timing models.
