@@ -104,29 +104,14 @@ if {[llength $touched]} {
   }
   global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 
-  # The database keeps the guides of every net from global routing, and the detailed router routes every net that
-  # has guides again. Only the touched nets keep theirs.
-  set routed {}
-  foreach net $touched {
-    dict set routed [$net getName] 1
-  }
-  set guides 0
-  foreach net [$block getNets] {
-    if {[dict exists $routed [$net getName]]} {
-      incr guides [llength [$net getGuides]]
-    } else {
-      $net clearGuides
-    }
-  }
-  puts "eco: $guides guides on the touched nets"
+  # The router reads the guides that global routing stored for every net and keeps the wires that it finds. A new
+  # session reports about 900 markers in the untouched routing of run 06's database, which sign-off's checker does
+  # not see and which the router clears only by moving nets near them, so every net keeps its guides. The passes
+  # are capped, since each one walks the whole block. The router can also stop on a pin without an access point on
+  # a net that was not touched. That net's wires go too, and the route is run again.
   set route_start [clock seconds]
-
-  # A new routing session reports about 900 markers in the untouched routing of this block, which sign-off's checker
-  # does not see and which the router cannot clear without guides for those nets. The route therefore stops after
-  # three passes, and sign-off judges the result. The router can also stop on a pin without an access point on a
-  # net that was not touched. That net's wires go too, and the route is run again.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter 3 -output_drc $flow_dir/reports/eco_drc.rpt -output_maze $flow_dir/reports/eco_maze.log -verbose 1} message]} break
+    if {![catch {detailed_route -droute_end_iter 6 -output_drc $flow_dir/reports/eco_drc.rpt -output_maze $flow_dir/reports/eco_maze.log -verbose 1} message]} break
     if {$attempt == 3 || ![regexp {DRT-1231} $message]} {
       error $message
     }
