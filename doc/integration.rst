@@ -2,8 +2,8 @@ Mercedario-BPU integration notes
 ================================
 
 The block is delivered as one flat hard macro, ``bpu``, with the same views for every one of the twelve cores. The
-figures in these notes come from run 06 (commit db09fd3), the last full run, and are kept in tables so that the
-closing run can replace them in one place.
+figures in these notes come from run 10 (commit 7905a44), the closing run, except the IR drop at the slow corner,
+which comes from run 06 (commit db09fd3). They are kept in tables.
 
 Hand-off views
 --------------
@@ -22,8 +22,8 @@ rebuilds a flow stage, so the flow must have run first.
        chip's stream merges the macro layouts by cell name.
    * - bpu.lef
      - Abstract for placing and routing the parent. Signal pins lie on M4 and M5, and the ``VDD`` and ``VSS`` M9
-       straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.91 um strip along the
-       north edge (run 06), so the parent does not route over the block.
+       straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.48 um strip along the
+       north edge (run 10), so the parent does not route over the block.
    * - bpu_SS.lib, bpu_FF.lib
      - Timing models for the parent's timing and clock tree, at SS 0.63 V 100 C and FF 0.77 V 0 C. Each is written in
        a session with only its corner loaded, from the functional mode and the extracted parasitics below. Port drivers
@@ -75,8 +75,12 @@ Clocks
 
 ``clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous in operation and run in phase at 10 ns in scan shift. Every
 crossing between the two clocks is inside the block. The block's clock tree starts at each clock pin, so the parent
-balances to the pin and counts the insertion delay below it, which the timing models carry. In run 06 the ``clk``
+balances to the pin and counts the insertion delay below it, which the timing models carry. In run 10 the ``clk``
 pin presents about 12 fF (pin and wire to the first buffers) and the ``hclk`` pin about 4 fF.
+
+In run 10 one register clock pin, ``u_bist.btb_check[5].u_compare.fail``, has 65.1 ps of slew at TT against the
+60 ps that sign-off allows, because the register hangs on a trunk net of the ``clk`` tree. It is the block's open
+sign-off item.
 
 The insertion delays below are without OCV derate and start from an ideal edge at the pin. The port budgets count
 from the mean clock arrival at the block's registers as the SDC sees it, with OCV and the BUFx2 driver at the pin,
@@ -84,7 +88,7 @@ which is the last column. An input with a 450 ps budget, for example, must be st
 reference, counted from the ``clk`` edge at the pin. Parent registers that exchange data with the block are best
 clocked at the reference.
 
-.. list-table:: Clock insertion delay, run 06 (ps)
+.. list-table:: Clock insertion delay, run 10 (ps)
    :header-rows: 1
    :widths: 10 10 20 16 22 22
 
@@ -96,30 +100,30 @@ clocked at the reference.
      - Port reference (BUFx2 at the pin)
    * - ``clk``
      - SS
-     - 232.2 to 293.5
-     - 263.7
-     - 264.4 to 313.9
-     - 319.0
+     - 223.6 to 292.4
+     - 262.7
+     - 268.5 to 320.2
+     - 316.8
    * - ``clk``
      - FF
-     - 143.5 to 189.9
-     - 163.4
-     - 162.2 to 202.1
-     - 183.0
+     - 140.6 to 187.8
+     - 163.0
+     - 165.3 to 203.6
+     - 181.9
    * - ``hclk``
      - SS
-     - 111.6 to 126.2
-     - 118.7
+     - 111.9 to 124.9
+     - 118.3
      - none
-     - 142.3
+     - 141.8
    * - ``hclk``
      - FF
-     - 67.7 to 73.5
-     - 70.3
+     - 68.1 to 72.6
+     - 70.1
      - none
-     - 80.4
+     - 80.2
 
-The insertion delays were measured with OpenSTA on run 06's final database and sign-off SPEF, one corner per
+The insertion delays were measured with OpenSTA on run 10's final database and sign-off SPEF, one corner per
 session. The port reference is the sign-off's clock arrival figure, the mean over the registers of the midpoint of
 early and late arrival.
 
@@ -128,10 +132,12 @@ Timing margins
 
 Setup is kept at 0 ps or better in every mode at both corners. Hold on internal paths is to be kept at +5 ps or
 better at sign-off at both corners, because the twelve instances are timed flat in the parent, where hold inside a
-block reads several ps worse than in the block alone. Run 06 does not yet meet that margin at FF, where three
-internal paths are below +5 ps in every mode, all into scan inputs of chain flops.
+block reads several ps worse than in the block alone. Run 10 meets that margin at SS, where the worst internal hold
+path is at +17.4 ps in every mode, and at FF in bist and shift, at +6.9 ps. In func at FF it misses the margin by
+0.4 ps. One internal path is below +5 ps there, at +4.6 ps, and it ends at an address pin of a tagged-table macro,
+so the figure is an estimate.
 
-.. list-table:: Worst slack by path class, run 06 sign-off (ps)
+.. list-table:: Worst slack by path class, run 10 sign-off (ps)
    :header-rows: 1
    :widths: 10 10 13 13 13 13 14 14
 
@@ -145,62 +151,62 @@ internal paths are below +5 ps in every mode, all into scan inputs of chain flop
      - Hold, to outputs
    * - func
      - SS
-     - +13.3
-     - +24.0
-     - +463.1
-     - +20.8
-     - +25.4
-     - +85.9
+     - +10.2
+     - +36.8
+     - +461.9
+     - +17.4
+     - +23.5
+     - +83.9
    * - func
      - FF
-     - +365.5
-     - +233.8
-     - +572.7
-     - +3.1
+     - +393.3
+     - +223.6
+     - +577.1
+     - +4.6
      - +7.1
-     - +43.1
+     - +42.1
    * - bist
      - SS
-     - +21.0
-     - +115.3
-     - +463.1
-     - +20.8
-     - +25.4
-     - +85.9
+     - +25.9
+     - +82.0
+     - +461.9
+     - +17.4
+     - +23.5
+     - +83.9
    * - bist
      - FF
-     - +374.3
-     - +285.3
-     - +572.7
-     - +3.1
+     - +415.3
+     - +258.1
+     - +577.1
+     - +6.9
      - +7.1
-     - +43.1
+     - +42.1
    * - shift
      - SS
-     - +946.2
-     - +6,363.3
-     - +6,524.3
-     - +20.8
-     - +25.4
-     - +85.9
+     - +933.6
+     - +6,282.0
+     - +6,531.1
+     - +17.4
+     - +23.5
+     - +83.9
    * - shift
      - FF
-     - +1,094.6
-     - +6,633.0
-     - +6,734.4
-     - +3.1
+     - +1,087.3
+     - +6,615.7
+     - +6,737.5
+     - +6.9
      - +7.1
-     - +43.1
+     - +42.1
 
-Internal paths start and end at registers or macro pins of the block. The worst internal setup path in func ends at
-a tagged-table macro's address pin and is an estimate. The lockup latch's path, bounded to one core period, is left
-out.
+Internal paths start and end at registers or macro pins of the block. The worst internal setup path in func runs
+from the read data of a queue register file to the address pin of a BTB bank and is an estimate. The lockup latch's
+path, bounded to one core period, is left out.
 
 The port budgets are given in *Mercedario-BPU ports and registers* and in constraints/bpu.sdc. The table gives how
 each group of ports meets its budget in func. A positive setup slack is time that the parent may add to the budget.
 Hold assumes a minimum input delay and output delay of 0 ps.
 
-.. list-table:: Port timing against the budgets, run 06, func (ps)
+.. list-table:: Port timing against the budgets, run 10, func (ps)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -211,41 +217,41 @@ Hold assumes a minimum input delay and output delay of 0 ps.
      - Hold, FF
    * - ``fetch*_ready``, ``dec_redirect_*``
      - input 450
-     - +52.6
-     - +25.4
+     - +82.0
+     - +23.5
      - +7.1
    * - ``exe_redirect_*``, ``ret*``, ``rst_n``
      - input 680
-     - +24.0
-     - +32.2
-     - +10.6
+     - +36.8
+     - +34.3
+     - +12.4
    * - AHB-Lite inputs, ``hresetn``
      - input 1,100
-     - +1,052.1
-     - +37.1
-     - +10.0
+     - +1,057.6
+     - +38.2
+     - +10.2
    * - ``scan_in``
      - input 375
-     - +531.3
-     - +32.1
-     - +15.5
+     - +577.8
+     - +60.3
+     - +32.4
    * - ``fetch*_valid``, ``fetch*_addr``, ``fetch*_slots``, ``fetch*_qidx``
      - output 500
-     - +463.1
-     - +113.2
-     - +57.0
+     - +461.9
+     - +114.5
+     - +59.8
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - output 1,100
-     - +924.3
-     - +85.9
-     - +43.1
+     - +931.1
+     - +83.9
+     - +42.1
    * - ``scan_out``
      - output 375
-     - +551.2
-     - +127.9
-     - +66.6
+     - +560.8
+     - +120.0
+     - +60.9
 
-The port figures were measured with OpenSTA on run 06's final database and sign-off SPEF, with the constraints as
+The port figures were measured with OpenSTA on run 10's final database and sign-off SPEF, with the constraints as
 the sign-off reads them, and agree with the sign-off's worst port slacks in func. ``test_mode`` and ``scan_en`` are
 held constant in every mode and have no timed path.
 
@@ -272,7 +278,7 @@ Test
 ----
 
 Memory BIST is started and read over the AHB-Lite slave (register map in *Mercedario-BPU ports and registers*). A
-run takes 5,123 ``clk`` cycles in run 06 and holds the predictor and queue in reset meanwhile, so fetching restarts
+run takes 5,123 ``clk`` cycles in run 10 and holds the predictor and queue in reset meanwhile, so fetching restarts
 with an execute redirect. Scan has twelve chains, described in *Scan chains*, with the order of every chain in
 doc/scan_chain_order.txt. In shift and capture ``test_mode`` is high. The macros then take their inputs from the
 scan-loaded BIST registers, and their writes are blocked while ``scan_en`` is high.
@@ -346,14 +352,14 @@ of that corner (21 mV). The plan reads the limit against the 0.63 V of the slow 
 analysis was also run with the power corner set to SS (``signoff run --only power,ir`` on run 06's database, with
 ``corner = "SS"`` under ``[power]`` in a scratch copy of the configuration).
 
-.. list-table:: Static IR drop, run 06
+.. list-table:: Static IR drop, run 10 at TT and run 06 at SS
    :header-rows: 1
    :widths: 10 18 18 18 18
 
    * - Rail
-     - TT, 0.7 V (sign-off)
+     - TT, 0.7 V (sign-off, run 10)
      - Share of 0.7 V
-     - SS, 0.63 V
+     - SS, 0.63 V (run 06)
      - Share of 0.63 V
    * - ``VDD``
      - 18.7 mV
@@ -366,10 +372,11 @@ analysis was also run with the power corner set to SS (``signoff run --only powe
      - 12.4 mV
      - 1.97%
 
-The worst ``VDD`` drop lies at the east end of the south macro row, 32 um east of the last ``VDD`` bump column. The
-block leaves the parent 2.3 mV of ``VDD`` against 0.7 V, and nothing against 0.63 V, where the block alone exceeds
-3%. Both figures count the macros at their Liberty power plus the assumption (next section). With the assumption
-alone the macro current would be about half, but that analysis was not run.
+The SS analysis was not repeated on run 10. Run 10's drop at TT and its block power are within 0.01 mV and 0.03 mW
+of run 06's. In both runs the worst ``VDD`` drop lies at the east end of the south macro row, 32 um east of the last
+``VDD`` bump column. Run 10 leaves the parent 2.3 mV of ``VDD`` against 0.7 V. Against 0.63 V run 06 leaves nothing,
+because the block alone exceeds 3% there. Both analyses count the macros at their Liberty power plus the assumption
+(next section). With the assumption alone the macro current would be about half, but that analysis was not run.
 
 SRAM power assumptions
 ----------------------
@@ -381,7 +388,7 @@ tagged tables) and four 64x64 register files (the queue), so the assumption come
 The sign-off locks these figures per macro type (``macro_mw``) and adds each one on top of the power that the
 macro's own Liberty view gives at TT for the workload's activity. The IR analysis uses that sum for each macro.
 
-.. list-table:: Macro power in the IR analysis, run 06 (mW)
+.. list-table:: Macro power in the IR analysis, run 10 (mW)
    :header-rows: 1
    :widths: 22 10 22 22 24
 
@@ -392,14 +399,14 @@ macro's own Liberty view gives at TT for the workload's activity. The IR analysi
      - In the IR analysis
    * - 256x64
      - 10
-     - 22.97
+     - 22.96
      - 30.00
-     - 52.97
+     - 52.96
    * - 256x34
      - 8
-     - 18.27
+     - 18.26
      - 16.00
-     - 34.27
+     - 34.26
    * - 64x64
      - 4
      - 17.80
@@ -407,19 +414,19 @@ macro's own Liberty view gives at TT for the workload's activity. The IR analysi
      - 23.80
    * - all macros
      - 22
-     - 59.03
+     - 59.02
      - 52.00
-     - 111.03
+     - 111.02
    * - standard cells
      - 
      - 
      - 
-     - 9.96
+     - 9.94
    * - block
      - 
      - 
      - 
-     - 120.99
+     - 120.97
 
 The macros thus draw about twice the assumption in the IR analysis. The drop under Power results from that sum, so
 it counts the Liberty power of the macros on top of the assumption. No analysis with the assumption alone was run.

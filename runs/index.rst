@@ -107,6 +107,34 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 0 router
      - not kept
+   * - 08-slew-limits, trial
+     - 2be57c9
+     - global route, flow-mode slew 255 ps and fanout 32
+     - -8.9 (flow mode, estimate)
+     - -8.9
+     - -5.4 (estimate)
+     - 0
+     - not routed
+     - 17,988 um2 cells and macros (57%)
+   * - 09-eco-stage, attempts 2 to 4
+     - 2be57c9 and working copies
+     - ECO routing on run 06's database, each attempt stopped
+     - not timed
+     - not timed
+     - +7.0 after repair (flow mode, before routing)
+     - 0
+     - 931 after the first pass (attempt 3)
+     - not kept
+   * - 10-closing-run
+     - 7905a44
+     - routed, ECO, GDS, views, full sign-off and own checks from a clean checkout; SIGNOFF FAIL on one clock pin
+       (65.1 ps at TT) and on the stale slew rows, then SIGNOFF OPEN with the pending list of eb1c240
+     - +10.2
+     - 0
+     - +4.6
+     - 0
+     - 0 router, 0 deck (ECO: 1 router marker that sign-off does not see)
+     - 6,869 um2 cells, 10,959 um2 macros, core 31,390 um2
 
-The layout picture is run 05's (layout.png, its placement in placed.png), whose layout run 06 shares. signoff.csv
-holds run 03's sign-off figures, which runs 05 and 06 matched within the record check's 2%.
+The layout picture is run 10's (layout.png, drawn by flow/image.py without the supply layers, its placement in
+placed.png). signoff.csv holds run 10's sign-off figures, written by ``signoff run --record`` on its build.

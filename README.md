@@ -6,34 +6,50 @@ at 800 MHz with 22 SRAM macros, memory BIST over an AHB-Lite slave, and full sca
 tagged tables (TAGE) confirm or override the prediction one cycle later. A 128-entry queue in four register files
 hands two blocks per cycle to fetch and keeps a retire copy for training.
 
-![placed and routed layout](runs/layout.png)
+![final layout of run 10: macros outlined in blue, the keep-out in red, cells in tan, signal wiring by layer, supply layers left out](runs/layout.png)
 
-The specification is doc/plan.rst, the ports and registers doc/interface.rst, the review table
-doc/design_review.rst, the integration notes doc/integration.rst and the scan chains doc/scan_chains.rst.
+The picture is run 10's final layout (commit 7905a44), drawn by flow/image.py with the supply grid left out. The
+specification is doc/plan.rst, the ports and registers doc/interface.rst, the review table doc/design_review.rst,
+the integration notes doc/integration.rst and the scan chains doc/scan_chains.rst.
 
-## Targets
+## Status
 
-The block is **not signed off**. The last full run (runs/06-vt-stage.rst) was `make signoff` in a clean checkout,
-rebuilt from an empty build folder at commit dbaba31 (run 05) and carried on from the vt stage at commit db09fd3. It
-ended in SIGNOFF OPEN: 27 checks pass, and the one open item, listed with its figure in signoff/pending, is slew at
-FF on one pin, 320.04 ps against 320 ps. A rebuild with slew repaired 10% inside the limit before routing (run 07)
-moved the miss to SS on other pins and was not kept. The figures of timing and power rest on the SRAM macros'
-typical-only views and are estimates.
+The block is **not signed off**, and release 1.0 has not been declared. The closing run (runs/10-closing-run.rst)
+was `make signoff` from a clean checkout with an empty build folder, at the flow of commit 7905a44: synthesis to
+GDS, the ECO stage, views, the sign-off command and every own check, in 3 h 20 min. Every own check passed, and
+sign-off passed 26 checks, slew, capacitance and fanout among them, which runs 06 and 07 had missed. It failed on
+one register clock pin at 65.1 ps against the 60 ps clock slew limit at TT, and on the three pending rows of the
+slew miss that this run closed. With those rows replaced by the clock pin (signoff/pending, commit eb1c240), the
+same build gives SIGNOFF OPEN. The register hangs on a clock trunk net that also feeds six macro clock buffers, and
+it needs to move to a leaf net by an ECO with routing, which was not run. `signoff run --release` was not run.
+
+Also open or not run:
+
+- Hold on internal paths is +4.6 ps at FF in func on one path into a tagged-table macro's address pin, 0.4 ps short
+  of the +5 ps that the parent's flat timing needs. The vt stage's SLVT swaps took that margin.
+- The plan reads the 3% IR limit against the slow corner's 0.63 V (18.9 mV). Sign-off judges it at TT against
+  0.7 V, where VDD drops 2.67%. A scratch sign-off run with the power corner at SS on run 06's database gave 3.29%
+  (20.7 mV), over the plan's reading. The macros are counted at their Liberty power plus the specification's
+  assumption (111 mW in all), as the locked limits give it.
+- No ATPG patterns. Capture mode has no SDC mode and was not timed.
+
+The figures of timing and power rest on the SRAM macros' typical-only views and are estimates.
 
 | Target (specification) | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +13.3 ps (func), bist +21.0 ps, shift +946 ps | run 06 (db09fd3), sign-off | met |
-| Hold at SS and FF, every mode | slack at least 0 | +3.1 ps (FF) | run 06 (db09fd3), sign-off | met |
-| Slew, capacitance and fanout | the Liberty and SDC limits | 1 pin at 320.04 ps against 320 ps at FF | run 06 (db09fd3), sign-off | open |
-| Next-block loop in one cycle | one cycle at 800 MHz | met within the +13.3 ps worst setup slack | run 06 (db09fd3), sign-off | met |
-| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 06 (db09fd3) | met |
-| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 06 (db09fd3) | met |
-| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 06 (db09fd3) | met |
-| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | run 06 (db09fd3), make scan-chains | met |
-| SLVT share | at most 35% of cells | 0.7% (394 cells) | run 06 (db09fd3), make vt-share | met |
-| Static IR drop per rail | at most 3% | VDD 2.67% (18.7 mV), VSS within the limit | run 06 (db09fd3), sign-off ir | met |
-| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 06 (db09fd3), sign-off | met |
-| Outline | twice as wide as tall, 53% start | core 250.56 x 125.28 um, 52.6% | flow/floorplan.tcl, run 05 (dbaba31) | met |
+| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +10.2 ps (func), bist +25.9 ps, shift +933.6 ps | run 10 (7905a44), sign-off | met |
+| Hold at SS and FF, every mode | slack at least 0 | +4.6 ps (FF, func) | run 10 (7905a44), sign-off | met |
+| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 10 (7905a44), sign-off | met |
+| Clock slew at register pins | 60 ps at TT | 65.1 ps on one pin of 6,363 | run 10 (7905a44), sign-off | open |
+| Next-block loop in one cycle | one cycle at 800 MHz | +59.4 ps at SS, 24 cells, 534.8 um of wire, BTB bank 0 through the selection to bank 1's address | run 10 (7905a44), make loop-report | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 10 (7905a44) | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 10 (7905a44) | met |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 10 (7905a44) | met |
+| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | run 10 (7905a44), make scan-chains | met |
+| SLVT share | at most 35% of cells | 0.7% (395 cells) | run 10 (7905a44), make vt-share | met |
+| Static IR drop per rail | at most 3% | VDD 2.67% (18.7 mV at TT, 0.7 V), VSS 1.60% | run 10 (7905a44), sign-off ir | met at TT |
+| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 10 (7905a44), sign-off | met |
+| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um, 52.6% | run 10 (7905a44), sign-off goals | met |
 
 RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
 22 macros (10,959 um2), which fixed the core at 250.56 x 125.28 um and the die at 254.88 x 129.6 um. An RTL change
@@ -49,10 +65,11 @@ every check and prints the verdict. Only SIGNOFF PASS counts as signed off.
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants; the flow through global placement with its gate; `signoff --early` on the placed database; the floorplan and scan check and its bad-input run |
-| `make flow` | synthesis, floorplan, grid, taps, scan, placement, chains, repair, clock tree, routing, GDS in build/flow |
-| `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, SLVT share, chains, routed floorplan |
+| `make flow` | synthesis, floorplan, grid, taps, scan, placement, chains, repair, clock tree, routing, the ECO stage (slew and hold repair with routing on the routed database), SLVT swaps, GDS and pictures in build/flow |
+| `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, SLVT share, chains, routed floorplan, hand-off views, next-block loop; `make own-checks-bad` runs each on its bad input |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/bpu.toml` and the own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) in build/views, from the final database without rerunning a stage |
+| `make scan-doc` | doc/scan_chains.rst and its order file from the chains traced in the final database |
 
 build/ is not committed. Each flow stage saves a database and reruns only when the checksums of its inputs change.
 
@@ -64,7 +81,7 @@ build/ is not committed. Each flow stage saves a database and reruns only when t
 | tb/, model/ | the testbench, the macro simulation models and the port-level reference model |
 | constraints/ | the SDC of the modes func, bist and shift |
 | flow/ | synthesis settings and the Tcl stages of the flow |
-| scripts/ | the project's own checks and the scan-chain document generator |
+| scripts/ | the project's own checks, the scan-chain document generator and the wire-estimate correlation |
 | tests/cases/ | bad inputs that each own check must reject |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | runs/ | the table of runs, the run records, report excerpts and the layout picture |
