@@ -74,6 +74,36 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# A faster cell also shortens the hold paths through it. A swap on a hold path under the ECO stage's +7 ps goes
+# back to LVT, since the routing is final by now.
+set slvt {}
+foreach swap $swaps {
+  dict set slvt [lindex $swap 0] 1
+}
+set reverted 0
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 7 -group_path_count 400 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![string match *dbITerm $iterm]} continue
+      set inst [$iterm getInst]
+      if {![dict exists $slvt [$inst getName]]} continue
+      regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base
+      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+      dict unset slvt [$inst getName]
+      incr changed
+    }
+  }
+  incr reverted $changed
+  if {!$changed} break
+}
+set swaps [lmap swap $swaps {if {[dict exists $slvt [lindex $swap 0]]} {set swap} else continue}]
+puts "vt: $reverted swaps reverted for hold"
+report_wns
+report_tns
+report_worst_slack -min
+
 set out [open $flow_dir/slvt.txt w]
 foreach swap $swaps {
   puts $out $swap
