@@ -5,7 +5,8 @@ The block was rebuilt with ``make signoff`` in a fresh clone with an empty build
 to GDS, views, the sign-off command and the own checks. The clone was made at commit 64114c7 and fast-forwarded to
 7905a44 while detailed routing ran. The two commits differ in flow/eco.tcl (every net keeps its guides, at most six
 passes, runs/09) and in documents and run records, which no stage had read by then, so the run is the flow of
-7905a44. ``make signoff`` took 3 h 20 min (``/usr/bin/time``): detailed routing 81.6 min, the ECO stage 63.9 min and
+7905a44. Make computes every stage's key before it runs the stages, so the ECO stage's key holds 64114c7's
+flow/eco.tcl, while the stage itself ran 7905a44's file (its log shows 518,177 guides and six passes). ``make signoff`` took 3 h 20 min (``/usr/bin/time``): detailed routing 81.6 min, the ECO stage 63.9 min and
 the sign-off command 16 min.
 
 Flow
@@ -48,7 +49,13 @@ is closed, and the pending rows for it failed as stale. The clock slew miss is n
 adds, up to 68 um away. Timed at TT on run 10's database with sign-off's SPEF, the pin reads 65.1 ps, 63.5 ps with
 the driver in SLVT and 61.9 ps with a BUFx16f driver, so the register must move to a leaf net, such as that of
 ``clkbuf_leaf_32_clk_regs`` 2 um away. That is an ECO with routing (about an hour here) followed by sign-off, and it
-was not run. The pending rows now hold this item.
+was not run. The pending rows now hold this item, and ``signoff run signoff/bpu.toml --record`` on the same build, at commit
+eb1c240 with the new rows, ended in::
+
+   SIGNOFF OPEN bpu (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It wrote runs/signoff.csv with run 10's figures (setup +10.2 ps, hold +4.6 ps, 6,869 um2 of cells, 433,823 um of
+wire, 120.97 mW).
 
 .. list-table:: Run 06 and run 10
    :header-rows: 1
