@@ -135,7 +135,8 @@ better at sign-off at both corners, because the twelve instances are timed flat 
 block reads several ps worse than in the block alone. Run 10 meets that margin at SS, where the worst internal hold
 path is at +17.4 ps in every mode, and at FF in bist and shift, at +6.9 ps. In func at FF it misses the margin by
 0.4 ps. One internal path is below +5 ps there, at +4.6 ps, and it ends at an address pin of a tagged-table macro,
-so the figure is an estimate.
+so the figure is an estimate. Run 11 (commit ce91d47), in which the vt stage keeps hold paths at +7 ps, ends with a worst hold of
++6.9 ps and meets the margin at both corners in every mode, with setup unchanged.
 
 .. list-table:: Worst slack by path class, run 10 sign-off (ps)
    :header-rows: 1

@@ -135,6 +135,15 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 0 router, 0 deck (ECO: 1 router marker that sign-off does not see)
      - 6,869 um2 cells, 10,959 um2 macros, core 31,390 um2
+   * - 11-vt-hold-guard
+     - ce91d47
+     - run 10 carried on from the vt stage; SIGNOFF OPEN (one clock pin at TT)
+     - +10.2
+     - 0
+     - +6.9
+     - 0
+     - 0 router, 0 deck
+     - as run 10, 391 cells SLVT
 
-The layout picture is run 10's (layout.png, drawn by flow/image.py without the supply layers, its placement in
+The layout picture is run 10's, whose layout run 11 shares (layout.png, drawn by flow/image.py without the supply layers, its placement in
 placed.png). signoff.csv holds run 10's sign-off figures, written by ``signoff run --record`` on its build.
