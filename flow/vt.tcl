@@ -36,15 +36,25 @@ proc to_slvt {inst} {
   return 1
 }
 
+# cells on the worst path to each endpoint under the slack
+proc path_cells {delay slack} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $slack -group_path_count 400 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[string match *dbITerm $iterm]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  return $cells
+}
+
 # setup paths
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
-  foreach path_end [find_timing_paths -path_delay max -slack_max 10 -group_path_count 400 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {![string match *dbITerm $iterm]} continue
-      incr changed [to_slvt [$iterm getInst]]
-    }
+  foreach inst [path_cells max 10] {
+    incr changed [to_slvt $inst]
   }
   if {!$changed} break
 }
@@ -83,17 +93,12 @@ foreach swap $swaps {
 set reverted 0
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max 7 -group_path_count 400 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {![string match *dbITerm $iterm]} continue
-      set inst [$iterm getInst]
-      if {![dict exists $slvt [$inst getName]]} continue
-      regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base
-      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
-      dict unset slvt [$inst getName]
-      incr changed
-    }
+  foreach inst [path_cells min 7] {
+    if {![dict exists $slvt [$inst getName]]} continue
+    regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+    dict unset slvt [$inst getName]
+    incr changed
   }
   incr reverted $changed
   if {!$changed} break
