@@ -81,6 +81,70 @@ dict for {key iterms} $macro_buffers {
   incr index
 }
 
+# A register that the tree hangs on a net which now also feeds macro buffers shares that net's long wires: in runs 10
+# and 11 such a clock pin read 65.1 ps at TT against the 60 ps that sign-off allows. Those registers move to the
+# nearest buffer driven from the same net that clocks registers and feeds no macro buffer, so they are clocked at the
+# leaf level like their neighbours. Clock gates stay, since moving one would delay its whole gated branch.
+set macro_nets {}
+foreach buffer [$block getInsts] {
+  if {[string match clkbuf_macro_* [$buffer getName]]} {
+    lappend macro_nets [[[$buffer findITerm A] getNet] getName]
+  }
+}
+proc feeds_registers {net} {
+  set registers 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set name [[$load getInst] getName]
+    if {[string match clkbuf_macro_* $name]} { return 0 }
+    if {[string match SDF* [[[$load getInst] getMaster] getName]]} { set registers 1 }
+  }
+  return $registers
+}
+set moved 0
+foreach name [lsort -unique $macro_nets] {
+  set net [$block findNet $name]
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {![string match clkbuf_macro_* [$inst getName]] && $output ne "NULL" && [feeds_registers $output]} {
+        lappend buffers $inst
+      }
+    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    if {![llength $buffers]} {
+      puts "cts: warning: [[$iterm getInst] getName] stays on $name, which has no register leaf buffer"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set distance Inf
+    foreach buffer $buffers {
+      lassign [[$buffer findITerm Y] getAvgXY] found leaf_x leaf_y
+      set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$length < $distance} {
+        set distance $length
+        set best $buffer
+      }
+    }
+    set leaf [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    puts [format "cts: %s/%s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $name [$leaf getName] [expr {$distance / double($dbu)}]]
+    incr moved
+  }
+}
+puts "cts: $moved registers moved off nets that feed macro buffers"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
