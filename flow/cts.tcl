@@ -84,7 +84,8 @@ dict for {key iterms} $macro_buffers {
 # A register that the tree hangs on a net which now also feeds macro buffers shares that net's long wires: in runs 10
 # and 11 such a clock pin read 65.1 ps at TT against the 60 ps that sign-off allows. Those registers move to the
 # nearest buffer driven from the same net that clocks registers and feeds no macro buffer, so they are clocked at the
-# leaf level like their neighbours. Clock gates stay, since moving one would delay its whole gated branch.
+# leaf level like their neighbours. Clock gates stay, since moving one would delay its whole gated branch, and so do
+# the tree builder's dummy loads (clkload*), which balance the net they are on.
 set macro_nets {}
 foreach buffer [$block getInsts] {
   if {[string match clkbuf_macro_* [$buffer getName]]} {
@@ -115,7 +116,7 @@ foreach name [lsort -unique $macro_nets] {
       if {![string match clkbuf_macro_* [$inst getName]] && $output ne "NULL" && [feeds_registers $output]} {
         lappend buffers $inst
       }
-    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+    } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
       lappend sinks $iterm
     }
   }
