@@ -292,6 +292,24 @@ views-check-bad:
 	LIB=$(VIEWS_DIR)/bpu_SS.lib BAD=$(OWN_DIR)/bad/views/bpu_SS.lib $(OWN_OPENROAD) tests/cases/views_setup_shift.tcl
 	$(call fails,env ODB=$(CHECK_DB) VIEWS_DIR=$(OWN_DIR)/bad/views $(OWN_OPENROAD) scripts/check_views.tcl,$(OWN_DIR)/bad/check_views.log,SS setup dec_redirect_valid rise (clk) .*MISS)
 
+# figures of the integration notes: slack by path class and port group in every mode at SS and FF, the port
+# reference, and insertion delays from an ideal edge, each corner in a session of its own
+INTEGRATION_SPEF_DIR ?= build/signoff/bpu/parasitics
+
+.PHONY: integration-figures
+integration-figures:
+	@mkdir -p $(OWN_DIR)/integration
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	for corner in SS FF; do \
+	  for mode in func bist shift; do \
+	    ODB=$(CHECK_DB) SPEF=$(INTEGRATION_SPEF_DIR)/$$corner.spef CORNER=$$corner MODE=$$mode \
+	      $(OWN_OPENROAD) scripts/integration_figures.tcl > $(OWN_DIR)/integration/$${mode}_$$corner.log 2>&1; \
+	  done; \
+	  ODB=$(CHECK_DB) SPEF=$(INTEGRATION_SPEF_DIR)/$$corner.spef CORNER=$$corner MODE=func INSERTION=1 \
+	    $(OWN_OPENROAD) scripts/integration_figures.tcl > $(OWN_DIR)/integration/insertion_$$corner.log 2>&1; \
+	done
+	grep -h '^figure' $(OWN_DIR)/integration/*.log | tee $(OWN_DIR)/integration_figures.txt
+
 # scan-chain description for integration, generated from the chains as traced in the final database
 scan-doc:
 	@mkdir -p $(OWN_DIR)

@@ -537,7 +537,11 @@ Clock structure
 
 The ``clk`` tree is rooted at the south-middle pin and balanced across both macro rows. The macro clock pins are
 sinks of the register tree, so the address register and the bank clock pins see the same insertion delay, which
-keeps the loop's skew at the 20 ps in its budget. Clock wires are estimated on M5. The ``hclk`` tree is rooted at its
+keeps the loop's skew at the 20 ps in its budget. Each macro's clock pins hang on a buffer of their own beside the
+macro, a copy of the nearest leaf buffer driven from the same tree net, so a macro sees the registers' number of
+stages without a long leaf wire. The wires from that tree net to the macro buffers run up to 80 um, so a register
+that the tree builder left on the same net moves to one of the net's leaf buffers: on the trunk net, one register
+read 65.1 ps of clock slew at TT, over the 60 ps limit (runs 10 and 11). Clock wires are estimated on M5. The ``hclk`` tree is rooted at its
 west pin and serves only the AHB slave and the ``hclk`` side of the crossings. Clock gates (``bpu_clock_gate``,
 ICGx1_ASAP7_75t_R, test enable on ``scan_en``) cover the return stack, the update buffer, the FTQ checkpoint flops,
 the BIST controllers and the AHB registers.

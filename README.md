@@ -70,6 +70,7 @@ every check and prints the verdict. Only SIGNOFF PASS counts as signed off.
 | `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, SLVT share, chains, routed floorplan, hand-off views, next-block loop; `make own-checks-bad` runs each on its bad input |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/bpu.toml` and the own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) in build/views, from the final database without rerunning a stage |
+| `make integration-figures` | the figures of the integration notes (slack by path class and port group in every mode at SS and FF, insertion delays) from the final database and the sign-off SPEF |
 | `make scan-doc` | doc/scan_chains.rst and its order file from the chains traced in the final database |
 
 build/ is not committed. Each flow stage saves a database and reruns only when the checksums of its inputs change.
