@@ -62,7 +62,16 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] PLACED
   $inst setPlacementStatus LOCKED
 }
+
+# A new cell that abuts a routed one can take the access of its pins. Run 12's first ECO stopped in its third pass
+# on a flop's scan input without an access point (DRT-1231), so new and resized cells keep a site free on each side.
+foreach name $changed {
+  dpl::set_padding_inst [$block findInst $name] 1 1
+}
 detailed_placement
+foreach name $changed {
+  dpl::set_padding_inst [$block findInst $name] 0 0
+}
 dict for {name placement} $status {
   [$block findInst $name] setPlacementStatus $placement
 }
@@ -108,17 +117,30 @@ if {[llength $touched]} {
   # session reports about 900 markers in the untouched routing of run 06's database, which sign-off's checker does
   # not see and which the router clears only by moving nets near them, so every net keeps its guides. The passes
   # are capped, since each one walks the whole block. The router can also stop on a pin without an access point on
-  # a net that was not touched. That net's wires go too, and the route is run again.
+  # a net that was not touched. That net's wires go too, and the route is run again. The error itself carries only
+  # the message number, so the pin is read from the router's report.
   set route_start [clock seconds]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter 6 -output_drc $flow_dir/reports/eco_drc.rpt -output_maze $flow_dir/reports/eco_maze.log -verbose 1} message]} break
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter 6 -output_drc $flow_dir/reports/eco_drc.rpt -output_maze $flow_dir/reports/eco_maze.log -verbose 1} message]
+    set report [utl::teeStringEnd]
+    if {!$failed} break
     if {$attempt == 3 || ![regexp {DRT-1231} $message]} {
       error $message
     }
-    puts "eco: $message"
-    foreach net [$block getNets] {
-      if {[string first [$net getName] $message] >= 0 && [$net getWire] ne "NULL"} {
-        puts "eco: [$net getName] loses its wires"
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $report]
+    if {![llength $pins]} {
+      error "eco: $message without a pin in the router's report"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+        error "eco: no pin $pin in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        puts "eco: $pin has no access point, [$net getName] loses its wires"
         odb::dbWire_destroy [$net getWire]
       }
     }
