@@ -58,11 +58,26 @@ if {$spef eq "placement"} {
   estimate_parasitics -placement
 } else {
   read_spef $spef
+
+  # Only the outputs of the tree's dummy loads and inputs that drive nothing may lack parasitics.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
-    error "integration_figures: parasitics not annotated: $annotation"
+  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    error "integration_figures: cannot read the parasitic annotation report"
+  }
+  set section none
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partially]} {
+      set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+      continue
+    }
+    set driver [string trim $line]
+    if {$section eq "none" || $driver eq "" || [string match clkload*/Y $driver]} continue
+    set port [[ord::get_db_block] findBTerm $driver]
+    if {$port eq "NULL" || ([$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]])} {
+      error "integration_figures: $driver has no parasitics"
+    }
   }
 }
 
