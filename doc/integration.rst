@@ -2,8 +2,8 @@ Mercedario-BPU integration notes
 ================================
 
 The block is delivered as one flat hard macro, ``bpu``, with the same views for every one of the twelve cores. The
-figures in these notes come from run 10 (commit 7905a44), the closing run, except the IR drop at the slow corner,
-which comes from run 06 (commit db09fd3). They are kept in tables.
+figures in these notes come from run 12 (commit 2bb9a7b), the closing run of release 1.0, except the IR drop at the
+slow corner, which comes from run 06 (commit db09fd3). The timing tables are made by ``make integration-figures``.
 
 Hand-off views
 --------------
@@ -22,8 +22,8 @@ rebuilds a flow stage, so the flow must have run first.
        chip's stream merges the macro layouts by cell name.
    * - bpu.lef
      - Abstract for placing and routing the parent. Signal pins lie on M4 and M5, and the ``VDD`` and ``VSS`` M9
-       straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.48 um strip along the
-       north edge (run 10), so the parent does not route over the block.
+       straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.37 um strip along the
+       north edge (run 12), so the parent does not route over the block.
    * - bpu_SS.lib, bpu_FF.lib
      - Timing models for the parent's timing and clock tree, at SS 0.63 V 100 C and FF 0.77 V 0 C. Each is written in
        a session with only its corner loaded, from the functional mode and the extracted parasitics below. Port drivers
@@ -75,12 +75,9 @@ Clocks
 
 ``clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous in operation and run in phase at 10 ns in scan shift. Every
 crossing between the two clocks is inside the block. The block's clock tree starts at each clock pin, so the parent
-balances to the pin and counts the insertion delay below it, which the timing models carry. In run 10 the ``clk``
-pin presents about 12 fF (pin and wire to the first buffers) and the ``hclk`` pin about 4 fF.
-
-In run 10 one register clock pin, ``u_bist.btb_check[5].u_compare.fail``, has 65.1 ps of slew at TT against the
-60 ps that sign-off allows, because the register hangs on a trunk net of the ``clk`` tree. It is the block's open
-sign-off item.
+balances to the pin and counts the insertion delay below it, which the timing models carry. In run 12's SPEF the
+wire from the ``clk`` pin to its first buffers has 9.5 fF and that from the ``hclk`` pin 1.8 fF, to which the
+buffers' input pins add. The worst clock slew at a register pin is 48.2 ps at TT, against the 60 ps limit.
 
 The insertion delays below are without OCV derate and start from an ideal edge at the pin. The port budgets count
 from the mean clock arrival at the block's registers as the SDC sees it, with OCV and the BUFx2 driver at the pin,
@@ -88,7 +85,7 @@ which is the last column. An input with a 450 ps budget, for example, must be st
 reference, counted from the ``clk`` edge at the pin. Parent registers that exchange data with the block are best
 clocked at the reference.
 
-.. list-table:: Clock insertion delay, run 10 (ps)
+.. list-table:: Clock insertion delay, run 12 (ps)
    :header-rows: 1
    :widths: 10 10 20 16 22 22
 
@@ -100,45 +97,44 @@ clocked at the reference.
      - Port reference (BUFx2 at the pin)
    * - ``clk``
      - SS
-     - 223.6 to 292.4
-     - 262.7
-     - 268.5 to 320.2
-     - 316.8
+     - 225.9 to 285.7
+     - 262.4
+     - 275.1 to 320.5
+     - 316.5
    * - ``clk``
      - FF
-     - 140.6 to 187.8
-     - 163.0
-     - 165.3 to 203.6
-     - 181.9
+     - 141.7 to 180.6
+     - 162.7
+     - 168.9 to 199.8
+     - 181.6
    * - ``hclk``
      - SS
-     - 111.9 to 124.9
-     - 118.3
+     - 113.2 to 134.9
+     - 118.5
      - none
-     - 141.8
+     - 141.9
    * - ``hclk``
      - FF
-     - 68.1 to 72.6
+     - 68.8 to 71.9
      - 70.1
      - none
      - 80.2
 
-The insertion delays were measured with OpenSTA on run 10's final database and sign-off SPEF, one corner per
-session. The port reference is the sign-off's clock arrival figure, the mean over the registers of the midpoint of
+The insertion delays were measured with OpenSTA on run 12's final database and sign-off SPEF, one corner per
+session (``make integration-figures``). The port reference is the sign-off's clock arrival figure, the mean over the registers of the midpoint of
 early and late arrival.
 
 Timing margins
 --------------
 
-Setup is kept at 0 ps or better in every mode at both corners. Hold on internal paths is to be kept at +5 ps or
-better at sign-off at both corners, because the twelve instances are timed flat in the parent, where hold inside a
-block reads several ps worse than in the block alone. Run 10 meets that margin at SS, where the worst internal hold
-path is at +17.4 ps in every mode, and at FF in bist and shift, at +6.9 ps. In func at FF it misses the margin by
-0.4 ps. One internal path is below +5 ps there, at +4.6 ps, and it ends at an address pin of a tagged-table macro,
-so the figure is an estimate. Run 11 (commit ce91d47), in which the vt stage keeps hold paths at +7 ps, ends with a worst hold of
-+6.9 ps and meets the margin at both corners in every mode, with setup unchanged.
+Setup is kept at 0 ps or better in every mode at both corners. Hold on internal paths is kept at +5 ps or better
+at sign-off at both corners, because the twelve instances are timed flat in the parent, where hold inside a block
+reads several ps worse than in the block alone. In run 12 the worst internal hold path is at +7.5 ps at FF in every
+mode and at +16.6 ps or more at SS. The block's worst hold, +6.3 ps at FF in bist, is on an input path from
+``fetch*_ready`` or ``dec_redirect_*`` with the minimum input delay of 0 ps. The worst setup is +14.9 ps at SS in
+func and bist.
 
-.. list-table:: Worst slack by path class, run 10 sign-off (ps)
+.. list-table:: Worst slack by path class, run 12 (ps)
    :header-rows: 1
    :widths: 10 10 13 13 13 13 14 14
 
@@ -152,62 +148,62 @@ so the figure is an estimate. Run 11 (commit ce91d47), in which the vt stage kee
      - Hold, to outputs
    * - func
      - SS
-     - +10.2
-     - +36.8
-     - +461.9
-     - +17.4
-     - +23.5
-     - +83.9
+     - +14.9
+     - +16.2
+     - +482.3
+     - +16.6
+     - +38.3
+     - +83.5
    * - func
      - FF
      - +393.3
-     - +223.6
-     - +577.1
-     - +4.6
-     - +7.1
-     - +42.1
+     - +227.8
+     - +588.0
+     - +7.5
+     - +10.2
+     - +42.0
    * - bist
      - SS
-     - +25.9
-     - +82.0
-     - +461.9
-     - +17.4
-     - +23.5
-     - +83.9
+     - +14.9
+     - +66.3
+     - +482.5
+     - +22.2
+     - +38.3
+     - +83.5
    * - bist
      - FF
-     - +415.3
-     - +258.1
-     - +577.1
-     - +6.9
-     - +7.1
-     - +42.1
+     - +411.4
+     - +286.4
+     - +579.0
+     - +7.5
+     - +6.3
+     - +42.0
    * - shift
      - SS
-     - +933.6
-     - +6,282.0
-     - +6,531.1
-     - +17.4
-     - +23.5
-     - +83.9
+     - +933.0
+     - +6,266.1
+     - +6,522.9
+     - +29.7
+     - +33.5
+     - +88.3
    * - shift
      - FF
-     - +1,087.3
-     - +6,615.7
-     - +6,737.5
-     - +6.9
-     - +7.1
+     - +1,087.0
+     - +6,613.3
+     - +6,736.3
+     - +7.5
+     - +8.2
      - +42.1
 
-Internal paths start and end at registers or macro pins of the block. The worst internal setup path in func runs
-from the read data of a queue register file to the address pin of a BTB bank and is an estimate. The lockup latch's
-path, bounded to one core period, is left out.
+Internal paths start at register or macro clock pins and end at register, clock-gate or macro inputs. The worst
+internal setup path in func runs from the address register ``u_nba.p1_pc[40]`` to the enable of a return-stack clock
+gate and passes no macro. Paths under the crossings' one-period bound are counted and are far from the worst.
 
 The port budgets are given in *Mercedario-BPU ports and registers* and in constraints/bpu.sdc. The table gives how
 each group of ports meets its budget in func. A positive setup slack is time that the parent may add to the budget.
 Hold assumes a minimum input delay and output delay of 0 ps.
 
-.. list-table:: Port timing against the budgets, run 10, func (ps)
+.. list-table:: Port timing against the budgets, run 12, func (ps)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -218,41 +214,41 @@ Hold assumes a minimum input delay and output delay of 0 ps.
      - Hold, FF
    * - ``fetch*_ready``, ``dec_redirect_*``
      - input 450
-     - +82.0
-     - +23.5
-     - +7.1
+     - +66.5
+     - +38.7
+     - +14.5
    * - ``exe_redirect_*``, ``ret*``, ``rst_n``
      - input 680
-     - +36.8
-     - +34.3
-     - +12.4
+     - +16.2
+     - +45.6
+     - +16.6
    * - AHB-Lite inputs, ``hresetn``
      - input 1,100
-     - +1,057.6
-     - +38.2
+     - +1,055.6
+     - +38.3
      - +10.2
    * - ``scan_in``
      - input 375
-     - +577.8
-     - +60.3
-     - +32.4
+     - +562.3
+     - +91.0
+     - +40.5
    * - ``fetch*_valid``, ``fetch*_addr``, ``fetch*_slots``, ``fetch*_qidx``
      - output 500
-     - +461.9
-     - +114.5
-     - +59.8
+     - +482.3
+     - +98.2
+     - +51.4
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - output 1,100
-     - +931.1
-     - +83.9
-     - +42.1
+     - +932.2
+     - +83.5
+     - +42.0
    * - ``scan_out``
      - output 375
-     - +560.8
-     - +120.0
-     - +60.9
+     - +580.1
+     - +106.1
+     - +55.2
 
-The port figures were measured with OpenSTA on run 10's final database and sign-off SPEF, with the constraints as
+The port figures were measured with OpenSTA on run 12's final database and sign-off SPEF, with the constraints as
 the sign-off reads them, and agree with the sign-off's worst port slacks in func. ``test_mode`` and ``scan_en`` are
 held constant in every mode and have no timed path.
 
@@ -279,7 +275,7 @@ Test
 ----
 
 Memory BIST is started and read over the AHB-Lite slave (register map in *Mercedario-BPU ports and registers*). A
-run takes 5,123 ``clk`` cycles in run 10 and holds the predictor and queue in reset meanwhile, so fetching restarts
+run takes 5,123 ``clk`` cycles in run 12 and holds the predictor and queue in reset meanwhile, so fetching restarts
 with an execute redirect. Scan has twelve chains, described in *Scan chains*, with the order of every chain in
 doc/scan_chain_order.txt. In shift and capture ``test_mode`` is high. The macros then take their inputs from the
 scan-loaded BIST registers, and their writes are blocked while ``scan_en`` is high.
@@ -353,12 +349,12 @@ of that corner (21 mV). The plan reads the limit against the 0.63 V of the slow 
 analysis was also run with the power corner set to SS (``signoff run --only power,ir`` on run 06's database, with
 ``corner = "SS"`` under ``[power]`` in a scratch copy of the configuration).
 
-.. list-table:: Static IR drop, run 10 at TT and run 06 at SS
+.. list-table:: Static IR drop, run 12 at TT and run 06 at SS
    :header-rows: 1
    :widths: 10 18 18 18 18
 
    * - Rail
-     - TT, 0.7 V (sign-off, run 10)
+     - TT, 0.7 V (sign-off, run 12)
      - Share of 0.7 V
      - SS, 0.63 V (run 06)
      - Share of 0.63 V
@@ -373,9 +369,10 @@ analysis was also run with the power corner set to SS (``signoff run --only powe
      - 12.4 mV
      - 1.97%
 
-The SS analysis was not repeated on run 10. Run 10's drop at TT and its block power are within 0.01 mV and 0.03 mW
-of run 06's. In both runs the worst ``VDD`` drop lies at the east end of the south macro row, 32 um east of the last
-``VDD`` bump column. Run 10 leaves the parent 2.3 mV of ``VDD`` against 0.7 V. Against 0.63 V run 06 leaves nothing,
+The SS analysis was not repeated on run 12. Run 12's drop at TT and its block power are within 0.01 mV and 0.03 mW of
+run 10's, which were as close to run 06's. In both runs the worst ``VDD`` drop lies at the east end of the south macro row, at
+``u_ftq.u_fetch_odd.u_mem``, 32 um east of the last ``VDD`` bump column. Run 12 leaves the parent 2.3 mV of ``VDD``
+against 0.7 V. Against 0.63 V run 06 leaves nothing,
 because the block alone exceeds 3% there. Both analyses count the macros at their Liberty power plus the assumption
 (next section). With the assumption alone the macro current would be about half, but that analysis was not run.
 
@@ -389,7 +386,7 @@ tagged tables) and four 64x64 register files (the queue), so the assumption come
 The sign-off locks these figures per macro type (``macro_mw``) and adds each one on top of the power that the
 macro's own Liberty view gives at TT for the workload's activity. The IR analysis uses that sum for each macro.
 
-.. list-table:: Macro power in the IR analysis, run 10 (mW)
+.. list-table:: Macro power in the IR analysis, run 12 (mW)
    :header-rows: 1
    :widths: 22 10 22 22 24
 
@@ -422,16 +419,16 @@ macro's own Liberty view gives at TT for the workload's activity. The IR analysi
      - 
      - 
      - 
-     - 9.94
+     - 9.92
    * - block
      - 
      - 
      - 
-     - 120.97
+     - 120.94
 
 The macros thus draw about twice the assumption in the IR analysis. The drop under Power results from that sum, so
 it counts the Liberty power of the macros on top of the assumption. No analysis with the assumption alone was run.
 
 The macros' Liberty views are typical only, so the following figures are estimates: the macros' Liberty power and
-with it the block's power and IR drop, every timing figure through a macro (including the worst setup path in func
-and the latencies of the SRAM clock pins), and the macro arcs in the timing models.
+with it the block's power and IR drop, every timing figure through a macro (including the next-block loop and the
+latencies of the SRAM clock pins), and the macro arcs in the timing models.

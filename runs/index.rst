@@ -144,6 +144,15 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 0 router, 0 deck
      - as run 10, 391 cells SLVT
+   * - 12-closing-run
+     - 83abc19, ECO and later at 2bb9a7b
+     - clean checkout to GDS, ECO, views, full sign-off and own checks; SIGNOFF PASS; --release passed
+     - +14.9
+     - 0
+     - +6.3
+     - 0
+     - 0 router, 0 deck (ECO: 848 router markers that sign-off does not see)
+     - 6,852 um2 cells, 10,959 um2 macros, core 31,390 um2
 
-The layout picture is run 10's, whose layout run 11 shares (layout.png, drawn by flow/image.py without the supply layers, its placement in
-placed.png). signoff.csv holds run 10's sign-off figures, written by ``signoff run --record`` on its build.
+The layout picture is run 12's (layout.png, drawn by flow/image.py without the supply layers, its placement in
+placed.png). signoff.csv holds run 12's sign-off figures, written by ``signoff run --record`` on its build.

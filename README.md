@@ -6,51 +6,49 @@ at 800 MHz with 22 SRAM macros, memory BIST over an AHB-Lite slave, and full sca
 tagged tables (TAGE) confirm or override the prediction one cycle later. A 128-entry queue in four register files
 hands two blocks per cycle to fetch and keeps a retire copy for training.
 
-![final layout of run 10: macros outlined in blue, the keep-out in red, cells in tan, signal wiring by layer, supply layers left out](runs/layout.png)
+![final layout of run 12: macros outlined in blue, the keep-out in red, cells in tan, signal wiring by layer, supply layers left out](runs/layout.png)
 
-The picture is run 10's final layout (commit 7905a44), drawn by flow/image.py with the supply grid left out. The
-specification is doc/plan.rst, the ports and registers doc/interface.rst, the review table doc/design_review.rst,
-the integration notes doc/integration.rst and the scan chains doc/scan_chains.rst.
+The picture is run 12's final layout, drawn by flow/image.py with the supply grid left out. The specification is
+doc/plan.rst, the ports and registers doc/interface.rst, the review table doc/design_review.rst, the integration
+notes doc/integration.rst and the scan chains doc/scan_chains.rst.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been declared. The closing run (runs/10-closing-run.rst)
-was `make signoff` from a clean checkout with an empty build folder, at the flow of commit 7905a44: synthesis to
-GDS, the ECO stage, views, the sign-off command and every own check, in 3 h 20 min. Every own check passed, and
-sign-off passed 26 checks, slew, capacitance and fanout among them, which runs 06 and 07 had missed. It failed on
-one register clock pin at 65.1 ps against the 60 ps clock slew limit at TT, and on the three pending rows of the
-slew miss that this run closed. Run 11 (runs/11-vt-hold-guard.rst) carried run 10's build on from the vt stage at
-commit ce91d47, whose vt stage keeps hold paths at +7 ps in the flow, and ended in SIGNOFF OPEN: 27 checks pass, and
-the one open item, listed in signoff/pending, is that clock pin. The register hangs on a clock trunk net that also
-feeds six macro clock buffers, and it needs to move to a leaf net by an ECO with routing, which was not run.
-`signoff run --release` was not run.
+**Release 1.0**, built from commit 2bb9a7b. The closing run (runs/12-closing-run.rst) was `make signoff` from a
+clean checkout of 83abc19 with an empty build folder: synthesis to GDS, the ECO stage, views, the sign-off command
+and every own check. Its ECO stage stopped on a router error that the stage's retry did not handle, so the clone
+was fast-forwarded to 2bb9a7b, whose only change to a file that a stage reads is flow/eco.tcl, and `make signoff`
+started again, keeping every stage up to the routed database. It ended in SIGNOFF PASS in func, bist and shift at
+SS and FF, with every own check passing. `signoff run signoff/bpu.toml --release` on the same build passed with
+nothing open, and `--record` wrote runs/signoff.csv. signoff/pending is empty.
 
-Also open or not run:
+Not run, or open as a weakness:
 
 - The plan reads the 3% IR limit against the slow corner's 0.63 V (18.9 mV). Sign-off judges it at TT against
   0.7 V, where VDD drops 2.67%. A scratch sign-off run with the power corner at SS on run 06's database gave 3.29%
   (20.7 mV), over the plan's reading. The macros are counted at their Liberty power plus the specification's
   assumption (111 mW in all), as the locked limits give it.
-- Setup margin is +10.2 ps, 3 ps less than run 06's.
 - No ATPG patterns. Capture mode has no SDC mode and was not timed.
+- The ECO's detailed route walks the whole block on every pass (about 20 minutes here) and needed a retry after
+  DRT-1231 in run 12. Its router leaves markers that sign-off does not see (runs/12-closing-run.rst).
 
 The figures of timing and power rest on the SRAM macros' typical-only views and are estimates.
 
 | Target (specification) | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +10.2 ps (func), bist +25.9 ps, shift +933.6 ps | run 10 (7905a44), sign-off | met |
-| Hold at SS and FF, every mode | slack at least 0 | +6.9 ps (FF), which keeps the parent's +5 ps | run 11 (ce91d47), sign-off | met |
-| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 10 (7905a44), sign-off | met |
-| Clock slew at register pins | 60 ps at TT | 65.1 ps on one pin of 6,363 | runs 10 and 11, sign-off | open |
-| Next-block loop in one cycle | one cycle at 800 MHz | +59.4 ps at SS, 24 cells, 534.8 um of wire, BTB bank 0 through the selection to bank 1's address | run 10 (7905a44), make loop-report | met |
-| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 10 (7905a44) | met |
-| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 10 (7905a44) | met |
-| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 10 (7905a44) | met |
-| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | run 10 (7905a44), make scan-chains | met |
-| SLVT share | at most 35% of cells | 0.7% (391 cells) | run 11 (ce91d47), make vt-share | met |
-| Static IR drop per rail | at most 3% | VDD 2.67% (18.7 mV at TT, 0.7 V), VSS 1.60% | run 10 (7905a44), sign-off ir | met at TT |
-| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 10 (7905a44), sign-off | met |
-| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um, 52.6% | run 10 (7905a44), sign-off goals | met |
+| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +14.9 ps (func and bist), shift +933.0 ps | run 12 (2bb9a7b), sign-off | met |
+| Hold at SS and FF, every mode | slack at least 0 | +6.3 ps (FF), which keeps the parent's +5 ps | run 12 (2bb9a7b), sign-off | met |
+| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 12 (2bb9a7b), sign-off | met |
+| Clock slew at register pins | 60 ps at TT | 48.2 ps, 0 of 6,363 pins over | run 12 (2bb9a7b), sign-off | met |
+| Next-block loop in one cycle | one cycle at 800 MHz | +62.5 ps at SS, 21 cells, 535.5 um of wire, BTB bank 3 through the selection to bank 0's address | run 12 (2bb9a7b), make loop-report | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 12 (2bb9a7b) | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 12 (2bb9a7b) | met |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 12 (2bb9a7b) | met |
+| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | run 12 (2bb9a7b), make scan-chains | met |
+| SLVT share | at most 35% of cells | 0.5% (286 cells) | run 12 (2bb9a7b), make vt-share | met |
+| Static IR drop per rail | at most 3% | VDD 2.67% (18.7 mV at TT, 0.7 V), VSS 1.60% | run 12 (2bb9a7b), sign-off ir | met at TT |
+| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 12 (2bb9a7b), sign-off | met |
+| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um, 52.6% | run 12 (2bb9a7b), sign-off goals | met |
 
 RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
 22 macros (10,959 um2), which fixed the core at 250.56 x 125.28 um and the die at 254.88 x 129.6 um. An RTL change
