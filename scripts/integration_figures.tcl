@@ -66,14 +66,14 @@ if {$spef eq "placement"} {
   if {![regexp {Found \d+ unannotated drivers} $annotation]} {
     error "integration_figures: cannot read the parasitic annotation report"
   }
-  set section none
+  set listed 0
   foreach line [split $annotation \n] {
-    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partially]} {
-      set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
+      set listed 1
       continue
     }
     set driver [string trim $line]
-    if {$section eq "none" || $driver eq "" || [string match clkload*/Y $driver]} continue
+    if {!$listed || $driver eq "" || [string match clkload*/Y $driver]} continue
     set port [[ord::get_db_block] findBTerm $driver]
     if {$port eq "NULL" || ([$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]])} {
       error "integration_figures: $driver has no parasitics"
