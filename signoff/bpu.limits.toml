@@ -17,9 +17,10 @@ modes = ["func", "bist"]
 period_ns = 2.5
 uncertainty_ns = [0.010, 0.035]
 
+# scan shift, and stuck-at capture at the tester's clock
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
 
@@ -56,10 +57,10 @@ modes = ["func", "bist"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
-# every port in scan shift
+# every port in scan shift and capture
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
