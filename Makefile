@@ -351,3 +351,20 @@ signoff:
 	  fi; \
 	done; \
 	exit $$status
+
+# Release 1.1, an ECO on release 1.0's final database. The sources of release 1.0 stay as they are, so that the
+# flow above still rebuilds that database, and the ECO's changes to RTL, bench and constraints are patches in eco/,
+# applied to a copy.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(RTL) $(wildcard tb/* model/*) $(SDC) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model constraints $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -d $(ECO_SRC) -p1 < $$patch; done
+	touch $@
