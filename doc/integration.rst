@@ -2,8 +2,8 @@ Mercedario-BPU integration notes
 ================================
 
 The block is delivered as one flat hard macro, ``bpu``, with the same views for every one of the twelve cores. The
-figures in these notes come from run 12 (commit 2bb9a7b), the closing run of release 1.0, except the IR drop at the
-slow corner, which comes from run 06 (commit db09fd3). The timing tables are made by ``make integration-figures``.
+figures in these notes come from run 12 (commit 2bb9a7b), the closing run of release 1.0. The timing tables are made
+by ``make integration-figures``.
 
 Hand-off views
 --------------
@@ -260,16 +260,20 @@ controller and must stay low for at least 8 ``clk`` or 4 ``hclk`` cycles. The tw
 At power-on the parent brings the block up as follows.
 
 1. Both resets are held low with both clocks running.
-2. Both resets are released.
-3. ``BIST_STATUS[3]`` is read until it is clear, 5.5 to 6.5 ``hclk`` cycles after the release of ``rst_n``. Until
-   then a write to ``CTRL`` or ``BIST_CTRL`` gets an ERROR.
-4. BIST is started and run to done, because neither reset initializes the tables, and a completed run leaves them
-   all zero.
+2. Both resets are released, in either order.
+3. ``BIST_STATUS[3]`` is read until it reads 0. It reads 1 from the release of ``hresetn`` until the later of two
+   ``hclk`` cycles after that release and 6 to 7 ``hclk`` cycles (15 to 17.5 ns) after the release of ``rst_n``.
+4. BIST is started by writing 1 to ``BIST_CTRL`` and run to done (``BIST_STATUS[1]``), because neither reset
+   initializes the tables, and a completed run leaves them all zero. A start answered with an ERROR was not
+   performed. It means that the core is still in reset, and the sequence goes back to step 3.
 5. The first execute redirect starts fetching.
 
-When ``hresetn`` is released while ``rst_n`` is still low, ``BIST_STATUS[3]`` reads 0 for the first two ``hclk``
-cycles, so step 3 must wait for the bit to be seen set and then clear. The effect of each reset on the registers is
-given in *Mercedario-BPU ports and registers*, section Resets.
+Until ``BIST_STATUS[3]`` reads 0, every write to ``CTRL`` or ``BIST_CTRL`` gets an ERROR, so a start is either
+refused or runs to done unless a later reset aborts it. The bit is set by ``hresetn`` and stays set until the core's
+own state has crossed, so the sequence need not see it set before it waits for 0. Release 1.0 cleared the bit on
+``hresetn`` instead. There a start written in the first two ``hclk`` cycles after ``hresetn``, with ``rst_n`` still
+low, got OKAY and was dropped, and done never rose. The effect of each reset on the registers, and the cycle
+counts of the bit, are given in *Mercedario-BPU ports and registers*, section Resets and section AHB-Lite slave.
 
 Test
 ----
@@ -311,14 +315,25 @@ scan-loaded BIST registers, and their writes are blocked while ``scan_en`` is hi
    * - capture
      - 1
      - 0
-     - not constrained
+     - one pulse of ``clk`` or of ``hclk``, never both
      - held
      - ignored
 
+A pattern keeps ``test_mode`` at 1 through load, capture and unload, at the tester's 10 ns period. ``scan_en`` is 1
+for the shift cycles and 0 for the capture cycle. Shift pulses ``clk`` and ``hclk`` together, in phase, and the
+capture cycle pulses exactly one of them, so each capture is a ``clk`` capture or an ``hclk`` capture. The two
+domains are asynchronous in function, and their trees differ by about 140 ps at SS (register means of 262.4 ps and
+118.5 ps above), so a capture that pulsed both in phase would make every crossing a hold-critical synchronous path.
+With one clock per capture a crossing is launched only by the last shift edge, and no edge of the launching clock
+falls at the capture edge, so the crossings keep their max-delay bound and have no hold relation in capture, as in
+the other modes. The functional inputs, ``rst_n`` and ``hresetn`` among them, are set before the last shift edge and
+held through the capture edge. In capture the clock gates follow their functional enables, and a ``clk`` capture
+edge can read or write a macro. Macro read data is not controlled by scan and is a source of X in capture.
+
 ``test_mode`` and ``scan_en`` are static within each mode of the SDC, so their own timing is not checked at
 sign-off. ``scan_en`` must settle within one shift period (10 ns) of a change, the bound that the flow repairs
-against. Capture has no mode of its own in the SDC and was not timed. In shift every other port also has 30% of
-the 10 ns period.
+against. Capture is a mode of its own in the SDC (``capture``) and is signed off at SS and FF like the others. In
+shift and capture every other port also has 30% of the 10 ns period.
 
 Power
 -----
@@ -343,38 +358,40 @@ on the nearest strap of its rail.
      - 40.96, 89.56, 138.16, 192.16, 240.76
      - 14.8, 64.8, 114.8
 
-The specification allows a static drop of 3% on each rail, for the block and the chip's grid above it together. The
-sign-off analysis takes the power at TT with the workload's activity and judges the drop against the 0.7 V supply
-of that corner (21 mV). The plan reads the limit against the 0.63 V of the slow corner (18.9 mV), so the same
-analysis was also run with the power corner set to SS (``signoff run --only power,ir`` on run 06's database, with
-``corner = "SS"`` under ``[power]`` in a scratch copy of the configuration).
+The specification allows a static drop of 3% of the nominal 0.7 V on each rail, 21 mV at every corner, for the
+block and the chip's grid above it together. The sign-off analysis takes the power at TT with the workload's
+activity. The SS and FF rows will be measured on release 1.1's database in run 13.
 
-.. list-table:: Static IR drop, run 12 at TT and run 06 at SS
+.. list-table:: Static IR drop per rail against 21 mV
    :header-rows: 1
-   :widths: 10 18 18 18 18
+   :widths: 12 16 16 36 20
 
-   * - Rail
-     - TT, 0.7 V (sign-off, run 12)
-     - Share of 0.7 V
-     - SS, 0.63 V (run 06)
-     - Share of 0.63 V
-   * - ``VDD``
-     - 18.7 mV
-     - 2.67%
-     - 20.7 mV
-     - 3.29%
-   * - ``VSS``
-     - 11.2 mV
-     - 1.60%
-     - 12.4 mV
-     - 1.97%
+   * - Corner
+     - ``VDD`` (mV)
+     - ``VSS`` (mV)
+     - Share of 21 mV
+     - Run
+   * - TT
+     - 18.7
+     - 11.2
+     - 89.0% (``VDD``), 53.3% (``VSS``)
+     - 12
+   * - SS
+     - see run 13
+     - see run 13
+     - see run 13
+     - see run 13
+   * - FF
+     - see run 13
+     - see run 13
+     - see run 13
+     - see run 13
 
-The SS analysis was not repeated on run 12. Run 12's drop at TT and its block power are within 0.01 mV and 0.03 mW of
-run 10's, which were as close to run 06's. In both runs the worst ``VDD`` drop lies at the east end of the south macro row, at
-``u_ftq.u_fetch_odd.u_mem``, 32 um east of the last ``VDD`` bump column. Run 12 leaves the parent 2.3 mV of ``VDD``
-against 0.7 V. Against 0.63 V run 06 leaves nothing,
-because the block alone exceeds 3% there. Both analyses count the macros at their Liberty power plus the assumption
-(next section). With the assumption alone the macro current would be about half, but that analysis was not run.
+At TT the drop is 2.67% of 0.7 V on ``VDD`` and 1.60% on ``VSS``. In run 12 the worst ``VDD`` drop lies at the east
+end of the south macro row, at ``u_ftq.u_fetch_odd.u_mem``, 32 um east of the last ``VDD`` bump column, and the
+block leaves the parent 2.3 mV of ``VDD`` at TT. The analysis counts
+the macros at their Liberty power plus the assumption (next section). With the assumption alone the macro current
+would be about half, but that analysis was not run.
 
 SRAM power assumptions
 ----------------------

@@ -423,7 +423,7 @@ not performed. The response is decided in the address phase.
    * - 0x00C
      - ``BIST_STATUS``
      - RO
-     - 0x00000000
+     - 0x00000008
      - BIST and core reset state
    * - 0x010
      - ``BIST_FAIL``
@@ -486,11 +486,11 @@ what ``rst_n`` alone does to the field. Bits not listed read 0 and ignore writes
      - Unchanged.
    * - ``BIST_STATUS[3]`` core reset
      - RO
-     - 0
+     - 1
      - The core's reset flag, synchronized to ``hclk``. While it is set, writes to ``CTRL`` and ``BIST_CTRL`` get
-       an ERROR.
-     - Set two to three ``hclk`` cycles after ``rst_n`` falls, cleared 5.5 to 6.5 ``hclk`` cycles after ``rst_n``
-       rises (below).
+       an ERROR. After ``hresetn`` it stays set until the core's own state has crossed.
+     - Set 2.5 to 3.5 ``hclk`` cycles after ``rst_n`` falls, cleared 6 to 7 ``hclk`` cycles after ``rst_n`` rises
+       (below).
    * - ``BIST_FAIL[13+2N:0]``
      - RO
      - 0
@@ -507,11 +507,35 @@ Unmapped offsets respond OKAY, read 0 and ignore writes, as do writes to RO regi
 ``BIST_CYCLES`` and ``BIST_STATUS[2]`` change only in the ``hclk`` cycle in which ``BIST_STATUS[1]`` is set, and on
 ``hresetn``, so every read after done was seen returns that run's results.
 
-The ``clk`` side keeps its core reset flag set for seven ``clk`` cycles after ``rst_n`` rises, so that even a reset
-pulse of a single ``clk`` cycle is seen on the ``hclk`` side. The predictor itself leaves reset at the release.
-``BIST_STATUS[3]`` clears two to three ``hclk`` cycles after the flag, which is 5.5 to 6.5 ``hclk`` cycles after the
-release at the nominal clock periods. ``hresetn`` clears the bit's synchronizer, so the bit reads 0 for the first
-two ``hclk`` cycles after ``hresetn`` is released, even while ``rst_n`` is low.
+The ``clk`` side sets its core reset flag at the first ``clk`` edge that samples ``rst_n`` low and keeps it set for
+eight ``clk`` cycles after ``rst_n`` rises, so that even a reset pulse of a single ``clk`` cycle is seen on the
+``hclk`` side. The predictor itself leaves reset at the release. The flag reaches ``BIST_STATUS[3]`` through a
+two-stage synchronizer, so the bit follows the flag two to three ``hclk`` cycles later. A change counts from the
+first ``hclk`` edge that samples the new value. That edge ends the data phase of the first read that returns it,
+and the first write judged by it has its address phase sampled there. The table gives the times at the nominal
+periods (1.25 ns and 2.5 ns) from the ``clk`` edge on which the parent changes ``rst_n``, as minimum and maximum over
+the phase between the two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - ``rst_n``
+     - Flag
+     - ``BIST_STATUS[3]``
+   * - falls
+     - set 1 ``clk`` cycle later (1.25 ns)
+     - set 2.5 to 3.5 ``hclk`` cycles later (6.25 to 8.75 ns)
+   * - rises
+     - cleared 8 ``clk`` cycles later (10 ns)
+     - cleared 6 to 7 ``hclk`` cycles later (15 to 17.5 ns), the first six ``hclk`` edges after the release still
+       reading 1
+
+``hresetn`` sets the bit's synchronizer, so the bit reads 1 from ``hresetn`` until the core's state has crossed,
+whichever reset is released first. With the core out of reset that takes the first two ``hclk`` cycles after
+``hresetn`` is released. A write to ``CTRL`` or ``BIST_CTRL`` whose address phase is in either of them gets an
+ERROR, and a read whose data phase is the second returns 1. With ``rst_n`` still low the bit stays set until the
+release of ``rst_n`` has crossed as above.
 
 BIST run
 --------
@@ -551,16 +575,17 @@ cycle after either reset ends, a transfer offered on any port of that domain is 
        run starts because of this reset.
    * - ``hresetn`` alone
      - Every register of the slave returns to its reset value, so ``CTRL`` becomes 0x0000000F and the enables reach
-       ``clk`` as above. No address phase is taken while it is low. A BIST run in progress is aborted when the
-       synchronized request falls, and the predictor then leaves reset with the fetch valids low until an execute
-       redirect. The macros hold an arbitrary march state after an aborted run, so BIST is run again before
-       predictions are relied on. With no run in progress the predictor keeps running. No BIST run starts because of
-       this reset.
+       ``clk`` as above. No address phase is taken while it is low. ``BIST_STATUS[3]`` reads 1 for the first two
+       ``hclk`` cycles after the release, and a write to ``CTRL`` or ``BIST_CTRL`` in them gets an ERROR. A BIST run
+       in progress is aborted when the synchronized request falls, and the predictor then leaves reset with the
+       fetch valids low until an execute redirect. The macros hold an arbitrary march state after an aborted run, so
+       BIST is run again before predictions are relied on. With no run in progress the predictor keeps running. No
+       BIST run starts because of this reset.
    * - both
-     - Both outcomes above. The predictor waits for an execute redirect. When ``hresetn`` is released while ``rst_n``
-       is still low, ``BIST_STATUS[3]`` reads 0 for the first two ``hclk`` cycles. A write to ``CTRL`` or
-       ``BIST_CTRL`` in those cycles gets no ERROR, and a start in them is dropped when the core reset is seen, with
-       busy cleared and no done.
+     - Both outcomes above. The predictor waits for an execute redirect. In either release order
+       ``BIST_STATUS[3]`` reads 1 from the release of ``hresetn`` until the later of two ``hclk`` cycles after it
+       and 6 to 7 ``hclk`` cycles after the release of ``rst_n``. A write to ``CTRL`` or ``BIST_CTRL`` before then
+       gets an ERROR, so a start is either refused or runs to done unless a later reset aborts it.
 
 Meeting requests
 ----------------

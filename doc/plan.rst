@@ -325,7 +325,7 @@ Clocks and resets
    * - Clock
      - Pin
      - func, bist
-     - shift
+     - shift, capture
      - Uncertainty (setup, hold)
    * - ``clk``
      - south, middle
@@ -335,7 +335,7 @@ Clocks and resets
    * - ``hclk``
      - west
      - 2.5 ns, asynchronous to ``clk``
-     - 10 ns, in phase with ``clk``
+     - 10 ns, in phase with ``clk`` in shift
      - 35 ps, 10 ps
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both are asserted and released
@@ -347,7 +347,8 @@ reset clears a macro.
 All crossings live in ``bpu_ahb``. The four enables cross to ``clk`` through one ``bpu_sync`` each (quasi-static).
 BIST start is a level request and acknowledge. BIST done, the fail bits and the cycle count are held stable in the
 ``clk`` domain while the acknowledge is high and captured by ``hclk`` registers when the synchronized acknowledge
-is seen. The state of ``rst_n`` reaches ``hclk`` through a ``bpu_sync``. Every crossing has a
+is seen. The state of ``rst_n`` reaches ``hclk`` through a ``bpu_sync`` that ``hresetn`` sets, so the slave takes the
+core as held in reset until the core's own state has crossed. Every crossing has a
 ``set_max_delay -ignore_clock_latency`` of at most 1.25 ns.
 
 The BIST handshake is built so that neither reset alone can start a run and a second run never reports the first.
@@ -358,6 +359,9 @@ The BIST handshake is built so that neither reset alone can start a run and a se
   own reset and since the previous run, so a request left high across a core reset never starts a run.
 * A run ends early when the synchronized request falls (``hresetn``) or on ``rst_n``. An aborted run raises no
   acknowledge.
+* While the synchronized core reset state is set, a write to ``CTRL`` or ``BIST_CTRL`` gets an ERROR and is not
+  performed. The state comes out of ``hresetn`` set, so in either release order a start is refused until the core
+  is seen out of reset, and an accepted start runs to done unless a later reset aborts it.
 * Each reset has a minimum length of four ``hclk`` periods, so the other domain's synchronizer always sees it.
 
 The outcome of each reset alone at the ports is given in *Mercedario-BPU ports and registers*.
@@ -385,10 +389,14 @@ Modes
      - 1
      - 1
      - 1 (held by ``test_mode``)
+   * - ``capture``
+     - 1
+     - 0
+     - 1 (held by ``test_mode``)
 
-In ``bist`` and ``shift`` every macro input comes from the BIST controllers through the wrapper's single 2:1 level.
-BIST write enables are forced low while ``scan_en`` is high, so shifting random data through the controllers never
-writes a macro.
+In ``bist``, ``shift`` and ``capture`` every macro input comes from the BIST controllers through the wrapper's single
+2:1 level. BIST write enables are forced low while ``scan_en`` is high, so shifting random data through the
+controllers never writes a macro. In ``capture`` they are not blocked.
 
 Memory BIST
 -----------
@@ -415,9 +423,10 @@ Here 0 stands for the data background D and 1 for its complement. Two background
 
 The checkerboard covers coupling between neighbouring bits and neighbouring rows. The solid background runs last, so
 a completed run leaves every macro all zero, which makes every BTB and TAT entry invalid. The power-on sequence runs
-BIST once before the first execute redirect, because neither reset initializes the tables. A run aborted by a reset
-leaves the macros in an arbitrary march state, and predictions from such contents are only wrong-path fetches that
-redirects correct.
+BIST once before the first execute redirect, because neither reset initializes the tables. It writes the start once
+``BIST_STATUS[3]`` reads 0 and writes it again after an ERROR, which only means that the core is still in reset. A
+run aborted by a reset leaves the macros in an arbitrary march state, and predictions from such contents are only
+wrong-path fetches that redirects correct.
 
 Fail bit order: BTB banks 0 to 7 at 0 to 7, TAT ways at 8 and 9, tagged table t way w at 10+2t+w, then the FTQ fetch
 even, fetch odd, retire even and retire odd macros. That is 14+2N bits, 22 with N = 4.
@@ -431,6 +440,22 @@ from the west edge, and a lockup latch follows the last ``hclk`` flop of each su
 flop. No chain ends on the first stage of a ``bpu_sync``. The macros are not on chains. Their inputs are selected to
 the BIST controllers by ``test_mode``, and the BIST write enables are blocked by ``scan_en``. Clock gates take
 ``scan_en`` as test enable.
+
+A pattern keeps ``test_mode`` high through load, capture and unload, at the tester's 10 ns period. The shift cycles
+have ``scan_en`` high and pulse ``clk`` and ``hclk`` together, in phase. The capture cycle has ``scan_en`` low and
+pulses exactly one of the two clocks, so each pattern is either a ``clk`` capture or an ``hclk`` capture. The two
+domains are asynchronous in function, and their trees differ by about 140 ps at SS (register means of 262.4 ps for
+``clk`` and 118.5 ps for ``hclk`` in run 12). A capture that pulsed both in phase would turn every crossing into a
+synchronous path across that skew, critical for hold. With one clock per capture a crossing is launched only by the
+last shift edge, and no edge of the launching clock falls at the capture edge, so the ``capture`` mode keeps the
+crossings' max-delay bound and leaves them without a hold relation, as the other modes do. The pattern sets the
+functional inputs before the last shift edge and holds them through the capture edge. ``rst_n`` and ``hresetn`` are
+synchronous and are ordinary pattern inputs.
+
+In capture the clock gates follow their functional enables. ``test_mode`` holds every macro input on the BIST side
+(``bist_sel = bist_busy | test_mode``), so the BIST controllers' scan flops drive the macros, and a ``clk`` capture
+edge can read or write a macro. Macro read data is not controlled by scan and is a source of X in capture. The
+``capture`` mode is signed off at SS and FF like the other modes.
 
 Floorplan
 ---------
@@ -672,12 +697,12 @@ return stack and update units came out larger (runs/01-first-placement.rst). Wit
 IR drop
 ~~~~~~~
 
-The requirements name one supply, 0.63 V at the SS corner, so the static limit is 3% of 0.63 V = 18.9 mV on each rail,
-and the IR analysis runs at the slow corner. The block is flat, so it takes the whole 3%. The macros draw 10 x 3.0 +
-8 x 2.0 + 4 x 1.5 = 52 mW, about 1.6 W/mm2 over 0.0329 mm2. With about 10 mW of cells (an estimate until the workload
-activity replaces it) each rail carries about 62 mW / 0.63 V = 98 mA, fed at about ten bump sites, or about 10 mA per
-site. The 18.9 mV is shared as about 6 mV for spreading in M8 and M9 from a site to any point within 35 um, 6 mV in the
-M5 and M6 straps, 5 mV in the vias and the M1 and M2 followpins, and 1.9 mV of margin.
+The static limit is 3% of the nominal 0.7 V supply, 21 mV on each rail, and it applies unchanged at every corner,
+including SS at 0.63 V. The block is flat, so it takes the whole 3%. The macros draw 10 x 3.0 + 8 x 2.0 + 4 x 1.5 =
+52 mW, about 1.6 W/mm2 over 0.0329 mm2. With about 10 mW of cells (an estimate until the workload activity replaces
+it) each rail carries about 62 mW / 0.63 V = 98 mA at the lowest supply, fed at about ten bump sites, or about 10 mA
+per site. The 21 mV is shared as about 6 mV for spreading in M8 and M9 from a site to any point within 35 um, 6 mV in
+the M5 and M6 straps, 5 mV in the vias and the M1 and M2 followpins, and 4 mV of margin.
 
 BIST
 ~~~~
