@@ -200,14 +200,16 @@ scan-shift-bad:
 	$(call fails,scripts/scan_shift.sh $(OWN_DIR)/bad/write_enable_on_scan_flop.odb $(OWN_DIR)/bad/scan_shift_write_enable,$(OWN_DIR)/bad/scan_shift_write_enable.log,macro u_ftq.u_fetch_even.u_mem pin wen_in is)
 
 # four-state RTL simulation from both resets with idle inputs
+CHECK_RTL ?= rtl
+
 reset-x:
-	scripts/reset_x.sh rtl $(OWN_DIR)/reset_x
+	scripts/reset_x.sh $(CHECK_RTL) $(OWN_DIR)/reset_x
 
 reset-x-bad:
 	@mkdir -p $(OWN_DIR)/bad/rtl
-	cp rtl/*.v $(OWN_DIR)/bad/rtl/
-	sed -f tests/cases/ahb_error_unreset.sed rtl/bpu_ahb.v > $(OWN_DIR)/bad/rtl/bpu_ahb.v
-	! cmp -s rtl/bpu_ahb.v $(OWN_DIR)/bad/rtl/bpu_ahb.v
+	cp $(CHECK_RTL)/*.v $(OWN_DIR)/bad/rtl/
+	sed -f tests/cases/ahb_error_unreset.sed $(CHECK_RTL)/bpu_ahb.v > $(OWN_DIR)/bad/rtl/bpu_ahb.v
+	! cmp -s $(CHECK_RTL)/bpu_ahb.v $(OWN_DIR)/bad/rtl/bpu_ahb.v
 	$(call fails,scripts/reset_x.sh $(OWN_DIR)/bad/rtl $(OWN_DIR)/bad/reset_x,$(OWN_DIR)/bad/reset_x.log,hreadyout is)
 
 # threshold-voltage share
@@ -317,15 +319,17 @@ scan-doc:
 	ODB=$(CHECK_DB) OUT=$(OWN_DIR)/scan_chains.txt $(OWN_OPENROAD) scripts/scan_order.tcl
 	python3 scripts/scan_doc.py $(OWN_DIR)/scan_chains.txt doc/scan_chains.rst doc/scan_chain_order.txt
 
-# continuous integration: sign-off of the sources, the flow through global placement and the checks that the
-# placed database can answer, each own check also seen to fail on its bad input
+# Continuous integration: sign-off of release 1.1's patched sources (the faults item shows the bench failing on
+# release 1.0's slave), release 1.0's flow through global placement and the checks that the placed database can
+# answer, each own check also seen to fail on its bad input.
 CI_DIR := build/flow_ci
 
 .PHONY: ci
 ci:
-	signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/bpu_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci -j 8
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory FLOW_DIR=$(CI_DIR) CHECK_DB=$(CI_DIR)/stitch.odb OWN_DIR=build/own_ci \
+	$(MAKE) --no-print-directory FLOW_DIR=$(CI_DIR) CHECK_DB=$(CI_DIR)/stitch.odb CHECK_RTL=$(ECO_SRC)/rtl OWN_DIR=build/own_ci \
 	  scan-chains scan-chains-bad scan-shift reset-x reset-x-bad vt-share-bad
 	ODB=$(CI_DIR)/place.odb TURNED=$(CI_DIR)/turned.odb $(OPENROAD) scripts/turn_macro.tcl
 	if ODB=$(CI_DIR)/turned.odb $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/logs/check_floorplan_bad.log 2>&1; then \
@@ -333,24 +337,38 @@ ci:
 	fi
 	@echo "ci: all checks passed"
 
-# sign-off from a clean checkout: the whole flow, the views, the sign-off command and the own checks. The command
-# fails on a miss that signoff/pending does not list, and a miss of an own check passes only when signoff/pending
-# lists it under its own name.
-.PHONY: signoff
+# Sign-off from a clean checkout: release 1.0's flow, the ECO of release 1.1 on its final database, the ECO's views,
+# the sign-off command on the ECO's configuration and the own checks on the ECO's database. The command fails on a
+# miss that signoff/pending does not list, and a miss of an own check passes only when signoff/pending lists it
+# under its own name.
+ECO_SIGNOFF_DIR := build/signoff/bpu_eco
+ECO_CHECKS := $(OWN_CHECKS) scan-capture
+ECO_CHECK_VARS := CHECK_DB=$(ECO_DIR)/final.odb CHECK_RTL=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO_DIR)/views \
+                  LOOP_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef INTEGRATION_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics
+
+.PHONY: signoff eco-checks
 signoff:
-	$(MAKE) --no-print-directory flow views
+	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory eco-src eco-flow
+	$(MAKE) --no-print-directory eco-views
 	@status=0; \
-	signoff run signoff/bpu.toml --out build/signoff/bpu -j 8 || status=$$?; \
-	for check in $(OWN_CHECKS); do \
-	  if ! $(MAKE) --no-print-directory $$check; then \
+	signoff run signoff/bpu_eco.toml --out $(ECO_SIGNOFF_DIR) -j 8 || status=$$?; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-checks:
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+	  if ! $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check; then \
 	    if grep -q "^$$check " signoff/pending 2>/dev/null; then \
 	      echo "own check $$check failed, listed in signoff/pending"; \
 	    else \
-	      echo "own check $$check failed and is not pending"; status=1; \
+	      echo "own check $$check failed and is not pending"; failed="$$failed $$check"; \
 	    fi; \
 	  fi; \
 	done; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed on $(ECO_DIR)/final.odb"
 
 # Release 1.1, an ECO on release 1.0's final database. The sources of release 1.0 stay as they are, so that the
 # flow above still rebuilds that database, and the ECO's changes to RTL, bench and constraints are patches in eco/,
@@ -368,3 +386,58 @@ $(ECO_SRC)/patched: $(RTL) $(wildcard tb/* model/*) $(SDC) $(ECO_PATCHES)
 	cp -r rtl tb model constraints $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -d $(ECO_SRC) -p1 < $$patch; done
 	touch $@
+
+# The patched RTL is synthesized as release 1.0's was, and its netlist is the reference of the ECO's equivalence.
+ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            WORK_HOME=$(abspath $(ECO_DIR)/synth) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+
+$(ECO_DIR)/synth.key: $(ECO_SRC)/patched flow/config.mk flow/bpu_clock_gate.v FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_SRC)/rtl/*.v flow/config.mk flow/bpu_clock_gate.v; echo "$(DONT_USE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.key
+	files="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.v | grep -v /bpu_clock_gate.v | sort) $(CURDIR)/flow/bpu_clock_gate.v"; \
+	$(ORFS_ECO) VERILOG_FILES="$$files" clean_synth; \
+	$(ORFS_ECO) VERILOG_FILES="$$files" synth
+	cp $(ECO_DIR)/synth/results/asap7/bpu/base/1_2_yosys.v $@
+
+# ECO stages on release 1.0's final database, each keyed like the flow's
+ECO_SDC := $(ECO_SRC)/constraints/bpu.sdc
+
+$(ECO_DIR)/netlist.key: $(FLOW_DIR)/final.key $(ECO_DIR)/synth.key
+$(ECO_DIR)/repair.key: $(ECO_DIR)/netlist.key $(ECO_SRC)/patched
+$(ECO_DIR)/route.key: $(ECO_DIR)/repair.key
+$(ECO_DIR)/final.key: $(ECO_DIR)/route.key
+$(ECO_DIR)/%.key: eco/%.tcl FORCE
+	$(key)
+
+$(ECO_DIR)/netlist.odb: $(ECO_DIR)/synth.v | $(FLOW_DIR)/final.odb
+$(ECO_DIR)/repair.odb: | $(ECO_DIR)/netlist.odb
+$(ECO_DIR)/route.odb: | $(ECO_DIR)/repair.odb
+$(ECO_DIR)/final.odb: | $(ECO_DIR)/route.odb
+$(ECO_DIR)/%.odb: $(ECO_DIR)/%.key
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	ECO_DIR=$(ECO_DIR) FLOW_DIR=$(FLOW_DIR) ECO_SDC=$(ECO_SDC) $(OPENROAD) eco/$*.tcl 2>&1 | tee $(ECO_DIR)/logs/$*.log
+
+$(ECO_DIR)/klayout.lyt:
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(KIT_LEFS) --reference-dir $(abspath $(ECO_DIR))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bpu -rd in_def=$(ECO_DIR)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/logs/gds.log
+
+$(ECO_DIR)/%.png: $(ECO_DIR)/%.odb $(ECO_DIR)/klayout.lyt flow/def.tcl flow/image.py
+	STAGE=$* FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/def.tcl
+	klayout -zz -rd tech_file=$(ECO_DIR)/klayout.lyt -rd in_file=$(ECO_DIR)/$*_view.def -rd out_file=$@ -r flow/image.py
+
+.PHONY: eco-synth eco-netlist eco-repair eco-route eco-final eco-flow
+eco-synth: $(ECO_DIR)/synth.v
+eco-netlist: $(ECO_DIR)/netlist.odb
+eco-repair: $(ECO_DIR)/repair.odb
+eco-route: $(ECO_DIR)/route.odb
+eco-final: $(ECO_DIR)/final.odb
+eco-flow: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
