@@ -391,21 +391,23 @@ $(ECO_SRC)/patched: $(RTL) $(wildcard tb/* model/*) $(SDC) $(ECO_PATCHES)
 ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(abspath $(ECO_DIR)/synth) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
+# in config.mk's order, expanded once the patched copy exists
+ECO_VERILOG = $(filter-out %/bpu_clock_gate.v,$(sort $(abspath $(wildcard $(ECO_SRC)/rtl/*.v)))) $(CURDIR)/flow/bpu_clock_gate.v
+
 $(ECO_DIR)/synth.key: $(ECO_SRC)/patched flow/config.mk flow/bpu_clock_gate.v FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(ECO_SRC)/rtl/*.v flow/config.mk flow/bpu_clock_gate.v; echo "$(DONT_USE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.key
-	files="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.v | grep -v /bpu_clock_gate.v | sort) $(CURDIR)/flow/bpu_clock_gate.v"; \
-	$(ORFS_ECO) VERILOG_FILES="$$files" clean_synth; \
-	$(ORFS_ECO) VERILOG_FILES="$$files" synth
+	$(ORFS_ECO) VERILOG_FILES="$(ECO_VERILOG)" clean_synth
+	$(ORFS_ECO) VERILOG_FILES="$(ECO_VERILOG)" synth
 	cp $(ECO_DIR)/synth/results/asap7/bpu/base/1_2_yosys.v $@
 
 # ECO stages on release 1.0's final database, each keyed like the flow's
 ECO_SDC := $(ECO_SRC)/constraints/bpu.sdc
 
-$(ECO_DIR)/netlist.key: $(FLOW_DIR)/final.key $(ECO_DIR)/synth.key
+$(ECO_DIR)/netlist.key: $(FLOW_DIR)/final.key $(ECO_DIR)/synth.key eco/cones.py
 $(ECO_DIR)/repair.key: $(ECO_DIR)/netlist.key $(ECO_SRC)/patched
 $(ECO_DIR)/route.key: $(ECO_DIR)/repair.key
 $(ECO_DIR)/final.key: $(ECO_DIR)/route.key

@@ -123,7 +123,8 @@ reason = "these bits are zero in the identification value and reserved in every 
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 is an ECO on release 1.0's routed block"
+except = ["_81013_", "_81014_"]
+reason = "release 1.1 is an ECO on release 1.0's routed block, and the two NOR2 gates of the core-reset synchronizer's old next-state logic are removed"
 
 # Release 1.0's slave, whose core-reset synchronizer resets to "core out of reset", must fail the bench's reset test.
 [[fault]]
