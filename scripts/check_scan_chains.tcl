@@ -21,7 +21,7 @@ puts "scan flops: $scan_flops, synchronizer first stages: [llength $first_stages
 set chains [trace_chains $block]
 
 # each chain's cells, clocks and crossings
-puts [format "%-6s %-13s %7s %6s %6s %8s  %s" chain "scan out" length hclk clk lockups "last flop"]
+puts [format "%-6s %-13s %7s %6s %6s %8s  %s" chain "scan out" flops hclk clk lockups "last flop"]
 set lengths {}
 set outputs {}
 set on_chains 0
@@ -64,7 +64,7 @@ foreach chain $chains {
   incr index
 }
 
-# count, ports and balance
+# count, ports and balance, on flops alone because a lockup latch adds no shift cycle
 if {[llength [lsort -unique $outputs]] != 12} {
   lappend misses "chains share scan outputs: $outputs"
 }
@@ -79,13 +79,18 @@ if {$shortest == 0} {
 } else {
   set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
 }
-puts [format "chains: 12, lengths %d to %d, spread %.2f%% (limit 2%%)" $shortest $longest $spread]
+puts [format "chains: 12, %d to %d flops, spread %.2f%% (limit 2%%)" $shortest $longest $spread]
 if {$spread > 2.0} {
   lappend misses [format "chain lengths differ by %.2f%%, over 2%%" $spread]
 }
 
-# the chain description beside the database, cell by cell
-set description [file join [file dirname $::env(ODB)] scan_chains.txt]
+# The stitch stage's chain description, cell by cell. An ECO database keeps release 1.0's chains but not the file,
+# so the Makefile names it.
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set description $::env(SCAN_CHAINS)
+} else {
+  set description [file join [file dirname $::env(ODB)] scan_chains.txt]
+}
 if {![file exists $description]} {
   lappend misses "no chain description $description"
 } else {
