@@ -199,6 +199,18 @@ scan-shift-bad:
 	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/write_enable_on_scan_flop.odb $(OWN_OPENROAD) tests/cases/write_enable_on_scan_flop.tcl
 	$(call fails,scripts/scan_shift.sh $(OWN_DIR)/bad/write_enable_on_scan_flop.odb $(OWN_DIR)/bad/scan_shift_write_enable,$(OWN_DIR)/bad/scan_shift_write_enable.log,macro u_ftq.u_fetch_even.u_mem pin wen_in is)
 
+# load, capture and unload of the netlist written from CHECK_DB, against the synthesis beside it, and once with
+# two history flops' functional inputs swapped
+.PHONY: scan-capture scan-capture-bad
+scan-capture:
+	scripts/scan_capture.sh $(CHECK_DB) $(OWN_DIR)/scan_capture
+
+scan-capture-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/capture_data_swap.odb $(OWN_OPENROAD) tests/cases/capture_data_swap.tcl
+	$(call fails,scripts/scan_capture.sh $(OWN_DIR)/bad/capture_data_swap.odb $(OWN_DIR)/bad/scan_capture $(dir $(CHECK_DB))synth.v,$(OWN_DIR)/bad/scan_capture.log,flop u_history.history.10.* missed in)
+
 # four-state RTL simulation from both resets with idle inputs
 CHECK_RTL ?= rtl
 
@@ -226,13 +238,14 @@ vt-share-bad:
 # scan chain count, balance, ends and lockup latches
 scan-chains:
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
-	ODB=$(CHECK_DB) $(OWN_OPENROAD) scripts/check_scan_chains.tcl || { echo "$@: failed, status $$?"; exit 1; }
+	SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt ODB=$(CHECK_DB) $(OWN_OPENROAD) scripts/check_scan_chains.tcl \
+	  || { echo "$@: failed, status $$?"; exit 1; }
 
 scan-chains-bad:
 	@mkdir -p $(OWN_DIR)/bad
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
 	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/scan_chain_bypass.odb $(OWN_OPENROAD) tests/cases/scan_chain_bypass.tcl
-	$(call fails,env ODB=$(OWN_DIR)/bad/scan_chain_bypass.odb $(OWN_OPENROAD) scripts/check_scan_chains.tcl,$(OWN_DIR)/bad/scan_chains.log,chain lengths differ)
+	$(call fails,env SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt ODB=$(OWN_DIR)/bad/scan_chain_bypass.odb $(OWN_OPENROAD) scripts/check_scan_chains.tcl,$(OWN_DIR)/bad/scan_chains.log,chain lengths differ)
 
 # floorplan targets on the routed database, with no signal wiring below M6 in the keep-out
 check-floorplan-routed:
@@ -279,7 +292,26 @@ views:
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/bpu.gds
 	cp constraints/bpu.sdc $(VIEWS_DIR)/bpu.sdc
 
-# views read back against CHECK_DB and the RTL, and once with a timing model whose setup arc is 50 ps off
+# the same views of the ECO's final database, with the patched constraints and their capture mode
+.PHONY: eco-views
+eco-views:
+	@test -f $(ECO_DIR)/final.odb || { echo "$@: no database $(ECO_DIR)/final.odb, run the ECO first"; exit 1; }
+	@test -f $(ECO_DIR)/final.gds || { echo "$@: no stream $(ECO_DIR)/final.gds, run the ECO first"; exit 1; }
+	@test -f $(ECO_SDC) || { echo "$@: no constraints $(ECO_SDC), run make eco-src first"; exit 1; }
+	@mkdir -p $(ECO_DIR)/views
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_DIR)/views FLOW_DIR=$(ECO_DIR) VIEW_SDC=$(ECO_SDC) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_DIR)/views/views_$$corner.log; \
+	done
+	for mode in func bist shift capture; do \
+	  VIEW_MODE=$$mode VIEWS_DIR=$(ECO_DIR)/views FLOW_DIR=$(ECO_DIR) VIEW_SDC=$(ECO_SDC) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_DIR)/views/views_$$mode.log; \
+	done
+	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/bpu.gds
+	cp $(ECO_SDC) $(ECO_DIR)/views/bpu.sdc
+
+# Views read back against CHECK_DB and the RTL. The bad inputs are a timing model whose setup arc is 50 ps off and
+# release 1.0's abstract, which obstructs the keep-out on every layer.
 views-check:
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
 	ODB=$(CHECK_DB) VIEWS_DIR=$(VIEWS_DIR) $(OWN_OPENROAD) scripts/check_views.tcl || { echo "$@: failed, status $$?"; exit 1; }
@@ -293,21 +325,32 @@ views-check-bad:
 	rm $(OWN_DIR)/bad/views/bpu_SS.lib
 	LIB=$(VIEWS_DIR)/bpu_SS.lib BAD=$(OWN_DIR)/bad/views/bpu_SS.lib $(OWN_OPENROAD) tests/cases/views_setup_shift.tcl
 	$(call fails,env ODB=$(CHECK_DB) VIEWS_DIR=$(OWN_DIR)/bad/views $(OWN_OPENROAD) scripts/check_views.tcl,$(OWN_DIR)/bad/check_views.log,SS setup dec_redirect_valid rise (clk) .*MISS)
+	@rm -rf $(OWN_DIR)/bad/views_lef
+	@mkdir -p $(OWN_DIR)/bad/views_lef
+	ln -s $(abspath $(filter-out %/bpu.lef,$(wildcard $(VIEWS_DIR)/bpu*))) $(OWN_DIR)/bad/views_lef/
+	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/views_lef/bpu.lef $(OWN_OPENROAD) tests/cases/views_lef_full_obstruction.tcl
+	$(call fails,env ODB=$(CHECK_DB) VIEWS_DIR=$(OWN_DIR)/bad/views_lef $(OWN_OPENROAD) scripts/check_views.tcl,$(OWN_DIR)/bad/check_views_lef.log,LEF M1 over the keep-out *obstructed.*MISS)
 
-# figures of the integration notes: slack by path class and port group in every mode at SS and FF, the port
-# reference, and insertion delays from an ideal edge, each corner in a session of its own
+# figures of the integration notes: slack by path class, of the BIST select's paths and by port group in every mode
+# at SS and FF, then the port reference and insertion delays from an ideal edge at the clock pins, each corner in a
+# session of its own
 INTEGRATION_SPEF_DIR ?= build/signoff/bpu/parasitics
+
+# The patched constraints hold the capture mode and leave the BIST select free in bist, where its paths are timed.
+INTEGRATION_SDC ?= $(ECO_SDC)
 
 .PHONY: integration-figures
 integration-figures:
 	@mkdir -p $(OWN_DIR)/integration
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	@test -f $(INTEGRATION_SDC) || { echo "$@: no constraints $(INTEGRATION_SDC), run make eco-src first"; exit 1; }
+	rm -f $(OWN_DIR)/integration/*.log
 	for corner in SS FF; do \
-	  for mode in func bist shift; do \
-	    ODB=$(CHECK_DB) SPEF=$(INTEGRATION_SPEF_DIR)/$$corner.spef CORNER=$$corner MODE=$$mode \
+	  for mode in func bist shift capture; do \
+	    ODB=$(CHECK_DB) SPEF=$(INTEGRATION_SPEF_DIR)/$$corner.spef SDC=$(INTEGRATION_SDC) CORNER=$$corner MODE=$$mode \
 	      $(OWN_OPENROAD) scripts/integration_figures.tcl > $(OWN_DIR)/integration/$${mode}_$$corner.log 2>&1; \
 	  done; \
-	  ODB=$(CHECK_DB) SPEF=$(INTEGRATION_SPEF_DIR)/$$corner.spef CORNER=$$corner MODE=func INSERTION=1 \
+	  ODB=$(CHECK_DB) SPEF=$(INTEGRATION_SPEF_DIR)/$$corner.spef SDC=$(INTEGRATION_SDC) CORNER=$$corner MODE=func INSERTION=1 \
 	    $(OWN_OPENROAD) scripts/integration_figures.tcl > $(OWN_DIR)/integration/insertion_$$corner.log 2>&1; \
 	done
 	grep -h '^figure' $(OWN_DIR)/integration/*.log | tee $(OWN_DIR)/integration_figures.txt
@@ -317,7 +360,7 @@ scan-doc:
 	@mkdir -p $(OWN_DIR)
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
 	ODB=$(CHECK_DB) OUT=$(OWN_DIR)/scan_chains.txt $(OWN_OPENROAD) scripts/scan_order.tcl
-	python3 scripts/scan_doc.py $(OWN_DIR)/scan_chains.txt doc/scan_chains.rst doc/scan_chain_order.txt
+	python3 scripts/scan_doc.py $(CHECK_DB) $(OWN_DIR)/scan_chains.txt doc/scan_chains.rst doc/scan_chain_order.txt
 
 # Continuous integration: sign-off of release 1.1's patched sources (the faults item shows the bench failing on
 # release 1.0's slave), release 1.0's flow through global placement and the checks that the placed database can
@@ -354,6 +397,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/bpu_eco.toml --out $(ECO_SIGNOFF_DIR) -j 8 || status=$$?; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory ir-corners || status=1; \
 	exit $$status
 
 eco-checks:
@@ -369,6 +413,23 @@ eco-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed on $(ECO_DIR)/final.odb"
+
+# each own check of the ECO on its bad input
+.PHONY: eco-checks-bad
+eco-checks-bad:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(addsuffix -bad,$(ECO_CHECKS))
+
+# Static IR drop of each rail with the power corner at SS and at FF, beside sign-off's own analysis at TT, each
+# figure read against 21 mV
+.PHONY: ir-corners
+ir-corners:
+	for corner in SS FF; do \
+	  signoff run signoff/bpu_eco_ir.toml -D corner=$$corner --only power,ir --out build/signoff/ir_$$corner -j 4 \
+	    || exit 1; \
+	done
+	python3 scripts/ir_corners.py $(ECO_SIGNOFF_DIR)/report.json build/signoff/ir_SS/report.json \
+	  build/signoff/ir_FF/report.json > build/signoff/ir_corners.txt || { cat build/signoff/ir_corners.txt; exit 1; }
+	cat build/signoff/ir_corners.txt
 
 # Release 1.1, an ECO on release 1.0's final database. The sources of release 1.0 stay as they are, so that the
 # flow above still rebuilds that database, and the ECO's changes to RTL, bench and constraints are patches in eco/,

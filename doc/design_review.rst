@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Rows DR
 are the first review, rows R2 the second, which added cases to design in, rows S the faults found while the
-specification was written, and rows T the faults that the testbench and the first layout runs found in the design. Every fix is in *Mercedario-BPU design specification* and *Mercedario-BPU ports and
+specification was written, rows T the faults that the testbench and the first layout runs found in the design,
+and rows H the faults found in release 1.0's hand-off, which release 1.1 mends. Every fix is in *Mercedario-BPU design specification* and *Mercedario-BPU ports and
 registers*. The last column names what covers each case, not a result.
 
 .. list-table::
@@ -134,13 +135,11 @@ registers*. The last column names what covers each case, not a result.
      - P re-reads its held address after every grant and keeps P1 invalid for that cycle (one P1 cycle per grant).
      - ``+test=ftq_full``, ``+test=workload``
    * - S-1
-     - The plan took 3% of 0.7 V (21 mV), but the requirements name only 0.63 V. A rail with 20 mV of drop passes the
-       plan and fails 3%.
+     - The plan took 3% of 0.7 V (21 mV), but an earlier reading of the requirements took 3% of the slow corner's
+       0.63 V. A rail with 20 mV of drop passed one reading and failed the other.
      - moderate
-     - The limit is 18.9 mV per rail, and the IR analysis runs at the slow corner.
-     - The sign-off IR check runs at TT and judges 3% of 0.7 V (21 mV). A run with the power corner at SS on run
-       06's database gave 20.7 mV on ``VDD`` (3.29% of 0.63 V), so this reading of the limit is not met
-       (*Mercedario-BPU integration notes*, section Power).
+     - The limit is 3% of the nominal 0.7 V, 21 mV on each rail at every corner, as the plan has it.
+     - sign-off ``ir`` at TT, and the same analysis with the power corner at SS and at FF (``make ir-corners``, run 13)
    * - S-2
      - No reset initializes the macros. After power-up the BTB valid bits are random, and in simulation an unknown
        read reaches the next-block address and ``fetch1_valid``.
@@ -212,3 +211,55 @@ registers*. The last column names what covers each case, not a result.
      - The read address follows registered pointers only, the bypass is chosen at the output registers, and the
        retire copy is written from registers one cycle after enqueue.
      - sign-off setup at SS in every mode (run 06), placed timing in runs/
+   * - H-1
+     - The core-reset synchronizer in the AHB slave reset to "core out of reset". With ``hresetn`` released while the
+       core was still in reset, a BIST start written in the first ``hclk`` cycles got OKAY and was then cleared when
+       the synchronized state arrived, so busy and done never rose.
+     - serious
+     - The synchronizer resets to "core in reset" (``BIST_STATUS[3]`` reads 1 after a fabric reset), so such a start
+       gets ERROR and firmware retries. The power-on sequence polls ``BIST_STATUS[3]`` in either release order.
+     - ``+test=resets`` (a start in every ``hclk`` cycle after ``hresetn``), which fails on release 1.0's slave
+       (sign-off ``faults``, run 13)
+   * - H-2
+     - The documents gave seven ``clk`` cycles of core reset state and 5.5 to 6.5 ``hclk`` cycles for
+       ``BIST_STATUS[3]`` to follow, where the RTL takes eight and six to seven.
+     - minor
+     - The counts in *Mercedario-BPU ports and registers* and the integration notes follow the RTL.
+     - ``+test=resets`` (the window of ``BIST_STATUS[3]``)
+   * - H-3
+     - The func and bist modes held the BIST select flop by case analysis, so its own paths to every macro input mux
+       and to the core reset were timed only in the flow mode, never at sign-off.
+     - moderate
+     - The bist mode leaves the select free, so both settings of the muxes and the select's own paths are timed.
+     - sign-off timing in bist at SS and FF (run 13)
+   * - H-4
+     - Capture had no protocol and no SDC mode. With both clocks pulsing in phase, the ``clk`` and ``hclk``
+       crossings would be synchronous paths with a tree difference of about 140 ps at SS.
+     - serious
+     - A capture cycle pulses one clock alone, so no crossing has a hold relation in capture and each keeps the
+       max-delay bound of the other modes. The capture mode of the SDC follows the protocol.
+     - sign-off timing in capture at SS and FF (run 13), ``make scan-capture``
+   * - H-5
+     - The abstract obstructed every layer over the whole outline, so the supply-droop detector could be neither
+       placed nor routed in the keep-out.
+     - moderate
+     - The LEF leaves M1 to M5 open over the keep-out and marks the rest of the outline as overlap.
+     - ``make views-check`` (the hole), with release 1.0's abstract as its bad input
+   * - H-6
+     - The port reference for ``clk`` and ``hclk`` included the SDC's BUFx2 port driver, 54.1 ps later than the
+       register mean from the pin at SS, so a parent register clocked at it would lose that margin.
+     - moderate
+     - The reference is taken from the clock pin's edge, and each budget's start and end point is stated.
+     - ``make integration-figures`` (run 13)
+   * - H-7
+     - Chain lengths counted the lockup latch (531 for a chain that shifts in 530 cycles), so the inversion rule
+       predicted the wrong polarity for that chain.
+     - minor
+     - Lengths count scan flops, the latch has its own column, and each chain's inversion is listed.
+     - ``make scan-chains``, ``make scan-shift``
+   * - H-8
+     - The ECO's detailed route walked the whole block on every pass (121 minutes for 58 nets) and ended with router
+       markers on new hold-buffer nets that sign-off did not report.
+     - moderate
+     - The ECO routes only the nets that it changed and holds every other wire, checked against release 1.0.
+     - the route stage's own report (run 13), sign-off ``routing``

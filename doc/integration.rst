@@ -9,7 +9,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database and its stream in build/flow to build/views. It never
-rebuilds a flow stage, so the flow must have run first.
+rebuilds a flow stage, so the flow must have run first. ``make eco-views`` writes the same views of release 1.1 from
+the ECO's final database in build/eco to build/eco/views, with the patched constraints and their four modes.
+``make views-check`` reads the views back against the database, and the check includes the keep-out below.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,9 @@ rebuilds a flow stage, so the flow must have run first.
    * - bpu.lef
      - Abstract for placing and routing the parent. Signal pins lie on M4 and M5, and the ``VDD`` and ``VSS`` M9
        straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.37 um strip along the
-       north edge (run 12), so the parent does not route over the block.
+       north edge (run 12), so the parent does not route over the block. Over the keep-out M1 to M5 and the
+       threshold-voltage implants are left open, and an ``OVERLAP`` outline lets the supply-droop detector overlap
+       the block there.
    * - bpu_SS.lib, bpu_FF.lib
      - Timing models for the parent's timing and clock tree, at SS 0.63 V 100 C and FF 0.77 V 0 C. Each is written in
        a session with only its corner loaded, from the functional mode and the extracted parasitics below. Port drivers
@@ -35,11 +39,12 @@ rebuilds a flow stage, so the flow must have run first.
    * - bpu_SS.spef, bpu_FF.spef
      - Extracted parasitics of the routed database for flat timing with bpu.v. The kit's extraction rules have a
        single corner, so both files hold the same values.
-   * - bpu_func.sdc, bpu_bist.sdc, bpu_shift.sdc
+   * - bpu_func.sdc, bpu_bist.sdc, bpu_shift.sdc, bpu_capture.sdc
      - Constraints of each mode as the timer holds them, with the port budgets resolved against the block's reference
        registers. They time the block alone from bpu.v and the SPEF.
    * - bpu.sdc
-     - The source constraints (constraints/bpu.sdc). The mode is chosen by ``SIGNOFF_MODE`` (func, bist or shift).
+     - The source constraints (constraints/bpu.sdc, with release 1.1's patches). The mode is chosen by
+       ``SIGNOFF_MODE`` (func, bist, shift or capture).
        The port budgets need the sign-off's helper (/opt/signoff/sdc.tcl) for the mean clock arrival and
        ``::clock_tree_built`` set.
 
@@ -70,6 +75,55 @@ edges) and M5 (south edge).
 
 The parent drives each input through a cell no stronger than BUFx2 and loads each output with at most 5 fF.
 
+Supply-droop detector
+---------------------
+
+The keep-out is reserved for the power team's supply-droop detector, which the parent places in every instance of
+the block. The block has no cell, rail or wire below M6 there. Its M6 to M9 straps and some of its M6 and M7
+signal wires cross the keep-out.
+
+.. list-table:: Keep-out in the abstract (die coordinates, um)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Keep-out
+     - (112.32, 94.23) to (132.32, 114.23)
+   * - Open over the keep-out
+     - M1 to M5, the cut layers V0 to V4 and the threshold-voltage implants
+   * - Obstructed over the keep-out
+     - M6 to M9
+   * - ``OVERLAP`` outline
+     - the outline less the keep-out
+
+The detector is placed with its whole outline inside the keep-out. A placer that reads the ``OVERLAP`` layer lets two
+cells overlap where their overlap shapes are apart, and a cell without ``OVERLAP`` shapes of its own, such as the
+detector, overlaps by its outline. The kit's technology LEF has the ``OVERLAP`` layer commented out, so the parent's
+technology must define it (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``), or the outline is dropped and the block
+excludes the detector. The detector's shapes on M1 to M5 keep each layer's spacing to the edges of the keep-out,
+because the block's rails and wires reach those edges.
+
+The detector measures the block's own grid. Inside the keep-out the only supply is the eight M6 straps, which run
+east to west across it, 0.544 um wide and alternating at a 2.7 um pitch. The detector joins them with V5 vias from
+its own M5. The straps are not pins of the abstract and M6 is obstructed there, so the parent's router does not
+make these vias, and they are drawn in the detector's layout or added to the chip's layout by the power team.
+
+.. list-table:: M6 straps across the keep-out (lower edge, die coordinates, um)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rail
+     - y
+   * - ``VDD``
+     - 96.901, 102.301, 107.701, 113.101
+   * - ``VSS``
+     - 94.201 (0.515 um of it inside the keep-out), 99.601, 105.001, 110.401
+
+The abstract gives the detector's signals no way out of the keep-out. M1 to M5 are obstructed on every side of it and
+M6 and above over it, and the block has no ports for the detector. Release 1.1 leaves this open, so a route for those
+signals through or over the block has to be agreed before the chip's floorplan is closed.
+
 Clocks
 ------
 
@@ -79,11 +133,26 @@ balances to the pin and counts the insertion delay below it, which the timing mo
 wire from the ``clk`` pin to its first buffers has 9.5 fF and that from the ``hclk`` pin 1.8 fF, to which the
 buffers' input pins add. The worst clock slew at a register pin is 48.2 ps at TT, against the 60 ps limit.
 
-The insertion delays below are without OCV derate and start from an ideal edge at the pin. The port budgets count
-from the mean clock arrival at the block's registers as the SDC sees it, with OCV and the BUFx2 driver at the pin,
-which is the last column. An input with a 450 ps budget, for example, must be stable at the pin 450 ps after that
-reference, counted from the ``clk`` edge at the pin. Parent registers that exchange data with the block are best
-clocked at the reference.
+The insertion delays below are without OCV derate and start from an ideal edge at the clock pin, with no driver at
+the pin. Every port budget counts from a reference edge, the clock's arrival at one reference register of the block.
+The constraints take the register whose arrival is nearest the mean over the clock's registers at every corner, and
+the last column gives its arrival after the edge at the clock pin. The parent's tree ends at that pin, so a parent
+register is clocked at the reference edge when its clock arrives that much later than the block's clock pin.
+
+An input budget runs from the reference edge to the arrival of the data at the input of the parent's driving cell.
+The block counts the delay of that cell, no stronger than BUFx2, into its pin. An output budget runs from the time
+at which the data is stable at the block's output pin, with 5 fF on it, to the next reference edge, one period
+later. An input with a 450 ps budget, for example, must reach the driving cell 450 ps after the reference edge.
+For hold, an input changes no earlier than the reference edge, and an output keeps its value until the reference
+edge (minimum delays of 0 ps). A parent register clocked at the reference edge meets the budgets as stated. A
+register clocked later takes the difference from the input budgets, and one clocked earlier takes it from the
+output budgets.
+
+The constraints drive ``clk`` and ``hclk`` through the BUFx2 port driver like every other input, so in the block's
+own timing the reference edge lies one driver delay after the clock's edge. Release 1.0 gave the reference with that
+driver (316.5 ps for ``clk`` at SS, 54.1 ps later than the register mean from the pin), and a parent register
+clocked there lost 54 ps of every ``clk`` input budget. A budget counts from the reference register either way, so
+the locked budgets stay as they were.
 
 .. list-table:: Clock insertion delay, run 12 (ps)
    :header-rows: 1
@@ -94,35 +163,36 @@ clocked at the reference.
      - Registers
      - Register mean
      - SRAM clock pins
-     - Port reference (BUFx2 at the pin)
+     - Port reference from the pin
    * - ``clk``
      - SS
      - 225.9 to 285.7
      - 262.4
      - 275.1 to 320.5
-     - 316.5
+     - see run 13
    * - ``clk``
      - FF
      - 141.7 to 180.6
      - 162.7
      - 168.9 to 199.8
-     - 181.6
+     - see run 13
    * - ``hclk``
      - SS
      - 113.2 to 134.9
      - 118.5
      - none
-     - 141.9
+     - see run 13
    * - ``hclk``
      - FF
      - 68.8 to 71.9
      - 70.1
      - none
-     - 80.2
+     - see run 13
 
 The insertion delays were measured with OpenSTA on run 12's final database and sign-off SPEF, one corner per
-session (``make integration-figures``). The port reference is the sign-off's clock arrival figure, the mean over the registers of the midpoint of
-early and late arrival.
+session (``make integration-figures``). The port reference is measured in the same session, as the midpoint of the
+reference register's early and late arrival. The register is the one that the constraints choose with the port
+driver, as in the sign-off.
 
 Timing margins
 --------------
@@ -134,7 +204,7 @@ mode and at +16.6 ps or more at SS. The block's worst hold, +6.3 ps at FF in bis
 ``fetch*_ready`` or ``dec_redirect_*`` with the minimum input delay of 0 ps. The worst setup is +14.9 ps at SS in
 func and bist.
 
-.. list-table:: Worst slack by path class, run 12 (ps)
+.. list-table:: Worst slack by path class (ps)
    :header-rows: 1
    :widths: 10 10 13 13 13 13 14 14
 
@@ -194,10 +264,49 @@ func and bist.
      - +7.5
      - +8.2
      - +42.1
+   * - capture
+     - SS
+     - see run 13
+     - see run 13
+     - see run 13
+     - see run 13
+     - see run 13
+     - see run 13
+   * - capture
+     - FF
+     - see run 13
+     - see run 13
+     - see run 13
+     - see run 13
+     - see run 13
+     - see run 13
+   * - bist, BIST select
+     - SS
+     - see run 13
+     - none
+     - see run 13
+     - see run 13
+     - none
+     - see run 13
+   * - bist, BIST select
+     - FF
+     - see run 13
+     - none
+     - see run 13
+     - see run 13
+     - none
+     - see run 13
 
-Internal paths start at register or macro clock pins and end at register, clock-gate or macro inputs. The worst
-internal setup path in func runs from the address register ``u_nba.p1_pc[40]`` to the enable of a return-stack clock
-gate and passes no macro. Paths under the crossings' one-period bound are counted and are far from the worst.
+The func, bist and shift rows are from run 12 on release 1.0's database. Internal paths start at register or macro
+clock pins and end at register, clock-gate or macro inputs. The worst internal setup path in func runs from the
+address register ``u_nba.p1_pc[40]`` to the enable of a return-stack clock gate and passes no macro. Paths under the
+crossings' one-period bound are counted and are far from the worst.
+
+The BIST select rows hold the paths through the output of the select register ``u_bist.bist_busy``. They end at the
+select of every macro input mux, at the registers that the core reset clears and in the BIST controllers. The func
+mode holds the register by case analysis, so these paths are timed in bist, where release 1.1 leaves the register
+free. Release 1.0 held it in bist too and timed them only in the flow's own mode. No such path starts at an input.
+Capture is timed at the tester's 10 ns period with every port at 30% of it.
 
 The port budgets are given in *Mercedario-BPU ports and registers* and in constraints/bpu.sdc. The table gives how
 each group of ports meets its budget in func. A positive setup slack is time that the parent may add to the budget.

@@ -22,8 +22,16 @@ proc list_some {items} {
   }
 }
 
-# every view there
-set names {bpu.lef bpu.v bpu_SS.lib bpu_FF.lib bpu_SS.spef bpu_FF.spef bpu_func.sdc bpu_bist.sdc bpu_shift.sdc bpu.gds}
+# every view there, with the constraints of each mode that the source constraints name
+if {![file isfile $views_dir/bpu.sdc] ||
+    ![regexp {\$mode ni \{([^\}]*)\}} [read_text $views_dir/bpu.sdc] -> modes]} {
+  error "check_views: no list of modes in $views_dir/bpu.sdc"
+}
+set modes [lsearch -all -inline -not -exact $modes flow]
+set names {bpu.lef bpu.v bpu_SS.lib bpu_FF.lib bpu_SS.spef bpu_FF.spef bpu.gds}
+foreach mode $modes {
+  lappend names bpu_$mode.sdc
+}
 set missing {}
 foreach name $names {
   if {![file isfile $views_dir/$name] || [file size $views_dir/$name] == 0} {
@@ -84,7 +92,11 @@ read_db $odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# abstract against the die and the pins of the database
+# abstract against the die and the pins of the database. The parent's technology defines the OVERLAP layer, which
+# the kit's technology LEF carries commented out, so that the abstract's overlap outline is read.
+if {[[ord::get_db_tech] findLayer OVERLAP] eq "NULL"} {
+  odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP
+}
 read_lef -library $views_dir/bpu.lef
 set master [[ord::get_db] findMaster bpu]
 set die [$block getDieArea]
@@ -187,6 +199,305 @@ figure "LEF supply pins" $supply_text "VDD POWER M9, VSS GROUND M9" \
   [expr {[dict exists $supply VDD] && [dict exists $supply VSS] && [dict get $supply VDD] eq "POWER M9" &&
     [dict get $supply VSS] eq "GROUND M9" && [dict size $supply] == 2}]
 
+# The keep-out is open to the parent on M1 to M5 and the implants, closed from M6 up, and outside it the LEF covers
+# every shape of the block. The hole is taken from the database's routing obstructions.
+proc overlapping {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+proc subtract {rect cut} {
+  if {![overlapping $rect $cut]} {
+    return [list $rect]
+  }
+  lassign $rect x1 y1 x2 y2
+  lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+  set pieces {}
+  if {$cut_y1 > $y1} {
+    lappend pieces [list $x1 $y1 $x2 $cut_y1]
+  }
+  if {$cut_y2 < $y2} {
+    lappend pieces [list $x1 $cut_y2 $x2 $y2]
+  }
+  set low [expr {max($y1, $cut_y1)}]
+  set high [expr {min($y2, $cut_y2)}]
+  if {$cut_x1 > $x1} {
+    lappend pieces [list $x1 $low $cut_x1 $high]
+  }
+  if {$cut_x2 < $x2} {
+    lappend pieces [list $cut_x2 $low $x2 $high]
+  }
+  return $pieces
+}
+proc uncovered {rect covers} {
+  lassign $rect x1 y1 x2 y2
+  foreach cover $covers {
+    lassign $cover cover_x1 cover_y1 cover_x2 cover_y2
+    if {$cover_x1 <= $x1 && $cover_y1 <= $y1 && $cover_x2 >= $x2 && $cover_y2 >= $y2} {
+      return {}
+    }
+  }
+  set pieces [list $rect]
+  foreach cover $covers {
+    set left {}
+    foreach piece $pieces {
+      lappend left {*}[subtract $piece $cover]
+    }
+    set pieces $left
+  }
+  return $pieces
+}
+proc over_hole {rects} {
+  set count 0
+  foreach rect $rects {
+    if {[overlapping $rect $::hole]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc area {rects} {
+  set sum 0.0
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set sum [expr {$sum + double($x2 - $x1) * ($y2 - $y1) / $::dbu / $::dbu}]
+  }
+  return $sum
+}
+
+set hole {}
+set hole_layers {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lappend hole [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+    [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+  lappend hole_layers [[$box getTechLayer] getName]
+}
+set hole [lsort -unique $hole]
+if {[llength $hole] != 1 || [lsort $hole_layers] ne {M1 M2 M3 M4 M5}} {
+  error "check_views: the database's routing obstructions are not one keep-out on M1 to M5"
+}
+set hole [lindex $hole 0]
+figure "keep-out in the database (um)" [join [lmap value $hole {format %.2f [expr {$value / $dbu}]}]] \
+  "routing obstructions on M1 to M5" 1
+
+set tech [ord::get_db_tech]
+set obstructions {}
+set overlap {}
+foreach box [$master getObstructions] {
+  set layer [$box getTechLayer]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$layer getType] eq "OVERLAP"} {
+    lappend overlap $rect
+  } else {
+    dict lappend obstructions [$layer getName] $rect
+  }
+}
+set covers {}
+set hole_pins {}
+dict for {name rects} $obstructions {
+  set level [[$tech findLayer $name] getRoutingLevel]
+  if {$level > 0} {
+    dict lappend covers $level {*}$rects
+  }
+}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$level > 0} {
+        dict lappend covers $level $rect
+      }
+      if {$level <= 5 && [overlapping $rect $hole]} {
+        dict lappend hole_pins $level [$mterm getName]
+      }
+    }
+  }
+}
+foreach level {1 2 3 4 5 6 7 8 9} {
+  set name [[$tech findRoutingLayer $level] getName]
+  set rects [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
+  if {$level <= 5} {
+    set inside [over_hole $rects]
+    set pins [expr {[dict exists $hole_pins $level] ? [llength [dict get $hole_pins $level]] : 0}]
+    figure "LEF $name over the keep-out" [expr {$inside || $pins ? "obstructed ($inside rects, $pins pins)" : "open"}] \
+      "open" [expr {$inside == 0 && $pins == 0}]
+  } else {
+    set cover [expr {[dict exists $covers $level] ? [dict get $covers $level] : {}}]
+    set open_area [area [uncovered $hole $cover]]
+    figure "LEF $name over the keep-out" [expr {$open_area > 0 ? [format "open over %.2f um2" $open_area] : "closed"}] \
+      "closed" [expr {$open_area == 0}]
+  }
+}
+set implants {}
+dict for {name rects} $obstructions {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL" || [$layer getType] ne "IMPLANT"} continue
+  foreach rect $rects {
+    if {[overlapping $rect $hole]} {
+      lappend implants $name
+    }
+  }
+}
+figure "LEF implants over the keep-out" [expr {[llength $implants] ? "obstructed on [join [lsort -unique $implants] ,]" : "open"}] \
+  "open" [expr {[llength $implants] == 0}]
+set cuts {}
+dict for {name rects} $obstructions {
+  set layer [$tech findLayer $name]
+  if {[$layer getType] eq "CUT" && [$layer getNumber] < [[$tech findRoutingLayer 5] getNumber] && [over_hole $rects]} {
+    lappend cuts $name
+  }
+}
+figure "LEF cuts below M5 over the keep-out" [expr {[llength $cuts] ? "obstructed on [join [lsort $cuts] ,]" : "open"}] \
+  "open" [expr {[llength $cuts] == 0}]
+set outline [list 0 0 $width $height]
+set outside [subtract $outline $hole]
+set missed [area [concat {*}[lmap piece $outside {uncovered $piece $overlap}]]]
+set inside [over_hole $overlap]
+set beyond 0
+foreach rect $overlap {
+  if {[llength [subtract $rect $outline]]} {
+    incr beyond
+  }
+}
+figure "LEF overlap outline" [expr {[llength $overlap] ? \
+    [format "%d rects, %.2f um2 missed, %d over the keep-out" [llength $overlap] $missed $inside] : "none"}] \
+  "outline less the keep-out" [expr {[llength $overlap] && $missed == 0 && $inside == 0 && $beyond == 0}]
+
+# Every shape of the block by routing level: cells and macros by their outline on the layers of their master, wires
+# and vias by layer. Shapes below M6 must stay out of the keep-out, and all must lie under the LEF's obstructions or
+# pins.
+set x0 [$die xMin]
+set y0 [$die yMin]
+set in_hole [dict create cells 0 signal 0 supply 0 pins 0]
+set bare {}
+proc block_shape {kind level x1 y1 x2 y2} {
+  set rect [list [expr {$x1 - $::x0}] [expr {$y1 - $::y0}] [expr {$x2 - $::x0}] [expr {$y2 - $::y0}]]
+  if {$level <= 5 && [overlapping $rect $::hole]} {
+    dict incr ::in_hole $kind
+  }
+  set cover [expr {[dict exists $::covers $level] ? [dict get $::covers $level] : {}}]
+  if {[llength [uncovered $rect $cover]]} {
+    dict lappend ::bare $level "$kind [join $rect]"
+  }
+}
+proc via_boxes {via} {
+  if {![info exists ::via_cache($via)]} {
+    set ::via_cache($via) {}
+    foreach box [$via getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level > 0} {
+        lappend ::via_cache($via) [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $::via_cache($via)
+}
+proc via_shapes {kind via x y} {
+  foreach box [via_boxes $via] {
+    lassign $box level x1 y1 x2 y2
+    block_shape $kind $level [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  }
+}
+
+set master_levels {}
+foreach inst [$block getInsts] {
+  set inst_master [$inst getMaster]
+  set name [$inst_master getName]
+  if {![dict exists $master_levels $name]} {
+    set levels {}
+    foreach box [$inst_master getObstructions] {
+      lappend levels [[$box getTechLayer] getRoutingLevel]
+    }
+    foreach mterm [$inst_master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend levels [[$box getTechLayer] getRoutingLevel]
+        }
+      }
+    }
+    dict set master_levels $name [lsearch -all -inline -not -exact [lsort -unique -integer $levels] 0]
+  }
+  set box [$inst getBBox]
+  foreach level [dict get $master_levels $name] {
+    block_shape cells $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+set signal_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      incr signal_shapes
+      set item [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$item isVia]} {
+        set via [$item getTechVia]
+        if {$via eq "NULL"} {
+          set via [$item getVia]
+        }
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        via_shapes signal $via [$point x] [$point y]
+      } else {
+        block_shape signal [[$item getTechLayer] getRoutingLevel] [$item xMin] [$item yMin] [$item xMax] [$item yMax]
+      }
+    }
+  }
+}
+set supply_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      incr supply_shapes
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        via_shapes supply $via {*}[$box getViaXY]
+      } else {
+        block_shape supply [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set rect [list [expr {[$box xMin] - $x0}] [expr {[$box yMin] - $y0}] [expr {[$box xMax] - $x0}] [expr {[$box yMax] - $y0}]]
+      if {[[$box getTechLayer] getRoutingLevel] <= 5 && [overlapping $rect $hole]} {
+        dict incr in_hole pins
+      }
+    }
+  }
+}
+if {$signal_shapes == 0 || $supply_shapes == 0} {
+  error "check_views: the database has no routed signal or supply wiring"
+}
+set total [tcl::mathop::+ {*}[dict values $in_hole]]
+figure "block shapes below M6 in the keep-out" $total "none" [expr {$total == 0}]
+if {$total} {
+  puts "  [join [lmap {kind count} $in_hole {expr {"$kind $count"}}] {, }]"
+}
+set bare_count 0
+set listed {}
+foreach level [lsort -integer [dict keys $bare]] {
+  set shapes [dict get $bare $level]
+  incr bare_count [llength $shapes]
+  lappend listed "[[$tech findRoutingLayer $level] getName]: [llength $shapes], first [lindex $shapes 0]"
+}
+figure "block shapes outside the LEF's cover" $bare_count \
+  "none of [expr {$signal_shapes + $supply_shapes}] wire and via shapes and the cells" [expr {$bare_count == 0}]
+list_some $listed
+
 # netlist ports against the top of the RTL
 set unparsed {}
 set rtl_ports {}
@@ -254,8 +565,16 @@ foreach inst [$block getInsts] {
 figure "netlist filler and tap cells" $physical "none" [expr {$physical == 0}]
 figure "netlist instances" $instances "$logical, the block's other cells" [expr {$instances == $logical}]
 
-# constraints of each mode as written
-foreach {mode expected} {func {0 0 1} bist {0 0 0} shift {1 1 none}} {
+# Constraints of each mode as written. Release 1.1 added the capture mode and leaves the BIST select free in bist.
+set cases {func {0 0 1} bist {0 0 0} shift {1 1 none} capture {1 0 none}}
+if {"capture" in $modes} {
+  dict set cases bist {0 0 none}
+}
+foreach mode $modes {
+  if {![dict exists $cases $mode]} {
+    error "check_views: no expected case analysis for mode $mode"
+  }
+  set expected [dict get $cases $mode]
   set sdc [read_text $views_dir/bpu_$mode.sdc]
   set values {}
   foreach pattern {{get_ports \{test_mode\}} {get_ports \{scan_en\}} {get_pins \{u_bist\.bist_busy\S*/QN\}}} {

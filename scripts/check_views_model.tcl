@@ -4,8 +4,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 4
 source scripts/check_views_paths.tcl
 
-# the abstract and the timing model, as the parent reads them
+# the abstract and the timing model, as the parent reads them, with an OVERLAP layer for the abstract's outline
 read_lef $platform/lef/asap7_tech_1x_201209.lef
+if {[[ord::get_db_tech] findLayer OVERLAP] eq "NULL"} {
+  odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP
+}
 read_lef $views_dir/bpu.lef
 define_corners $corner
 read_liberty -corner $corner $views_dir/bpu_$corner.lib

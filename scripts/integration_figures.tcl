@@ -3,6 +3,9 @@ set spef $::env(SPEF)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set sdc constraints/bpu.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
 foreach file [list $odb $sdc {*}[expr {$spef eq "placement" ? {} : $spef}]] {
   if {![file readable $file]} {
     error "integration_figures: cannot read $file"
@@ -12,6 +15,27 @@ if {$corner ni {SS FF}} {
   error "integration_figures: unknown corner $corner"
 }
 set_thread_count 2
+
+# The port budgets count from the register whose clock arrival is nearest the mean, chosen by the constraints with the
+# port driver at the clock pins. The insertion session leaves that driver off, so it takes the sign-off's choice from
+# a session of its own before loading anything.
+set insertion [expr {[info exists ::env(INSERTION)] && $::env(INSERTION)}]
+set references {}
+if {$insertion} {
+  set log [exec env -u INSERTION REFERENCE_REGISTERS=1 timeout 600 openroad -no_init -exit [info script] 2>@1]
+  foreach line [split $log \n] {
+    if {[regexp {^reference register (\S+) (\S+)$} $line -> clock pin]} {
+      if {[dict exists $references $clock]} {
+        error "integration_figures: two reference registers of $clock"
+      }
+      dict set references $clock $pin
+    }
+  }
+  if {[lsort [dict keys $references]] ne {clk hclk}} {
+    puts $log
+    error "integration_figures: no reference register of clk and hclk from the sign-off's constraints"
+  }
+}
 
 # one corner a session
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -29,30 +53,8 @@ foreach macro {fakeram_256x64 fakeram7_256x34 fakeregfile_64x64} {
 }
 read_db $odb
 
-# Insertion delays are taken in a session of their own, from an ideal edge at the clock pins, so the port driver of
-# the constraints is left off those two pins there.
-set insertion [expr {[info exists ::env(INSERTION)] && $::env(INSERTION)}]
-if {$insertion} {
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {
-    set ports {}
-    foreach port [lindex $args end] {
-      if {[get_full_name $port] ni {clk hclk}} {
-        lappend ports $port
-      }
-    }
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-  }
-}
-
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-set_cmd_units -time ps
-
-# SPEF=placement estimates the wires of an unrouted database instead
+# SPEF=placement estimates the wires of an unrouted database instead. The parasitics come before the constraints, as
+# in the sign-off, because the constraints choose their reference registers by the clock arrival.
 if {$spef eq "placement"} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
@@ -81,6 +83,36 @@ if {$spef eq "placement"} {
   }
 }
 
+# Insertion delays are taken in a session of their own, from an ideal edge at the clock pins, so the port driver of
+# the constraints is left off those two pins there.
+if {$insertion} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] ni {clk hclk}} {
+        lappend ports $port
+      }
+    }
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
+
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set_cmd_units -time ps
+
+if {[info exists ::env(REFERENCE_REGISTERS)]} {
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock pin
+    puts "reference register $clock $pin"
+  }
+  exit
+}
+
 # path ends of each class
 set macros [get_cells -quiet -filter "ref_name =~ fake*" *]
 if {[llength $macros] != 22} {
@@ -99,6 +131,12 @@ set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 set gate_enables [get_pins -quiet -of_objects $gates -filter "direction == input && lib_pin_name != CLK"]
 set launch [concat [all_registers -clock_pins] $macro_clocks]
 set capture [concat [all_registers -data_pins] $macro_inputs $gate_enables]
+
+# Paths of the BIST select are those from its flop's output, which the bist mode no longer holds.
+set select [get_pins {u_bist.bist_busy$*/QN}]
+if {[llength $select] != 1} {
+  error "integration_figures: [llength $select] output pins of the BIST select flop"
+}
 
 # the worst slack over every path group
 proc worst {kind args} {
@@ -120,27 +158,31 @@ if {!$insertion} {
     puts "figure slack $mode $corner $check inputs [worst $kind -from [all_inputs]]"
     puts "figure slack $mode $corner $check outputs [worst $kind -to [all_outputs]]"
   }
+  foreach kind {max min} check {setup hold} {
+    puts "figure select $mode $corner $check all [worst $kind -through $select]"
+    puts "figure select $mode $corner $check internal [worst $kind -from $launch -through $select -to $capture]"
+    puts "figure select $mode $corner $check outputs [worst $kind -through $select -to [all_outputs]]"
+  }
+}
 
-  # port groups of the budgets
-  set groups {
-    east_in {fetch*_ready dec_redirect_*}
-    south_in {exe_redirect_* ret*_* rst_n}
-    ahb_in {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}
-    scan_in {scan_in*}
-    east_out {fetch*_valid fetch*_addr* fetch*_slots* fetch*_qidx*}
-    ahb_out {hreadyout hrdata* hresp}
-    scan_out {scan_out*}
-  }
-  foreach {group names} $groups {
-    set ports [get_ports $names]
-    set side [expr {[string match *_in $group] ? "-from" : "-to"}]
-    puts "figure port $mode $corner $group setup [worst max $side $ports] hold [worst min $side $ports]"
-  }
-
-  # the port reference is the sign-off's mean arrival, with OCV and the port driver
-  foreach clock {clk hclk} {
-    puts "figure reference $mode $corner $clock [format %.1f [mean_clock_arrival $clock]]"
-  }
+# Port groups of the budgets. Without the driver at the clock pins, in the insertion session, a budget counts from
+# the reference register's arrival as the parent sees it.
+set groups {
+  east_in {fetch*_ready dec_redirect_*}
+  south_in {exe_redirect_* ret*_* rst_n}
+  ahb_in {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}
+  scan_in {scan_in*}
+  east_out {fetch*_valid fetch*_addr* fetch*_slots* fetch*_qidx*}
+  ahb_out {hreadyout hrdata* hresp}
+  scan_out {scan_out*}
+}
+foreach {group names} $groups {
+  set ports [get_ports $names]
+  set side [expr {[string match *_in $group] ? "-from" : "-to"}]
+  puts "figure [expr {$insertion ? "port_from_pin" : "port"}] $mode $corner $group setup [worst max $side $ports]\
+    hold [worst min $side $ports]"
+}
+if {!$insertion} {
   exit
 }
 
@@ -150,14 +192,28 @@ foreach side {early late} {
   set_timing_derate -$side 1.0 -net_delay
   set_timing_derate -$side 1.0 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34 */fakeregfile_64x64}]
 }
+
+# The port reference is the reference register's clock arrival after the edge at the block's clock pin, with no
+# driver at the pin and no derate.
 foreach {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set times {}
+  set reference {}
   dict for {pin corners} $pins {
-    lappend times [expr {[lindex [dict values $corners] 0] * 1e12}]
+    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+    lappend times $time
+    if {[dict exists $references $clock] && [get_full_name $pin] eq [dict get $references $clock]} {
+      set reference $time
+    }
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "figure insertion %s %s %s registers %d min %.1f max %.1f mean %.1f" $mode $corner $clock \
     [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+  if {$reference eq ""} {
+    error "integration_figures: no $clock arrival at the reference register [dict get $references $clock]"
+  }
+  set own [lsearch -inline [array names ::clock_arrival::chosen] $clock,*]
+  puts [format "figure reference %s %s %s %.1f register %s, without the driver %s" $mode $corner $clock $reference \
+    [dict get $references $clock] [expr {$own eq "$clock,[dict get $references $clock]" ? "the same" : [lindex [split $own ,] 1]}]]
 }
 foreach clock {clk} {
   set times {}
