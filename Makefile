@@ -470,7 +470,7 @@ ECO_SDC := $(ECO_SRC)/constraints/bpu.sdc
 
 $(ECO_DIR)/netlist.key: $(FLOW_DIR)/final.key $(ECO_DIR)/synth.key eco/cones.py
 $(ECO_DIR)/repair.key: $(ECO_DIR)/netlist.key $(ECO_SRC)/patched
-$(ECO_DIR)/route.key: $(ECO_DIR)/repair.key
+$(ECO_DIR)/route.key: $(ECO_DIR)/repair.key eco/route_nets.tcl
 $(ECO_DIR)/final.key: $(ECO_DIR)/route.key
 $(ECO_DIR)/%.key: eco/%.tcl FORCE
 	$(key)
