@@ -8,7 +8,7 @@ set extra_nets {}
 set work $eco_dir/route
 set script_dir [file dirname [info script]]
 file delete -force $work
-file mkdir $work
+file mkdir $work $eco_dir/reports
 set start [clock milliseconds]
 
 read_db $eco_dir/repair.odb
