@@ -468,10 +468,10 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.key
 # ECO stages on release 1.0's final database, each keyed like the flow's
 ECO_SDC := $(ECO_SRC)/constraints/bpu.sdc
 
-$(ECO_DIR)/netlist.key: $(FLOW_DIR)/final.key $(ECO_DIR)/synth.key eco/cones.py
+$(ECO_DIR)/netlist.key: $(FLOW_DIR)/final.key $(ECO_DIR)/synth.key eco/cones.py eco/common.tcl
 $(ECO_SDC): $(ECO_SRC)/patched ;
-$(ECO_DIR)/repair.key: $(ECO_DIR)/netlist.key $(ECO_SDC) flow/extract.tcl flow/setup.tcl $(CORNERS)
-$(ECO_DIR)/route.key: $(ECO_DIR)/repair.key eco/route_nets.tcl
+$(ECO_DIR)/repair.key: $(ECO_DIR)/netlist.key $(ECO_SDC) eco/common.tcl flow/extract.tcl flow/setup.tcl $(CORNERS)
+$(ECO_DIR)/route.key: $(ECO_DIR)/repair.key eco/common.tcl eco/route_nets.tcl
 $(ECO_DIR)/final.key: $(ECO_DIR)/route.key
 $(ECO_DIR)/%.key: eco/%.tcl FORCE
 	$(key)

@@ -24,20 +24,8 @@ if {![llength $registers]} {
 }
 
 # cells and net pins before the patch
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+source eco/common.tcl
+set cells_before [cell_snapshot $block]
 set pins_before {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -45,10 +33,6 @@ foreach net [$block getNets] {
   }
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # The scan stage made each flop anew as its scan twin under the same name, so the database keeps release 1.0's
 # register names. The new netlist's names differ only in the Yosys type suffix, and cones.py pairs them.

@@ -11,24 +11,7 @@ set internal_target 5
 set hold_margin 7
 set setup_margin 5
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc cells {block} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
+source eco/common.tcl
 
 proc estimate {net} {
   set sta_net [sta::find_net [$net getName]]
@@ -38,10 +21,6 @@ proc estimate {net} {
   est::estimate_parasitic_net $sta_net
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 if {[info exists ::env(REPAIR_MODE)]} {
   # One session for each mode, since OpenSTA holds one set of constraints. The flow mode leaves the test pins and
@@ -147,7 +126,7 @@ if {[info exists ::env(REPAIR_MODE)]} {
     exit
   }
 
-  set before [cells $block]
+  set before [cell_snapshot $block]
   set old_pins {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -164,7 +143,7 @@ if {[info exists ::env(REPAIR_MODE)]} {
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
 
-  set after [cells $block]
+  set after [cell_snapshot $block]
   set added {}
   set new_cells {}
   set resized {}
@@ -323,7 +302,7 @@ set block [[$result getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
 set lines {}
 set counts {added 0 resized 0 moved 0 removed 0}
-set old_cells [cells $netlist_block]
+set old_cells [cell_snapshot $netlist_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set name [$inst getName]

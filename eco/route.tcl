@@ -32,14 +32,7 @@ proc raw_wire {wire} {
   return $raw
 }
 
-set before {}
-set extents {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set raw [raw_wire $wire]
-  dict set before [$net getName] $raw
+proc extent {raw} {
   set xs {}
   set ys {}
   foreach {op data} $raw {
@@ -48,8 +41,18 @@ foreach net [$block getNets] {
       5 {lappend ys $data}
     }
   }
-  dict set extents [$net getName] [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+set before {}
+set extents {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set raw [raw_wire $wire]
+  dict set before [$net getName] $raw
+  dict set extents [$net getName] [extent $raw]
 }
 puts "route: [dict size $before] routed nets read, [elapsed] s"
 
@@ -88,16 +91,7 @@ proc footprint {master} {
   return $footprints($name)
 }
 
-proc pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  lsort $pins
-}
+source eco/common.tcl
 
 set reference [odb::dbDatabase_create]
 odb::read_db $reference $flow_dir/final.odb
@@ -134,7 +128,7 @@ foreach net [$block getNets] {
   set reason ""
   if {$old eq "NULL"} {
     set reason "new net"
-  } elseif {[pins $old] ne [pins $net]} {
+  } elseif {[net_pins $old] ne [net_pins $net]} {
     set reason "pins changed"
   } else {
     foreach iterm [$net getITerms] {
@@ -144,7 +138,7 @@ foreach net [$block getNets] {
         break
       }
     }
-    if {$reason eq "" && [$net getWire] eq "NULL" && [llength [pins $net]] > 1} {
+    if {$reason eq "" && [$net getWire] eq "NULL" && [llength [net_pins $net]] > 1} {
       set reason "no wires"
     }
   }
@@ -748,16 +742,7 @@ proc copy_routed {file nets} {
     }
     set raw [raw_wire [$net getWire]]
     dict set before $name $raw
-    set xs {}
-    set ys {}
-    foreach {op data} $raw {
-      switch [expr {$op & 31}] {
-        4 {lappend xs $data}
-        5 {lappend ys $data}
-      }
-    }
-    dict set extents $name [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    dict set extents $name [extent $raw]
     incr copied
   }
   odb::dbDatabase_destroy $routed_db
