@@ -420,12 +420,14 @@ eco-checks-bad:
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(addsuffix -bad,$(ECO_CHECKS))
 
 # Static IR drop of each rail with the power corner at SS and at FF, beside sign-off's own analysis at TT, each
-# figure read against 21 mV
+# figure read against 21 mV. These runs judge 3% of their own corner's supply (18.9 mV at SS), so their verdict is
+# printed but not taken, and a missing or unreadable report fails the target.
 .PHONY: ir-corners
 ir-corners:
+	rm -rf build/signoff/ir_SS build/signoff/ir_FF
 	for corner in SS FF; do \
 	  signoff run signoff/bpu_eco_ir.toml -D corner=$$corner --only power,ir --out build/signoff/ir_$$corner -j 4 \
-	    || exit 1; \
+	    || echo "ir-corners: the run at $$corner judged 3% of its own supply, status $$?"; \
 	done
 	python3 scripts/ir_corners.py $(ECO_SIGNOFF_DIR)/report.json build/signoff/ir_SS/report.json \
 	  build/signoff/ir_FF/report.json > build/signoff/ir_corners.txt || { cat build/signoff/ir_corners.txt; exit 1; }
