@@ -10,6 +10,7 @@ set script_dir [file dirname [info script]]
 file delete -force $work
 file mkdir $work $eco_dir/reports
 set start [clock milliseconds]
+source eco/common.tcl
 
 read_db $eco_dir/repair.odb
 set db [ord::get_db]
@@ -19,17 +20,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc elapsed {} {
   format %.1f [expr {([clock milliseconds] - $::start) / 1000.0}]
-}
-
-# Every net's wire, as stored, for the comparison after routing. The X and Y operands give the extent of the wire,
-# which decides whether a held net lies near a net to route.
-proc raw_wire {wire} {
-  set raw {}
-  set n [$wire length]
-  for {set i 0} {$i < $n} {incr i} {
-    lappend raw [$wire getOpcode $i] [$wire getData $i]
-  }
-  return $raw
 }
 
 proc extent {raw} {
@@ -44,6 +34,8 @@ proc extent {raw} {
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 
+# Every net's wire, as stored, for the comparison after routing. The X and Y operands give the extent of the wire,
+# which decides whether a held net lies near a net to route.
 set before {}
 set extents {}
 foreach net [$block getNets] {
@@ -90,8 +82,6 @@ proc footprint {master} {
   }
   return $footprints($name)
 }
-
-source eco/common.tcl
 
 set reference [odb::dbDatabase_create]
 odb::read_db $reference $flow_dir/final.odb
@@ -176,63 +166,6 @@ foreach kind [lsort -unique [dict values $reasons]] {
 }
 if {![dict size $reasons]} {
   error "route: no net differs from release 1.0"
-}
-
-# shapes of a wire: segments and vias from the path iterator, the router's patches from the stored operands
-proc patches {raw} {
-  set rects {}
-  set index -1
-  foreach {op data} $raw {
-    incr index
-    if {($op & 31) == 14} {
-      lappend rects [lmap i {0 2 4 6} {lindex $raw [expr {2 * $index + $i + 1}]}]
-    }
-  }
-  return $rects
-}
-
-proc wire_shapes {wire {raw {}}} {
-  if {![llength $raw]} {
-    set raw [raw_wire $wire]
-  }
-  set shapes {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set point [$path_shape cget -point]
-        lappend shapes [list via $via [$point getX] [$point getY]]
-      } else {
-        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  set rects [patches $raw]
-  if {[llength $rects]} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT} {
-        lassign [$decoder getPoint] x y
-      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint_ext] x y
-      } elseif {$op == $odb::dbWireDecoder_RECT} {
-        set rects [lassign $rects delta]
-        lassign $delta x1 y1 x2 y2
-        lappend shapes [list rect [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
-          [expr {$y + $y2}]]
-      }
-    }
-  }
-  return $shapes
 }
 
 proc shape_names {shapes} {
