@@ -386,7 +386,7 @@ ci:
 # under its own name.
 ECO_SIGNOFF_DIR := build/signoff/bpu_eco
 ECO_CHECKS := $(OWN_CHECKS) scan-capture
-ECO_CHECK_VARS := CHECK_DB=$(ECO_DIR)/final.odb CHECK_RTL=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO_DIR)/views \
+ECO_CHECK_VARS = CHECK_DB=$(ECO_DIR)/final.odb CHECK_RTL=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO_DIR)/views \
                   LOOP_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef INTEGRATION_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics
 
 .PHONY: signoff eco-checks
