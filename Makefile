@@ -250,13 +250,14 @@ scan-chains-bad:
 # floorplan targets on the routed database, with no signal wiring below M6 in the keep-out
 check-floorplan-routed:
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
-	ROUTED=1 ODB=$(CHECK_DB) $(OWN_OPENROAD) scripts/check_floorplan.tcl || { echo "$@: failed, status $$?"; exit 1; }
+	ROUTED=1 ODB=$(CHECK_DB) SYNTH_ODB=$(FLOW_DIR)/synth.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl \
+	  || { echo "$@: failed, status $$?"; exit 1; }
 
 check-floorplan-routed-bad:
 	@mkdir -p $(OWN_DIR)/bad
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
 	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/wire_in_keepout.odb $(OWN_OPENROAD) tests/cases/wire_in_keepout.tcl
-	$(call fails,env ROUTED=1 ODB=$(OWN_DIR)/bad/wire_in_keepout.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl,$(OWN_DIR)/bad/check_floorplan_routed.log,signal nets in the keep-out below M6 .*MISS)
+	$(call fails,env ROUTED=1 ODB=$(OWN_DIR)/bad/wire_in_keepout.odb SYNTH_ODB=$(FLOW_DIR)/synth.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl,$(OWN_DIR)/bad/check_floorplan_routed.log,signal nets in the keep-out below M6 .*MISS)
 
 # next-block loop through the BTB banks at SS in func mode, with the parasitics of the sign-off run
 LOOP_SPEF ?= build/signoff/bpu/parasitics/SS.spef

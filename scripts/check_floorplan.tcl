@@ -45,8 +45,12 @@ foreach inst [$block getInsts] {
 set placed [expr {100.0 * ($cell_area + $macro_area) / $width / $height}]
 figure "utilization, placed (%)" [format "%.1f" $placed] "at most 70" [expr {$placed <= 70.0}]
 
-# starting utilization, from the synthesized database beside this one
+# Starting utilization, from the synthesized database beside this one. An ECO's database keeps the outline that
+# release 1.0's synthesis fixed, so SYNTH_ODB names that synthesis.
 set synth_path [file join [file dirname $::env(ODB)] synth.odb]
+if {[info exists ::env(SYNTH_ODB)]} {
+  set synth_path $::env(SYNTH_ODB)
+}
 if {[file exists $synth_path]} {
   set synth [odb::dbDatabase_create]
   odb::read_db $synth $synth_path
