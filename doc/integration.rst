@@ -2,8 +2,9 @@ Mercedario-BPU integration notes
 ================================
 
 The block is delivered as one flat hard macro, ``bpu``, with the same views for every one of the twelve cores. The
-figures in these notes come from run 12 (commit 2bb9a7b), the closing run of release 1.0. The timing tables are made
-by ``make integration-figures``.
+figures in these notes come from run 13, the closing run of release 1.1, where a table names it, and otherwise from
+run 12 (commit 2bb9a7b), the closing run of release 1.0, whose layout release 1.1 keeps but for the ECO's cells. The
+timing tables are made by ``make integration-figures``.
 
 Hand-off views
 --------------
@@ -154,7 +155,7 @@ driver (316.5 ps for ``clk`` at SS, 54.1 ps later than the register mean from th
 clocked there lost 54 ps of every ``clk`` input budget. A budget counts from the reference register either way, so
 the locked budgets stay as they were.
 
-.. list-table:: Clock insertion delay, run 12 (ps)
+.. list-table:: Clock insertion delay, run 13 (ps)
    :header-rows: 1
    :widths: 10 10 20 16 22 22
 
@@ -169,27 +170,27 @@ the locked budgets stay as they were.
      - 225.9 to 285.7
      - 262.4
      - 275.1 to 320.5
-     - see run 13
+     - 261.9
    * - ``clk``
      - FF
      - 141.7 to 180.6
      - 162.7
      - 168.9 to 199.8
-     - see run 13
+     - 162.9
    * - ``hclk``
      - SS
-     - 113.2 to 134.9
+     - 113.3 to 134.9
      - 118.5
      - none
-     - see run 13
+     - 120.6
    * - ``hclk``
      - FF
      - 68.8 to 71.9
      - 70.1
      - none
-     - see run 13
+     - 70.1
 
-The insertion delays were measured with OpenSTA on run 12's final database and sign-off SPEF, one corner per
+The insertion delays were measured with OpenSTA on run 13's final database and sign-off SPEF, one corner per
 session (``make integration-figures``). The port reference is measured in the same session, as the midpoint of the
 reference register's early and late arrival. The register is the one that the constraints choose with the port
 driver, as in the sign-off.
@@ -199,12 +200,12 @@ Timing margins
 
 Setup is kept at 0 ps or better in every mode at both corners. Hold on internal paths is kept at +5 ps or better
 at sign-off at both corners, because the twelve instances are timed flat in the parent, where hold inside a block
-reads several ps worse than in the block alone. In run 12 the worst internal hold path is at +7.5 ps at FF in every
-mode and at +16.6 ps or more at SS. The block's worst hold, +6.3 ps at FF in bist, is on an input path from
+reads several ps worse than in the block alone. In run 13 the worst internal hold path is at +7.5 ps at FF in every
+mode and at +16.6 ps or more at SS. The block's worst hold, +6.3 ps at FF in every mode, is on an input path from
 ``fetch*_ready`` or ``dec_redirect_*`` with the minimum input delay of 0 ps. The worst setup is +14.9 ps at SS in
 func and bist.
 
-.. list-table:: Worst slack by path class (ps)
+.. list-table:: Worst slack by path class, run 13 (ps)
    :header-rows: 1
    :widths: 10 10 13 13 13 13 14 14
 
@@ -219,85 +220,85 @@ func and bist.
    * - func
      - SS
      - +14.9
-     - +16.2
-     - +482.3
+     - +32.7
+     - +465.8
      - +16.6
-     - +38.3
-     - +83.5
+     - +24.3
+     - +83.9
    * - func
      - FF
      - +393.3
-     - +227.8
-     - +588.0
+     - +234.2
+     - +581.7
      - +7.5
-     - +10.2
-     - +42.0
+     - +6.3
+     - +42.2
    * - bist
      - SS
      - +14.9
-     - +66.3
-     - +482.5
-     - +22.2
-     - +38.3
-     - +83.5
+     - +32.7
+     - +465.8
+     - +16.6
+     - +24.3
+     - +83.9
    * - bist
      - FF
-     - +411.4
-     - +286.4
-     - +579.0
+     - +393.3
+     - +234.2
+     - +581.7
      - +7.5
      - +6.3
-     - +42.0
+     - +42.2
    * - shift
      - SS
      - +933.0
-     - +6,266.1
-     - +6,522.9
+     - +6,277.6
+     - +6,523.5
      - +29.7
-     - +33.5
-     - +88.3
+     - +27.5
+     - +88.2
    * - shift
      - FF
      - +1,087.0
-     - +6,613.3
+     - +6,610.7
      - +6,736.3
      - +7.5
-     - +8.2
-     - +42.1
+     - +9.9
+     - +42.3
    * - capture
      - SS
-     - see run 13
-     - see run 13
-     - see run 13
-     - see run 13
-     - see run 13
-     - see run 13
+     - +933.0
+     - +6,283.0
+     - +6,532.0
+     - +16.6
+     - +24.3
+     - +83.9
    * - capture
      - FF
-     - see run 13
-     - see run 13
-     - see run 13
-     - see run 13
-     - see run 13
-     - see run 13
+     - +1,087.0
+     - +6,612.6
+     - +6,737.9
+     - +7.5
+     - +6.3
+     - +42.2
    * - bist, BIST select
      - SS
-     - see run 13
+     - +500.4
      - none
-     - see run 13
-     - see run 13
      - none
-     - see run 13
+     - +53.6
+     - none
+     - none
    * - bist, BIST select
      - FF
-     - see run 13
+     - +781.3
      - none
-     - see run 13
-     - see run 13
      - none
-     - see run 13
+     - +16.1
+     - none
+     - none
 
-The func, bist and shift rows are from run 12 on release 1.0's database. Internal paths start at register or macro
+The rows are from run 13 on release 1.1's database. Internal paths start at register or macro
 clock pins and end at register, clock-gate or macro inputs. The worst internal setup path in func runs from the
 address register ``u_nba.p1_pc[40]`` to the enable of a return-stack clock gate and passes no macro. Paths under the
 crossings' one-period bound are counted and are far from the worst.
@@ -312,7 +313,7 @@ The port budgets are given in *Mercedario-BPU ports and registers* and in constr
 each group of ports meets its budget in func. A positive setup slack is time that the parent may add to the budget.
 Hold assumes a minimum input delay and output delay of 0 ps.
 
-.. list-table:: Port timing against the budgets, run 12, func (ps)
+.. list-table:: Port timing against the budgets, run 13, func (ps)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -323,41 +324,41 @@ Hold assumes a minimum input delay and output delay of 0 ps.
      - Hold, FF
    * - ``fetch*_ready``, ``dec_redirect_*``
      - input 450
-     - +66.5
-     - +38.7
-     - +14.5
+     - +83.0
+     - +24.3
+     - +6.3
    * - ``exe_redirect_*``, ``ret*``, ``rst_n``
      - input 680
-     - +16.2
-     - +45.6
-     - +16.6
+     - +32.7
+     - +31.2
+     - +8.4
    * - AHB-Lite inputs, ``hresetn``
      - input 1,100
-     - +1,055.6
-     - +38.3
-     - +10.2
+     - +1,055.0
+     - +37.8
+     - +9.9
    * - ``scan_in``
      - input 375
-     - +562.3
-     - +91.0
-     - +40.5
+     - +578.7
+     - +76.6
+     - +32.4
    * - ``fetch*_valid``, ``fetch*_addr``, ``fetch*_slots``, ``fetch*_qidx``
      - output 500
-     - +482.3
-     - +98.2
-     - +51.4
+     - +465.8
+     - +112.6
+     - +59.6
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - output 1,100
-     - +932.2
-     - +83.5
-     - +42.0
+     - +932.0
+     - +83.9
+     - +42.2
    * - ``scan_out``
      - output 375
-     - +580.1
-     - +106.1
-     - +55.2
+     - +563.6
+     - +120.5
+     - +63.3
 
-The port figures were measured with OpenSTA on run 12's final database and sign-off SPEF, with the constraints as
+The port figures were measured with OpenSTA on run 13's final database and sign-off SPEF, with the constraints as
 the sign-off reads them, and agree with the sign-off's worst port slacks in func. ``test_mode`` and ``scan_en`` are
 held constant in every mode and have no timed path.
 
@@ -469,7 +470,7 @@ on the nearest strap of its rail.
 
 The specification allows a static drop of 3% of the nominal 0.7 V on each rail, 21 mV at every corner, for the
 block and the chip's grid above it together. The sign-off analysis takes the power at TT with the workload's
-activity. The SS and FF rows will be measured on release 1.1's database in run 13.
+activity, and ``make ir-corners`` repeats it with the power corner at SS and at FF.
 
 .. list-table:: Static IR drop per rail against 21 mV
    :header-rows: 1
@@ -484,21 +485,21 @@ activity. The SS and FF rows will be measured on release 1.1's database in run 1
      - 18.7
      - 11.2
      - 89.0% (``VDD``), 53.3% (``VSS``)
-     - 12
+     - 13
    * - SS
-     - see run 13
-     - see run 13
-     - see run 13
-     - see run 13
+     - 20.7
+     - 12.4
+     - 98.6% (``VDD``), 59.0% (``VSS``)
+     - 13
    * - FF
-     - see run 13
-     - see run 13
-     - see run 13
-     - see run 13
+     - 17.2
+     - 10.3
+     - 81.9% (``VDD``), 49.0% (``VSS``)
+     - 13
 
-At TT the drop is 2.67% of 0.7 V on ``VDD`` and 1.60% on ``VSS``. In run 12 the worst ``VDD`` drop lies at the east
-end of the south macro row, at ``u_ftq.u_fetch_odd.u_mem``, 32 um east of the last ``VDD`` bump column, and the
-block leaves the parent 2.3 mV of ``VDD`` at TT. The analysis counts
+At TT the drop is 2.67% of 0.7 V on ``VDD`` and 1.60% on ``VSS``. In runs 12 and 13 the worst ``VDD`` drop lies at
+the east end of the south macro row, at ``u_ftq.u_fetch_odd.u_mem``, 32 um east of the last ``VDD`` bump column, at
+every corner. The block leaves the parent 2.3 mV of ``VDD`` at TT and 0.3 mV at SS. The analysis counts
 the macros at their Liberty power plus the assumption (next section). With the assumption alone the macro current
 would be about half, but that analysis was not run.
 
