@@ -17,3 +17,21 @@ bpu,setup_slack_ns,0.014895
 bpu,synth_cells,45791
 bpu,timed_endpoints,42859
 bpu,wire_length_um,433826
+bpu_eco,bench_bist_cycles,5123
+bpu_eco,bench_blocks_per_cycle,1.923
+bpu_eco,bench_redirect_cycles,4
+bpu_eco,bench_window_end_ns,6908
+bpu_eco,bench_window_start_ns,3158
+bpu_eco,cell_area_um2,6852.51
+bpu_eco,core_area_um2,31390.2
+bpu_eco,die_area_um2,33032.4
+bpu_eco,excepted_endpoints,374
+bpu_eco,exceptions,15
+bpu_eco,hold_slack_ns,0.006286
+bpu_eco,max_delays_ns,1.25
+bpu_eco,period_ns,1.25
+bpu_eco,power_mw,120.945
+bpu_eco,setup_slack_ns,0.014895
+bpu_eco,synth_cells,44383
+bpu_eco,timed_endpoints,57797
+bpu_eco,wire_length_um,433828
