@@ -262,4 +262,12 @@ registers*. The last column names what covers each case, not a result.
        markers on new hold-buffer nets that sign-off did not report.
      - moderate
      - The ECO routes only the nets that it changed and holds every other wire, checked against release 1.0.
-     - the route stage's own report (run 13), sign-off ``routing``
+     - the route stage's own report (run 13), sign-off ``routing``, and scripts/router_markers.tcl, which found none
+       of release 1.0's seven router shorts in its layout (run 13)
+   * - H-9
+     - A clean ``make signoff`` of release 1.0 on a slower machine took about eight hours, more than a session, and the
+       ECO on top of it had to fit in the same run.
+     - minor
+     - The ECO's routing is in proportion to its change, and a clean run may carry on in a later session from the
+       stages already built.
+     - run 13 (release 1.0's flow in 3 h 45 min, the ECO in 9.4 minutes)

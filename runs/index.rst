@@ -153,6 +153,17 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 0 router, 0 deck (ECO: 848 router markers that sign-off does not see)
      - 6,852 um2 cells, 10,959 um2 macros, core 31,390 um2
+   * - 13-release-1-1
+     - 2f462fa (release 1.0 stages), ECO and later at 074734f to 82cd84c
+     - clean checkout to release 1.0's GDS, then the ECO of release 1.1, its views, sign-off, own checks and IR at
+       three corners; SIGNOFF PASS in four modes after --record; --release passed
+     - +14.9
+     - 0
+     - +6.3
+     - 0
+     - 0 router, 0 deck (release 1.0's ECO: the same 848 router markers, none of its seven shorts in the layout)
+     - 6,852.5 um2 cells, 10,959 um2 macros, core 31,390 um2
 
-The layout picture is run 12's (layout.png, drawn by flow/image.py without the supply layers, its placement in
-placed.png). signoff.csv holds run 12's sign-off figures, written by ``signoff run --record`` on its build.
+The layout picture is run 13's (layout.png, release 1.1's final database drawn by flow/image.py without the supply
+layers) and the placement picture run 12's (placed.png). signoff.csv holds run 12's figures of release 1.0 (bpu) and
+run 13's of release 1.1 (bpu_eco), each written by ``signoff run --record`` on its build.

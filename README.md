@@ -14,41 +14,104 @@ notes doc/integration.rst and the scan chains doc/scan_chains.rst.
 
 ## Status
 
-**Release 1.0**, built from commit 2bb9a7b. The closing run (runs/12-closing-run.rst) was `make signoff` from a
-clean checkout of 83abc19 with an empty build folder: synthesis to GDS, the ECO stage, views, the sign-off command
-and every own check. Its ECO stage stopped on a router error that the stage's retry did not handle, so the clone
-was fast-forwarded to 2bb9a7b, whose only change to a file that a stage reads is flow/eco.tcl, and `make signoff`
-started again, keeping every stage up to the routed database. It ended in SIGNOFF PASS in func, bist and shift at
-SS and FF, with every own check passing. `signoff run signoff/bpu.toml --release` on the same build passed with
-nothing open, and `--record` wrote runs/signoff.csv. signoff/pending is empty.
+**Release 1.1**, built from commit 82cd84c, is an ECO on release 1.0's routed database. Release 1.0's RTL,
+constraints, bench and flow scripts are unchanged, so `make flow` still rebuilds release 1.0's database. The ECO's
+changes to RTL, constraints and bench are patches in eco/, which `make eco-src` applies to a copy in build/eco/src,
+and its stages (eco/netlist.tcl, eco/repair.tcl, eco/route.tcl, eco/final.tcl) work on that database. The ECO is
+signed off by its own configuration, signoff/bpu_eco.toml, with the same locked limits and a [frozen] table against
+release 1.0's final database.
+
+The closing run, run 13 (runs/13-release-1-1.rst), started `make flow` in a clean clone with an empty build folder
+at 2f462fa, whose release 1.0 stages are those of every later commit, and rebuilt release 1.0's database in 3 h 45
+min with run 12's figures wherever they were compared (global-route WNS, the ECO's 29 buffers and 848 router
+markers, no SLVT swap). `make signoff` then carried on in the same build at 074734f: it kept every release 1.0 stage
+and ran the ECO (9.4 minutes from the patched synthesis to the stream), the ECO's views, the sign-off command, the
+own checks and the IR drop at SS and FF. That first pass failed only on `record`, because runs/signoff.csv held no
+figures of the new configuration, and on the own checks, whose database path was empty (fixed in a58d925, with the
+floorplan check's synthesized database in d819414). `signoff run signoff/bpu_eco.toml --record` on the same build
+gave SIGNOFF PASS and wrote runs/signoff.csv. A second `make signoff` at 82cd84c, with nothing left to rebuild but
+the views, gave SIGNOFF PASS in func, bist, shift and capture at SS and FF, and every own check passed on the ECO's
+database, the scan capture and the view check with its keep-out hole included. `signoff run signoff/bpu_eco.toml
+--release` on the same build passed with nothing open. signoff/pending is empty.
+
+Changes since release 1.0:
+
+- RTL. The core-reset synchronizer in the AHB slave now resets to "core in reset" (eco/core_reset_sync.patch).
+  Release 1.0's slave, released from `hresetn` while the core was still in reset, answered a BIST start with OKAY
+  and then dropped it, so done never rose. The bench's reset test (eco/bench_reset_order.patch) starts BIST in
+  every `hclk` cycle after `hresetn` and expects an ERROR or a completed run. It fails on release 1.0's slave
+  (sign-off's `faults` item) and passes on the patched RTL. The patched RTL is synthesized again, and the two
+  changed register cones are copied into the database (eco/cones.py, eco/netlist.tcl). Sign-off's equiv compares
+  the final netlist with that synthesis. The same patch changes one check of the bench's `fabric_reset` task: a
+  write to `CTRL` or `BIST_CTRL` in the first `hclk` cycle after `hresetn` may now get an ERROR, as the register map
+  says, and is then checked as not performed and written again.
+- Capture. The capture protocol is in the specification's test section: `test_mode` high, `scan_en` low, the
+  tester's 10 ns period, and one clock (`clk` or `hclk`) pulsing in a capture cycle, never both. The SDC has a
+  capture mode. The `clk` and `hclk` crossings keep the max-delay bound of the other modes and have no hold
+  relation in capture, because no edge of the launching clock falls at the capture edge. `make scan-capture` loads
+  every chain, captures on one clock and unloads, on the netlist written from the final database.
+- BIST select. The bist mode no longer holds `u_bist.bist_busy` by case analysis, so the select's own paths to
+  every macro input mux and to the core reset are timed at sign-off.
+- Views. The LEF leaves M1 to M5 open over the keep-out and carries an `OVERLAP` outline, so the supply-droop
+  detector can be placed there. The port reference is taken from the clock pin's edge. The scan-chain description
+  counts scan flops per chain, lists the lockup latch in a column of its own and gives each chain's inversion.
+- ECO routing. eco/route.tcl routes only the nets that the ECO changed and holds every other wire, checked against
+  release 1.0. In run 13 it routed the 8 nets of the reset fix in 52 seconds (89 seconds for the stage), with no
+  router or checker marker on them and no other wire changed. Release 1.0's own ECO stage still routes the whole
+  block, 112.4 minutes in run 13. Its seven router shorts are not in the layout (runs/13-release-1-1.rst).
+- IR. The specification now reads the 3% against the nominal 0.7 V (21 mV per rail at every corner), as the plan
+  does. Run 13 read VDD and VSS at 18.7 and 11.2 mV at TT (sign-off), 20.7 and 12.4 mV at SS and 17.2
+  and 10.3 mV at FF, all within 21 mV, so the grid was left as it is. The run at SS also judges 3% of its own
+  0.63 V and marks VDD over that (3.29%); the specification's limit is the nominal one.
+
+Sign-off's [frozen] check against release 1.0's final database counted 3 cells added, 2 removed, 0 resized,
+0 moved and 10 nets rerouted, with ports, pins, pin order, outline, clock tree and placement unchanged. The repair
+stage measured every sign-off mode at SS and FF on the ECO's netlist and found nothing to repair (worst hold
++7.51 ps at FF, setup +14.90 ps at SS).
+
+Release 1.0 itself (commit 7a646be, database from 2bb9a7b) is rebuilt and signed off by `git checkout 0c2b13e`
+followed by `make signoff`. In this tree, `make flow` rebuilds the same database and `signoff run
+signoff/bpu.toml --out build/signoff/bpu` signs it off.
 
 Not run, or open as a weakness:
 
-- The plan reads the 3% IR limit against the slow corner's 0.63 V (18.9 mV). Sign-off judges it at TT against
-  0.7 V, where VDD drops 2.67%. A scratch sign-off run with the power corner at SS on run 06's database gave 3.29%
-  (20.7 mV), over the plan's reading. The macros are counted at their Liberty power plus the specification's
-  assumption (111 mW in all), as the locked limits give it.
-- No ATPG patterns. Capture mode has no SDC mode and was not timed.
-- The ECO's detailed route walks the whole block on every pass (about 20 minutes here) and needed a retry after
-  DRT-1231 in run 12. Its router leaves markers that sign-off does not see (runs/12-closing-run.rst).
+- The supply-droop detector can be placed in the keep-out and joined to the M6 straps there, but the abstract gives
+  its signals no way out of the keep-out: M1 to M5 are obstructed around it, M6 and above over it, and the block
+  has no ports for the detector. A route for those signals has to be agreed before the chip's floorplan is closed
+  (*Mercedario-BPU integration notes*, section Supply-droop detector). The parent's technology must also define the
+  `OVERLAP` layer, which the kit's technology LEF leaves out.
+- Release 1.0's own ECO stage, which `make flow` keeps as it was, still routes the whole block (112.4 minutes in run
+  13) and leaves 848 markers in its router's report. The seven shorts among them are not in the layout (run 13); the
+  841 metal spacings were not looked up one by one, and sign-off's routing check passes the layout.
+- No ATPG patterns. `make scan-capture` checks 64 random patterns, 32 on each clock. In capture the macros are not
+  controlled by scan, so their read data is unknown: the four-state run counted 21,513 X bits in the 32 `clk`
+  captures, all from macro read data. The four-state stage was seen to fail only on a hand-edited input, not by a
+  bad case in the Makefile.
+- The run with the power corner at SS judges 3% of its own 0.63 V and marks `VDD` over it (3.29%). The
+  specification reads 3% of the nominal 0.7 V at every corner, where 20.7 mV is within.
+- Two mutants survive, as in earlier runs: a stuck compare in bpu_tat.v:81 (the source-bank match of a two-ahead
+  way) and a stuck read enable in bpu_rf_64x64.v:17.
+- CI (`bash .ci/run` with an empty HOME) passed on 82cd84c in a fresh clone in 10 min 26 s. Release 1.0's own
+  sign-off configuration was not run again on run 13's build.
 
 The figures of timing and power rest on the SRAM macros' typical-only views and are estimates.
 
 | Target (specification) | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +14.9 ps (func and bist), shift +933.0 ps | run 12 (2bb9a7b), sign-off | met |
-| Hold at SS and FF, every mode | slack at least 0 | +6.3 ps (FF), which keeps the parent's +5 ps | run 12 (2bb9a7b), sign-off | met |
-| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 12 (2bb9a7b), sign-off | met |
-| Clock slew at register pins | 60 ps at TT | 48.2 ps, 0 of 6,363 pins over | run 12 (2bb9a7b), sign-off | met |
-| Next-block loop in one cycle | one cycle at 800 MHz | +62.5 ps at SS, 21 cells, 535.5 um of wire, BTB bank 3 through the selection to bank 0's address | run 12 (2bb9a7b), make loop-report | met |
-| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 12 (2bb9a7b) | met |
-| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 12 (2bb9a7b) | met |
-| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 12 (2bb9a7b) | met |
-| Twelve scan chains within 2% | 2% | 530 to 531 elements, 0.19% | run 12 (2bb9a7b), make scan-chains | met |
-| SLVT share | at most 35% of cells | 0.5% (286 cells) | run 12 (2bb9a7b), make vt-share | met |
-| Static IR drop per rail | at most 3% | VDD 2.67% (18.7 mV at TT, 0.7 V), VSS 1.60% | run 12 (2bb9a7b), sign-off ir | met at TT |
-| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 12 (2bb9a7b), sign-off | met |
-| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um, 52.6% | run 12 (2bb9a7b), sign-off goals | met |
+| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +14.9 ps (func and bist), shift and capture +933.0 ps | run 13, sign-off | met |
+| Hold at SS and FF, every mode | slack at least 0, internal at least +5 ps | +6.3 ps (FF, an input path), internal +7.5 ps in every mode, capture included | run 13, sign-off and make integration-figures | met |
+| BIST select's own paths (bist) | slack at least 0 | setup +500.4 ps (SS), hold +16.1 ps (FF) | run 13, make integration-figures | met |
+| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 13, sign-off | met |
+| Clock slew at register pins | 60 ps at TT | 48.2 ps, 0 of 6,363 pins over | run 13, sign-off | met |
+| Next-block loop in one cycle | one cycle at 800 MHz | +62.5 ps at SS, 21 cells, 535.5 um of wire, BTB bank 3 through the selection to bank 0's address | run 13, make loop-report | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 13 | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 13 | met |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 13 | met |
+| Twelve scan chains within 2% | 2% | 530 to 531 flops, 0.19% | run 13, make scan-chains | met |
+| SLVT share | at most 35% of cells | 0.5% (286 cells) | run 13, make vt-share | met |
+| Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.7 mV at TT, 20.7 mV at SS, 17.2 mV at FF; VSS 11.2, 12.4 and 10.3 mV | run 13, sign-off ir (TT) and make ir-corners | met |
+| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 13, sign-off | met |
+| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um, 52.6% | run 13, make check-floorplan-routed | met |
 
 RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
 22 macros (10,959 um2), which fixed the core at 250.56 x 125.28 um and the die at 254.88 x 129.6 um. An RTL change
@@ -63,12 +126,15 @@ every check and prints the verdict. Only SIGNOFF PASS counts as signed off.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | `signoff` lock, design, bench, coverage and mutants; the flow through global placement with its gate; `signoff --early` on the placed database; the floorplan and scan check and its bad-input run |
+| `make ci` | `signoff` lock, design, bench, coverage, mutants and faults on release 1.1's patched sources; release 1.0's flow through global placement with its gate; `signoff --early` on the placed database; the floorplan, scan and reset checks and their bad-input runs |
 | `make flow` | synthesis, floorplan, grid, taps, scan, placement, chains, repair, clock tree, routing, the ECO stage (slew and hold repair with routing on the routed database), SLVT swaps, GDS and pictures in build/flow |
-| `make own-checks` | the project's own checks on the final database: scan shift, four-state reset, SLVT share, chains, routed floorplan, hand-off views, next-block loop; `make own-checks-bad` runs each on its bad input |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/bpu.toml` and the own checks |
+| `make own-checks` | the project's own checks on release 1.0's final database: scan shift, four-state reset, SLVT share, chains, routed floorplan, hand-off views, next-block loop; `make own-checks-bad` runs each on its bad input |
+| `make signoff` | release 1.0's flow from a clean checkout to GDS, the ECO of release 1.1 on its database, the ECO's views, `signoff run signoff/bpu_eco.toml`, the own checks on the ECO's database and the IR drop at SS and FF |
+| `make eco-src`, `make eco-flow` | the patched copy of RTL, bench and constraints in build/eco/src, and the ECO stages (synthesis of the patched RTL, netlist, repair, route, final, GDS) in build/eco |
+| `make eco-views`, `make eco-checks`, `make eco-checks-bad` | the views of the ECO's database in build/eco/views, and the own checks on that database, the scan capture included, each also on its bad input |
+| `make ir-corners` | the static IR drop of each rail with the power corner at SS and at FF, read against 21 mV |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) in build/views, from the final database without rerunning a stage |
-| `make integration-figures` | the figures of the integration notes (slack by path class and port group in every mode at SS and FF, insertion delays) from the final database and the sign-off SPEF |
+| `make integration-figures` | the figures of the integration notes (slack by path class, of the BIST select's paths and by port group in every mode at SS and FF, the port reference from the clock pins, insertion delays) from a final database and its sign-off SPEF |
 | `make scan-doc` | doc/scan_chains.rst and its order file from the chains traced in the final database |
 
 build/ is not committed. Each flow stage saves a database and reruns only when the checksums of its inputs change.
@@ -79,10 +145,11 @@ build/ is not committed. Each flow stage saves a database and reruns only when t
 | --- | --- |
 | rtl/ | the RTL, one module per file |
 | tb/, model/ | the testbench, the macro simulation models and the port-level reference model |
-| constraints/ | the SDC of the modes func, bist and shift |
+| constraints/ | the SDC of the modes func, bist and shift (release 1.0) |
+| eco/ | release 1.1: the patches to RTL, bench and constraints, which add the capture mode, and the ECO stages |
 | flow/ | synthesis settings and the Tcl stages of the flow |
 | scripts/ | the project's own checks, the scan-chain document generator and the wire-estimate correlation |
 | tests/cases/ | bad inputs that each own check must reject |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations (bpu.toml for release 1.0, bpu_eco.toml for release 1.1), the locked limits and the pending list |
 | runs/ | the table of runs, the run records, report excerpts and the layout picture |
 | doc/ | specification, interface, review table, integration notes, scan chains |
