@@ -278,38 +278,31 @@ loop-report-bad:
 # Hand-off views of the final database, one corner or one mode a session. The views never rebuild a stage, so
 # the database and its stream must be there already.
 VIEWS_DIR := build/views
+VIEW_SDC ?= constraints/bpu.sdc
+VIEW_MODES ?= func bist shift
 
 .PHONY: views scan-doc
 views:
 	@test -f $(FLOW_DIR)/final.odb || { echo "$@: no database $(FLOW_DIR)/final.odb, run the flow first"; exit 1; }
 	@test -f $(FLOW_DIR)/final.gds || { echo "$@: no stream $(FLOW_DIR)/final.gds, run the flow first"; exit 1; }
+	@test -f $(VIEW_SDC) || { echo "$@: no constraints $(VIEW_SDC)"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
 	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log; \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) VIEW_SDC=$(VIEW_SDC) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log; \
 	done
-	for mode in func bist shift; do \
-	  VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$mode.log; \
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) VIEW_SDC=$(VIEW_SDC) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$mode.log; \
 	done
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/bpu.gds
-	cp constraints/bpu.sdc $(VIEWS_DIR)/bpu.sdc
+	cp $(VIEW_SDC) $(VIEWS_DIR)/bpu.sdc
 
 # the same views of the ECO's final database, with the patched constraints and their capture mode
 .PHONY: eco-views
 eco-views:
-	@test -f $(ECO_DIR)/final.odb || { echo "$@: no database $(ECO_DIR)/final.odb, run the ECO first"; exit 1; }
-	@test -f $(ECO_DIR)/final.gds || { echo "$@: no stream $(ECO_DIR)/final.gds, run the ECO first"; exit 1; }
-	@test -f $(ECO_SDC) || { echo "$@: no constraints $(ECO_SDC), run make eco-src first"; exit 1; }
-	@mkdir -p $(ECO_DIR)/views
-	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_DIR)/views FLOW_DIR=$(ECO_DIR) VIEW_SDC=$(ECO_SDC) \
-	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_DIR)/views/views_$$corner.log; \
-	done
-	for mode in func bist shift capture; do \
-	  VIEW_MODE=$$mode VIEWS_DIR=$(ECO_DIR)/views FLOW_DIR=$(ECO_DIR) VIEW_SDC=$(ECO_SDC) \
-	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_DIR)/views/views_$$mode.log; \
-	done
-	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/bpu.gds
-	cp $(ECO_SDC) $(ECO_DIR)/views/bpu.sdc
+	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEW_SDC=$(ECO_SDC) \
+	  VIEW_MODES="func bist shift capture"
 
 # Views read back against CHECK_DB and the RTL. The bad inputs are a timing model whose setup arc is 50 ps off and
 # release 1.0's abstract, which obstructs the keep-out on every layer.
@@ -428,7 +421,7 @@ ir-corners:
 	rm -rf build/signoff/ir_SS build/signoff/ir_FF
 	for corner in SS FF; do \
 	  signoff run signoff/bpu_eco_ir.toml -D corner=$$corner --only power,ir --out build/signoff/ir_$$corner -j 4 \
-	    || echo "ir-corners: the run at $$corner judged 3% of its own supply, status $$?"; \
+	    || echo "ir-corners: the run at $$corner ended with status $$?, a verdict on 3% of its own supply, not taken"; \
 	done
 	python3 scripts/ir_corners.py $(ECO_SIGNOFF_DIR)/report.json build/signoff/ir_SS/report.json \
 	  build/signoff/ir_FF/report.json > build/signoff/ir_corners.txt || { cat build/signoff/ir_corners.txt; exit 1; }

@@ -233,6 +233,12 @@ Its record check compared with the figures that the ``--record`` run had written
 ``make integration-figures`` (CHECK_DB=build/eco/final.odb, the first pass's parasitics) and ``make scan-doc`` made
 the tables of the integration notes and the scan-chain description from this build.
 
+After the release, ``make eco-views`` became ``make views`` with the ECO's folder, constraints and four modes, and
+the Liberty cell models of the scan shift and scan capture simulations come from one script (scripts/cell_models.sh).
+On run 13's build ``make eco-views``, ``views-check``, ``views-check-bad``, ``scan-shift``, ``scan-capture``,
+``scan-shift-bad`` and ``scan-capture-bad`` were run again with these changes and gave the same results, the capture
+with the same 21,513 X bits.
+
 Not run
 -------
 

@@ -313,21 +313,7 @@ for master in $(grep -oE '^ *ICG[A-Za-z0-9_]+ ' "$out/reference.v" | sort -u); d
   fi
 done
 
-# cell models from the SS Liberty of every flavour
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-reads=""
-for group in AO INVBUF OA SEQ SIMPLE; do
-  for flavour in LVT RVT SLVT; do
-    files=("$lib_dir"/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*)
-    if [[ ! -f ${files[0]} ]]; then
-      fail "no Liberty for $group $flavour in $lib_dir"
-    fi
-    reads+="read_liberty -ignore_miss_func -ignore_miss_data_latch ${files[0]}; "
-  done
-done
-TMPDIR=/tmp timeout 120 yosys -q -l "$out/cells.log" -p "$reads write_verilog -noattr $out/cells.v" || {
-  fail "no cell models from Liberty"
-}
+scripts/cell_models.sh "$out" || fail "no cell models from Liberty"
 
 # Both netlists in one model, built without optimization to save build time, as the shift simulation is. Flops,
 # latches and macro contents start at random values to stand in for an unknown state after power-up.
