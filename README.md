@@ -96,22 +96,25 @@ Not run, or open as a weakness:
 
 The figures of timing and power rest on the SRAM macros' typical-only views and are estimates.
 
-| Target (specification) | Limit | Measured | Source | State |
+Every target in the table is closed (met in run 13). What stays open is the list above, none of it a target of the
+specification.
+
+| Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +14.9 ps (func and bist), shift and capture +933.0 ps | run 13, sign-off | met |
-| Hold at SS and FF, every mode | slack at least 0, internal at least +5 ps | +6.3 ps (FF, an input path), internal +7.5 ps in every mode, capture included | run 13, sign-off and make integration-figures | met |
-| BIST select's own paths (bist) | slack at least 0 | setup +500.4 ps (SS), hold +16.1 ps (FF) | run 13, make integration-figures | met |
-| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 13, sign-off | met |
-| Clock slew at register pins | 60 ps at TT | 48.2 ps, 0 of 6,363 pins over | run 13, sign-off | met |
-| Next-block loop in one cycle | one cycle at 800 MHz | +62.5 ps at SS, 21 cells, 535.5 um of wire, BTB bank 3 through the selection to bank 0's address | run 13, make loop-report | met |
-| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 13 | met |
-| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 13 | met |
-| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 13 | met |
-| Twelve scan chains within 2% | 2% | 530 to 531 flops, 0.19% | run 13, make scan-chains | met |
-| SLVT share | at most 35% of cells | 0.5% (286 cells) | run 13, make vt-share | met |
-| Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.7 mV at TT, 20.7 mV at SS, 17.2 mV at FF; VSS 11.2, 12.4 and 10.3 mV | run 13, sign-off ir (TT) and make ir-corners | met |
-| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 13, sign-off | met |
-| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um, 52.6% | run 13, make check-floorplan-routed | met |
+| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +14.9 ps (func and bist), shift and capture +933.0 ps | run 13 (82cd84c), sign-off | met |
+| Hold at SS and FF, every mode | slack at least 0, internal at least +5 ps | +6.3 ps (FF, an input path), internal +7.5 ps in every mode, capture included | run 13 (82cd84c), sign-off; internal hold from make integration-figures (074734f) | met |
+| BIST select's own paths (bist) | slack at least 0 | setup +500.4 ps (SS), hold +16.1 ps (FF) | run 13 (074734f), make integration-figures | met |
+| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 13 (82cd84c), sign-off | met |
+| Clock slew at register pins | 60 ps at TT | 48.2 ps, 0 of 6,363 pins over | run 13 (82cd84c), sign-off | met |
+| Next-block loop in one cycle | one cycle at 800 MHz | +62.5 ps at SS, 21 cells, 535.5 um of wire, BTB bank 3 through the selection to bank 0's address | run 13 (82cd84c), make loop-report | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 13 (82cd84c) | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 13 (82cd84c) | met |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 13 (82cd84c) | met |
+| Twelve scan chains within 2% | 2% | 530 to 531 flops, 0.19% | run 13 (82cd84c), make scan-chains | met |
+| SLVT share | at most 35% of cells | 0.5% (286 cells) | run 13 (82cd84c), make vt-share | met |
+| Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.7 mV at TT, 20.7 mV at SS, 17.2 mV at FF; VSS 11.2, 12.4 and 10.3 mV | run 13 (82cd84c), sign-off ir (TT) and make ir-corners | met |
+| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 13 (82cd84c), sign-off | met |
+| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um, 52.6% | run 13 (82cd84c), make check-floorplan-routed | met |
 
 RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
 22 macros (10,959 um2), which fixed the core at 250.56 x 125.28 um and the die at 254.88 x 129.6 um. An RTL change
