@@ -243,7 +243,8 @@ Not run
 -------
 
 Release 1.0's own sign-off (signoff/bpu.toml) was not run on this build; its database was compared with run 12 at
-the figures named above. CI (``bash .ci/run``, empty HOME) passed on 82cd84c in a fresh clone in 10 min 26 s. The 841
+the figures named above. CI (``bash .ci/run``, empty HOME) passed on 82cd84c in a fresh clone in 10 min 26 s, and on
+7feba00 in 9 min 31 s. The 841
 metal-spacing markers of release 1.0's ECO were not looked up one by one. The route stage's checks were seen to
 fail on bad inputs (a held wire cut to a stub, an injected M3 short) only on test layouts while the stage was
 written, and the scan capture's four-state stage only on a hand-edited input; neither has a bad case in the

@@ -91,7 +91,8 @@ Not run, or open as a weakness:
   specification reads 3% of the nominal 0.7 V at every corner, where 20.7 mV is within.
 - Two mutants survive, as in earlier runs: a stuck compare in bpu_tat.v:81 (the source-bank match of a two-ahead
   way) and a stuck read enable in bpu_rf_64x64.v:17.
-- CI (`bash .ci/run` with an empty HOME) passed on 82cd84c in a fresh clone in 10 min 26 s. Release 1.0's own
+- CI (`bash .ci/run` with an empty HOME) passed in a fresh clone on 82cd84c (10 min 26 s) and again on 7feba00
+  (9 min 31 s), after the views and cell-model changes. Release 1.0's own
   sign-off configuration was not run again on run 13's build.
 
 The figures of timing and power rest on the SRAM macros' typical-only views and are estimates.
