@@ -202,14 +202,16 @@ scan-shift-bad:
 # load, capture and unload of the netlist written from CHECK_DB, against the synthesis beside it, and once with
 # two history flops' functional inputs swapped
 .PHONY: scan-capture scan-capture-bad
+CHECK_SYNTH ?= $(dir $(CHECK_DB))synth.v
+
 scan-capture:
-	scripts/scan_capture.sh $(CHECK_DB) $(OWN_DIR)/scan_capture
+	scripts/scan_capture.sh $(CHECK_DB) $(OWN_DIR)/scan_capture $(CHECK_SYNTH)
 
 scan-capture-bad:
 	@mkdir -p $(OWN_DIR)/bad
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
 	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/capture_data_swap.odb $(OWN_OPENROAD) tests/cases/capture_data_swap.tcl
-	$(call fails,scripts/scan_capture.sh $(OWN_DIR)/bad/capture_data_swap.odb $(OWN_DIR)/bad/scan_capture $(dir $(CHECK_DB))synth.v,$(OWN_DIR)/bad/scan_capture.log,flop u_history.history.10.* missed in)
+	$(call fails,scripts/scan_capture.sh $(OWN_DIR)/bad/capture_data_swap.odb $(OWN_DIR)/bad/scan_capture $(CHECK_SYNTH),$(OWN_DIR)/bad/scan_capture.log,flop u_history.history.10.* missed in)
 
 # four-state RTL simulation from both resets with idle inputs
 CHECK_RTL ?= rtl
@@ -298,11 +300,11 @@ views:
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/bpu.gds
 	cp $(VIEW_SDC) $(VIEWS_DIR)/bpu.sdc
 
-# the same views of the ECO's final database, with the patched constraints and their capture mode
-.PHONY: eco-views
-eco-views:
-	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEW_SDC=$(ECO_SDC) \
-	  VIEW_MODES="func bist shift capture"
+# the same views of a release's final database, with its patched constraints and their capture mode
+.PHONY: release-views
+release-views:
+	$(MAKE) --no-print-directory views FLOW_DIR=$(RELEASE_DIR) VIEWS_DIR=$(RELEASE_DIR)/views \
+	  VIEW_SDC=$(RELEASE_SRC)/constraints/bpu.sdc VIEW_MODES="func bist shift capture"
 
 # Views read back against CHECK_DB and the RTL. The bad inputs are a timing model whose setup arc is 50 ps off and
 # release 1.0's abstract, which obstructs the keep-out on every layer.
@@ -331,13 +333,13 @@ views-check-bad:
 INTEGRATION_SPEF_DIR ?= build/signoff/bpu/parasitics
 
 # The patched constraints hold the capture mode and leave the BIST select free in bist, where its paths are timed.
-INTEGRATION_SDC ?= $(ECO_SDC)
+INTEGRATION_SDC ?= $(RELEASE_SRC)/constraints/bpu.sdc
 
 .PHONY: integration-figures
 integration-figures:
 	@mkdir -p $(OWN_DIR)/integration
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
-	@test -f $(INTEGRATION_SDC) || { echo "$@: no constraints $(INTEGRATION_SDC), run make eco-src first"; exit 1; }
+	@test -f $(INTEGRATION_SDC) || { echo "$@: no constraints $(INTEGRATION_SDC), run make eco-src spare-src first"; exit 1; }
 	rm -f $(OWN_DIR)/integration/*.log
 	for corner in SS FF; do \
 	  for mode in func bist shift capture; do \
@@ -356,7 +358,7 @@ scan-doc:
 	ODB=$(CHECK_DB) OUT=$(OWN_DIR)/scan_chains.txt $(OWN_OPENROAD) scripts/scan_order.tcl
 	python3 scripts/scan_doc.py $(CHECK_DB) $(OWN_DIR)/scan_chains.txt doc/scan_chains.rst doc/scan_chain_order.txt
 
-# Continuous integration: sign-off of release 1.1's patched sources (the faults item shows the bench failing on
+# Continuous integration: sign-off of release 1.2's patched sources (the faults item shows the bench failing on
 # release 1.0's slave), release 1.0's flow through global placement and the checks that the placed database can
 # answer, each own check also seen to fail on its bad input.
 CI_DIR := build/flow_ci
@@ -364,9 +366,10 @@ CI_DIR := build/flow_ci
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/bpu_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci -j 8
+	$(MAKE) --no-print-directory spare-src
+	signoff run signoff/bpu_spare.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci -j 8
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory FLOW_DIR=$(CI_DIR) CHECK_DB=$(CI_DIR)/stitch.odb CHECK_RTL=$(ECO_SRC)/rtl OWN_DIR=build/own_ci \
+	$(MAKE) --no-print-directory FLOW_DIR=$(CI_DIR) CHECK_DB=$(CI_DIR)/stitch.odb CHECK_RTL=$(SPARE_SRC)/rtl OWN_DIR=build/own_ci \
 	  scan-chains scan-chains-bad scan-shift reset-x reset-x-bad vt-share-bad
 	ODB=$(CI_DIR)/place.odb TURNED=$(CI_DIR)/turned.odb $(OPENROAD) scripts/turn_macro.tcl
 	if ODB=$(CI_DIR)/turned.odb $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/logs/check_floorplan_bad.log 2>&1; then \
@@ -374,30 +377,32 @@ ci:
 	fi
 	@echo "ci: all checks passed"
 
-# Sign-off from a clean checkout: release 1.0's flow, the ECO of release 1.1 on its final database, the ECO's views,
-# the sign-off command on the ECO's configuration and the own checks on the ECO's database. The command fails on a
+# Sign-off from a clean checkout: release 1.0's flow, the ECOs of the later releases up to RELEASE, the release's
+# views, the sign-off command on its configuration and the own checks on its database. The command fails on a
 # miss that signoff/pending does not list, and a miss of an own check passes only when signoff/pending lists it
-# under its own name.
-ECO_SIGNOFF_DIR := build/signoff/bpu_eco
-ECO_CHECKS := $(OWN_CHECKS) scan-capture
-ECO_CHECK_VARS = CHECK_DB=$(ECO_DIR)/final.odb CHECK_RTL=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO_DIR)/views \
-                  LOOP_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef INTEGRATION_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics
+# under its own name. RELEASE=1.1 repeats release 1.1's sign-off.
+RELEASE ?= 1.2
+RELEASE_SIGNOFF_DIR = build/signoff/$(RELEASE_CONFIG)
+RELEASE_CHECK_VARS = CHECK_DB=$(RELEASE_DIR)/final.odb CHECK_RTL=$(RELEASE_SRC)/rtl VIEWS_DIR=$(RELEASE_DIR)/views \
+                     CHECK_SYNTH=$(ECO_DIR)/synth.v LOOP_SPEF=$(RELEASE_SIGNOFF_DIR)/parasitics/SS.spef \
+                     INTEGRATION_SPEF_DIR=$(RELEASE_SIGNOFF_DIR)/parasitics
 
-.PHONY: signoff eco-checks
+.PHONY: signoff release-checks release-checks-bad
 signoff:
 	$(MAKE) --no-print-directory flow
-	$(MAKE) --no-print-directory eco-src eco-flow
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory $(RELEASE_SOURCES)
+	$(MAKE) --no-print-directory $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.png
+	$(MAKE) --no-print-directory release-views
 	@status=0; \
-	signoff run signoff/bpu_eco.toml --out $(ECO_SIGNOFF_DIR) -j 8 || status=$$?; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/$(RELEASE_CONFIG).toml --out $(RELEASE_SIGNOFF_DIR) -j 8 || status=$$?; \
+	$(MAKE) --no-print-directory release-checks || status=1; \
 	$(MAKE) --no-print-directory ir-corners || status=1; \
 	exit $$status
 
-eco-checks:
+release-checks:
 	@failed=""; \
-	for check in $(ECO_CHECKS); do \
-	  if ! $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check; then \
+	for check in $(RELEASE_CHECKS); do \
+	  if ! $(MAKE) --no-print-directory $(RELEASE_CHECK_VARS) $$check; then \
 	    if grep -q "^$$check " signoff/pending 2>/dev/null; then \
 	      echo "own check $$check failed, listed in signoff/pending"; \
 	    else \
@@ -406,26 +411,26 @@ eco-checks:
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks: all passed on $(ECO_DIR)/final.odb"
+	echo "own checks: all passed on $(RELEASE_DIR)/final.odb"
 
-# each own check of the ECO on its bad input
-.PHONY: eco-checks-bad
-eco-checks-bad:
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(addsuffix -bad,$(ECO_CHECKS))
+# each own check of the release on its bad input
+release-checks-bad:
+	$(MAKE) --no-print-directory $(RELEASE_CHECK_VARS) $(addsuffix -bad,$(RELEASE_CHECKS))
 
 # Static IR drop of each rail with the power corner at SS and at FF, beside sign-off's own analysis at TT, each
 # figure read against 21 mV. These runs judge 3% of their own corner's supply (18.9 mV at SS), so their verdict is
 # printed but not taken, and a missing or unreadable report fails the target.
 .PHONY: ir-corners
 ir-corners:
-	rm -rf build/signoff/ir_SS build/signoff/ir_FF
+	rm -rf $(RELEASE_SIGNOFF_DIR)_ir_SS $(RELEASE_SIGNOFF_DIR)_ir_FF
 	for corner in SS FF; do \
-	  signoff run signoff/bpu_eco_ir.toml -D corner=$$corner --only power,ir --out build/signoff/ir_$$corner -j 4 \
+	  signoff run signoff/$(RELEASE_CONFIG)_ir.toml -D corner=$$corner --only power,ir --out $(RELEASE_SIGNOFF_DIR)_ir_$$corner -j 4 \
 	    || echo "ir-corners: the run at $$corner ended with status $$?, a verdict on 3% of its own supply, not taken"; \
 	done
-	python3 scripts/ir_corners.py $(ECO_SIGNOFF_DIR)/report.json build/signoff/ir_SS/report.json \
-	  build/signoff/ir_FF/report.json > build/signoff/ir_corners.txt || { cat build/signoff/ir_corners.txt; exit 1; }
-	cat build/signoff/ir_corners.txt
+	python3 scripts/ir_corners.py $(RELEASE_SIGNOFF_DIR)/report.json $(RELEASE_SIGNOFF_DIR)_ir_SS/report.json \
+	  $(RELEASE_SIGNOFF_DIR)_ir_FF/report.json > $(RELEASE_SIGNOFF_DIR)_ir_corners.txt \
+	  || { cat $(RELEASE_SIGNOFF_DIR)_ir_corners.txt; exit 1; }
+	cat $(RELEASE_SIGNOFF_DIR)_ir_corners.txt
 
 # Release 1.1, an ECO on release 1.0's final database. The sources of release 1.0 stay as they are, so that the
 # flow above still rebuilds that database, and the ECO's changes to RTL, bench and constraints are patches in eco/,
@@ -480,20 +485,6 @@ $(ECO_DIR)/%.odb: $(ECO_DIR)/%.key
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	ECO_DIR=$(ECO_DIR) FLOW_DIR=$(FLOW_DIR) ECO_SDC=$(ECO_SDC) $(OPENROAD) eco/$*.tcl 2>&1 | tee $(ECO_DIR)/logs/$*.log
 
-$(ECO_DIR)/klayout.lyt:
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(KIT_LEFS) --reference-dir $(abspath $(ECO_DIR))
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bpu -rd in_def=$(ECO_DIR)/final.def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/logs/gds.log
-
-$(ECO_DIR)/%.png: $(ECO_DIR)/%.odb $(ECO_DIR)/klayout.lyt flow/def.tcl flow/image.py
-	STAGE=$* FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/def.tcl
-	klayout -zz -rd tech_file=$(ECO_DIR)/klayout.lyt -rd in_file=$(ECO_DIR)/$*_view.def -rd out_file=$@ -r flow/image.py
-
 .PHONY: eco-synth eco-netlist eco-repair eco-route eco-final eco-flow
 eco-synth: $(ECO_DIR)/synth.v
 eco-netlist: $(ECO_DIR)/netlist.odb
@@ -501,3 +492,98 @@ eco-repair: $(ECO_DIR)/repair.odb
 eco-route: $(ECO_DIR)/route.odb
 eco-final: $(ECO_DIR)/final.odb
 eco-flow: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+
+# Release 1.2, spare cells placed and tied on release 1.1's final database. Its bench change is a patch in
+# eco/spare/, applied on top of release 1.1's patched copy, and its RTL and constraints are release 1.1's.
+SPARE_DIR := build/spare
+SPARE_SRC := $(SPARE_DIR)/src
+SPARE_PATCHES := $(sort $(wildcard eco/spare/*.patch))
+
+.PHONY: spare-src spare-insert spare-route spare-final spare-flow
+spare-src: $(SPARE_SRC)/patched
+
+$(SPARE_SRC)/patched: $(ECO_SRC)/patched $(SPARE_PATCHES)
+	rm -rf $(SPARE_SRC)
+	mkdir -p $(SPARE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/constraints $(SPARE_SRC)/
+	for patch in $(SPARE_PATCHES); do patch --no-backup-if-mismatch -s -d $(SPARE_SRC) -p1 < $$patch; done
+	touch $@
+
+$(SPARE_DIR)/insert.key: $(ECO_DIR)/final.key eco/spare/insert.tcl eco/spare/groups.py eco/common.tcl FORCE
+	$(key)
+
+$(SPARE_DIR)/insert.odb: $(SPARE_DIR)/insert.key | $(ECO_DIR)/final.odb
+	@mkdir -p $(SPARE_DIR)/logs
+	SPARE_DIR=$(SPARE_DIR) BASE_DIR=$(ECO_DIR) $(OPENROAD) eco/spare/insert.tcl 2>&1 | tee $(SPARE_DIR)/logs/insert.log
+
+# Release 1.1's route stage routes the tie nets. It reads the stage before it as repair.odb and holds every other
+# wire as its reference database has it, here release 1.1's final one.
+$(SPARE_DIR)/route.key: $(SPARE_DIR)/insert.key eco/route.tcl eco/common.tcl eco/route_nets.tcl FORCE
+	$(key)
+
+$(SPARE_DIR)/route.odb: $(SPARE_DIR)/route.key | $(SPARE_DIR)/insert.odb
+	ln -sf insert.odb $(SPARE_DIR)/repair.odb
+	ECO_DIR=$(SPARE_DIR) FLOW_DIR=$(ECO_DIR) $(OPENROAD) eco/route.tcl 2>&1 | tee $(SPARE_DIR)/logs/route.log
+
+$(SPARE_DIR)/final.key: $(SPARE_DIR)/route.key eco/spare/final.tcl eco/final.tcl FORCE
+	$(key)
+
+$(SPARE_DIR)/final.odb: $(SPARE_DIR)/final.key | $(SPARE_DIR)/route.odb
+	ECO_DIR=$(SPARE_DIR) $(OPENROAD) eco/spare/final.tcl 2>&1 | tee $(SPARE_DIR)/logs/final.log
+
+spare-insert: $(SPARE_DIR)/insert.odb
+spare-route: $(SPARE_DIR)/route.odb
+spare-final: $(SPARE_DIR)/final.odb
+spare-flow: $(SPARE_DIR)/final.gds $(SPARE_DIR)/final.png
+
+# spares by type and group, and the distance from every logic cell to the nearest of each type, on CHECK_DB and
+# once with the group nearest the west edge's middle deleted
+.PHONY: spares spares-bad spare-doc
+spares:
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) $(OWN_OPENROAD) scripts/check_spares.tcl || { echo "$@: failed, status $$?"; exit 1; }
+
+spares-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) BAD=$(OWN_DIR)/bad/spare_group_deleted.odb $(OWN_OPENROAD) tests/cases/spare_group_deleted.tcl
+	$(call fails,env ODB=$(OWN_DIR)/bad/spare_group_deleted.odb $(OWN_OPENROAD) scripts/check_spares.tcl,$(OWN_DIR)/bad/check_spares.log,um from the nearest .* over 25 um)
+
+# group locations for integration, generated from the final database
+spare-doc:
+	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
+	ODB=$(CHECK_DB) GROUPS_OUT=doc/spare_groups.txt $(OWN_OPENROAD) scripts/check_spares.tcl
+
+# layout stream and picture of each release's final database
+RELEASE_DIRS := $(ECO_DIR) $(SPARE_DIR)
+
+$(addsuffix /klayout.lyt,$(RELEASE_DIRS)):
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(KIT_LEFS) --reference-dir $(abspath $(@D))
+
+$(addsuffix /final.gds,$(RELEASE_DIRS)): %/final.gds: %/final.odb %/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bpu -rd in_def=$*/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$*/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $*/logs/gds.log
+
+$(addsuffix /final.png,$(RELEASE_DIRS)): %/final.png: %/final.odb %/klayout.lyt flow/def.tcl flow/image.py
+	STAGE=final FLOW_DIR=$* $(OPENROAD) flow/def.tcl
+	klayout -zz -rd tech_file=$*/klayout.lyt -rd in_file=$*/final_view.def -rd out_file=$@ -r flow/image.py
+
+# the release that make signoff builds and signs off
+ifeq ($(RELEASE),1.1)
+RELEASE_DIR := $(ECO_DIR)
+RELEASE_SRC := $(ECO_SRC)
+RELEASE_SOURCES := eco-src
+RELEASE_CONFIG := bpu_eco
+RELEASE_CHECKS := $(OWN_CHECKS) scan-capture
+else ifeq ($(RELEASE),1.2)
+RELEASE_DIR := $(SPARE_DIR)
+RELEASE_SRC := $(SPARE_SRC)
+RELEASE_SOURCES := eco-src spare-src
+RELEASE_CONFIG := bpu_spare
+RELEASE_CHECKS := $(OWN_CHECKS) scan-capture spares
+else
+$(error RELEASE is 1.1 or 1.2)
+endif

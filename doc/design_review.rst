@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Rows DR
-are the first review, rows R2 the second, which added cases to design in, rows S the faults found while the
-specification was written, rows T the faults that the testbench and the first layout runs found in the design,
-and rows H the faults found in release 1.0's hand-off, which release 1.1 mends. Every fix is in *Mercedario-BPU design specification* and *Mercedario-BPU ports and
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Rows DR are
+the first review, rows R2 the second, which added cases to design in, rows S the faults found while the
+specification was written, rows T the faults that the testbench and the first layout runs found in the design, rows
+H the faults found in release 1.0's hand-off, which release 1.1 mends, and rows R12 the findings on release 1.1,
+which release 1.2 answers. Every fix is in *Mercedario-BPU design specification* and *Mercedario-BPU ports and
 registers*. The last column names what covers each case, not a result.
 
 .. list-table::
@@ -153,7 +154,9 @@ registers*. The last column names what covers each case, not a result.
        ``clk`` side never saw the request fall, so no second run started and busy stayed set.
      - moderate
      - A start in that window is held until the acknowledge falls, with busy set from the write.
-     - no test, since ``+test=bist_twice`` writes its second start only after the acknowledge has fallen
+     - ``+test=bist_twice`` from release 1.2 (eco/spare/bist_start_during_ack.patch: starts in each ``hclk`` cycle
+       from one cycle after done is set to five cycles after the read that saw it), which fails on release 1.1's
+       slave with the hold taken out (sign-off ``faults``, start_during_acknowledge_not_held)
    * - S-4
      - A ``rst_n`` pulse shorter than two ``hclk`` periods was missed by the ``hclk`` side. The request stayed high
        and the freshly reset ``clk`` side started a run (DR-5 again).
@@ -271,3 +274,21 @@ registers*. The last column names what covers each case, not a result.
      - The ECO's routing is in proportion to its change, and a clean run may carry on in a later session from the
        stages already built.
      - run 13 (release 1.0's flow in 3 h 45 min, the ECO in 9.4 minutes)
+   * - R12-1
+     - Release 1.1 carries no spare cells. Once its base layers are fixed, any fix needs new cells and so a new full
+       mask set for the block that all twelve cores carry.
+     - moderate
+     - Release 1.2 adds 45 groups of 12 spare gates with a tie cell of each value (630 cells), every logic cell
+       within 25 um of a spare of each type, as an ECO on release 1.1 that routes only the tie nets.
+     - ``make spares`` with its bad input (a group deleted), sign-off [frozen] and equiv of release 1.2 (run 14)
+   * - R12-2
+     - Review row S-3 had a fix and no test.
+     - moderate
+     - A bench test writes the start in each cycle of the window (row S-3).
+     - ``+test=bist_twice`` and sign-off ``faults`` (run 14)
+   * - R12-3
+     - The README called its picture run 12's final layout, but runs/layout.png had been drawn from release 1.1's final
+       database.
+     - minor
+     - Captions name the run and release of each picture.
+     - the README and runs/index.rst (run 14)

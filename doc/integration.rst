@@ -445,6 +445,64 @@ sign-off. ``scan_en`` must settle within one shift period (10 ns) of a change, t
 against. Capture is a mode of its own in the SDC (``capture``) and is signed off at SS and FF like the others. In
 shift and capture every other port also has 30% of the 10 ns period.
 
+Spare cells
+-----------
+
+Release 1.2 carries 45 groups of spare gates over the logic, so that a fix found after the base layers are fixed
+can be made in metal and vias alone. Each group holds 12 spares and a tie cell of each value, 630 cells in all. The
+groups, their centres and the derivation are in the specification's Floorplan section, and doc/spare_groups.txt
+lists every group's location, written by ``make spare-doc`` (scripts/check_spares.tcl) from the final database.
+No metal-only change has been made on them yet.
+
+.. list-table:: Spare types
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Type (LVT)
+     - Per group
+     - Total
+     - Typical use in a fix
+   * - INVx1, INVx2
+     - 1 each
+     - 45 each
+     - an inverted term or enable
+   * - BUFx2, BUFx4
+     - 1 each
+     - 45 each
+     - a delayed or buffered signal, a hold fix
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - 45 each
+     - an added term in a next-state equation, a gated enable
+   * - AOI21x1, AOI22x1, OAI21x1, OAI22x1
+     - 1 each
+     - 45 each
+     - an added product or sum term, a two-way select
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - 45 each
+     - a comparison or a polarity change
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 45 each
+     - the constant inputs of the group's spares
+
+The spares' inputs are tied, alternately to the low and the high tie of their group, and their outputs are open.
+The spares and ties are placed where no existing wire crosses their pins on M2, they are ``dont_touch`` so that no
+repair uses or removes them, and they are fixed in place. There are no spare flip-flops, because every flop of the
+block is a scan flop on a chain.
+
+A fix is mapped onto spares as follows. The changed RTL is synthesized and its changed register cones are compared
+with the netlist, as eco/cones.py does for release 1.1. Each new gate is given a spare of its type, or of a type
+that does its function with a tied input (NAND2 with one input high as an inverter, AOI21 with one input low as a
+NOR2), from the group nearest the gate's loads. The spare's inputs are taken off the tie nets and connected to the
+fix's nets, its output drives the new net, and unused inputs stay on their tie. The spare's ``dont_touch`` is
+cleared for the edit and set again after it. No cell is added, moved or removed, so the base layers (active, gate,
+contacts and M1 inside the cells) stay as they are, and only the changed nets are routed again, by eco/route.tcl,
+with every other wire held. Such a change touches the routing layers M2 to M7 with the vias V1 to V6, and M1 only
+where a V1 lands on a cell pin; M8, M9 and the supply grid stay. Its sign-off keeps ``base_layers`` in its
+[frozen] table.
+
 Power
 -----
 

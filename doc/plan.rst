@@ -514,6 +514,32 @@ in the east group 257 - 133 - 2 - 83.6 = 38.4 um.
 
 Signals route on M1 to M7, and M8 and M9 carry only power.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries spare gates, so that a later fix can be made in metal and vias alone. A group
+holds one each of INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, AOI22x1, OAI21x1, OAI22x1, XOR2x2 and
+XNOR2x2, in LVT like 99% of the logic, with a TIELOx1 and a TIEHIx1. The inputs alternate between the two ties, 13
+of the group's 26 inputs on each, far below the fanout limit of 32, and no two pins of one cell share a tie net.
+Outputs are left open. There are no spare flip-flops, because every flop of the block is a scan flop on a chain,
+and a spare flop would be either off the chains or a change to their order and length.
+
+The amount is one spare per hundred logic cells. The 54,323 logic cells of release 1.1 give 543, which is 45 groups
+of 12 spares (540 spares and 90 ties, 630 cells).
+
+Every logic cell must lie within 25 um of a spare of each type. The group centres are laid within 20 um of every
+logic cell, and the remaining 5 um is left for a group's own spread. A square grid at that radius has a pitch of
+20 x sqrt(2) = 28.3 um and 9 x 5 = 45 points over the core, but several of them would fall on macros while the
+channels between the north-row macros and the core's corners would be left out. The centres are therefore laid over
+the placed cells. A cover of the logic at 20 um takes 40 groups, among them one in each north-row channel that holds
+logic, and the other 5 go where the logic is densest, which is the selection and queue logic between the BTB rows
+and the FTQ macros (a weighted k-means over 2 um bins). No spare lies in the keep-out or within a macro's 2 um halo.
+eco/spare/groups.py lays the centres.
+
+Each cell takes the free sites nearest its group's centre, with one free site on each side, where each of its pins
+has two M2 tracks over it that no existing wire comes within four sites of. The tie nets are routed with every
+other wire held, and the router reaches an M1 pin only from M2.
+
 Power grid
 ----------
 

@@ -130,12 +130,14 @@ every check and prints the verdict. Only SIGNOFF PASS counts as signed off.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | `signoff` lock, design, bench, coverage, mutants and faults on release 1.1's patched sources; release 1.0's flow through global placement with its gate; `signoff --early` on the placed database; the floorplan, scan and reset checks and their bad-input runs |
+| `make ci` | `signoff` lock, design, bench, coverage, mutants and faults on release 1.2's patched sources; release 1.0's flow through global placement with its gate; `signoff --early` on the placed database; the floorplan, scan and reset checks and their bad-input runs |
 | `make flow` | synthesis, floorplan, grid, taps, scan, placement, chains, repair, clock tree, routing, the ECO stage (slew and hold repair with routing on the routed database), SLVT swaps, GDS and pictures in build/flow |
 | `make own-checks` | the project's own checks on release 1.0's final database: scan shift, four-state reset, SLVT share, chains, routed floorplan, hand-off views, next-block loop; `make own-checks-bad` runs each on its bad input |
-| `make signoff` | release 1.0's flow from a clean checkout to GDS, the ECO of release 1.1 on its database, the ECO's views, `signoff run signoff/bpu_eco.toml`, the own checks on the ECO's database and the IR drop at SS and FF |
-| `make eco-src`, `make eco-flow` | the patched copy of RTL, bench and constraints in build/eco/src, and the ECO stages (synthesis of the patched RTL, netlist, repair, route, final, GDS) in build/eco |
-| `make eco-views`, `make eco-checks`, `make eco-checks-bad` | the views of the ECO's database in build/eco/views, and the own checks on that database, the scan capture included, each also on its bad input |
+| `make signoff` | release 1.0's flow from a clean checkout to GDS, the ECOs of releases 1.1 and 1.2 on it, release 1.2's views, `signoff run signoff/bpu_spare.toml`, the own checks on release 1.2's database and the IR drop at SS and FF; `make signoff RELEASE=1.1` does the same for release 1.1 with signoff/bpu_eco.toml |
+| `make eco-src`, `make eco-flow` | release 1.1: the patched copy of RTL, bench and constraints in build/eco/src, and the ECO stages (synthesis of the patched RTL, netlist, repair, route, final, GDS) in build/eco |
+| `make spare-src`, `make spare-flow` | release 1.2: release 1.1's patched copy with the bench patch of eco/spare/ in build/spare/src, and the spare stages (insert, route, final, GDS) in build/spare |
+| `make release-views`, `make release-checks`, `make release-checks-bad` | the views of the release's database in its folder's views/, and the own checks on that database, the scan capture and (release 1.2) the spare check included, each also on its bad input; `RELEASE=1.1` selects release 1.1 |
+| `make spares`, `make spare-doc` | the spare check on a database (types, groups, the farthest logic cell from a spare of each type, against 25 um), and doc/spare_groups.txt from it |
 | `make ir-corners` | the static IR drop of each rail with the power corner at SS and at FF, read against 21 mV |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) in build/views, from the final database without rerunning a stage |
 | `make integration-figures` | the figures of the integration notes (slack by path class, of the BIST select's paths and by port group in every mode at SS and FF, the port reference from the clock pins, insertion delays) from a final database and its sign-off SPEF |
@@ -151,9 +153,10 @@ build/ is not committed. Each flow stage saves a database and reruns only when t
 | tb/, model/ | the testbench, the macro simulation models and the port-level reference model |
 | constraints/ | the SDC of the modes func, bist and shift (release 1.0) |
 | eco/ | release 1.1: the patches to RTL, bench and constraints, which add the capture mode, and the ECO stages |
+| eco/spare/ | release 1.2: the spare stages, the group-centre script, the bench patch and the design description |
 | flow/ | synthesis settings and the Tcl stages of the flow |
 | scripts/ | the project's own checks, the scan-chain document generator and the wire-estimate correlation |
 | tests/cases/ | bad inputs that each own check must reject |
-| signoff/ | the sign-off configurations (bpu.toml for release 1.0, bpu_eco.toml for release 1.1), the locked limits and the pending list |
+| signoff/ | the sign-off configurations (bpu.toml for release 1.0, bpu_eco.toml and bpu_spare.toml for releases 1.1 and 1.2, whose _ir variants set the power corner of the IR drop to SS or FF), the locked limits and the pending list |
 | runs/ | the table of runs, the run records, report excerpts and the layout picture |
 | doc/ | specification, interface, review table, integration notes, scan chains |
