@@ -281,7 +281,8 @@ foreach box $m3 {
   }
 }
 
-# pins of each master in each row orientation: their site span and the track offsets that cross them
+# pins that are wired, the spares' inputs and the ties' outputs, in each row orientation: their site span, their
+# height in the row and their extent in x
 proc pins {master orient} {
   global pin_cache site row_height
   set key "[$master getName] $orient"
@@ -292,6 +293,7 @@ proc pins {master orient} {
   set height [$master getHeight]
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "OUTPUT" && ![string match TIE* [$master getName]]} continue
     set x1 inf
     set y1 inf
     set x2 -inf
@@ -316,7 +318,8 @@ proc pins {master orient} {
 }
 
 # Each cell, ties first and then widest first, takes the place nearest its group's centre where no held M2 wire
-# crosses any of its pins and no held M3 wire runs over them, since the router's pin access ignores held wires, with a free site on each side as in release 1.1's netlist stage, so that it takes no pin
+# crosses any of its pins and no held M3 wire runs over a narrow pin (a wide one keeps two clear M3 tracks), since
+# the router's pin access ignores held wires, with a free site on each side as in release 1.1's netlist stage, so that it takes no pin
 # access from routed neighbours.
 proc marks {intervals first count} {
   set bits [lrepeat $count 0]
@@ -379,15 +382,21 @@ proc place_group {index x y reach_x reach_y} {
         set free 1
         set left [expr {$cell_x + $left - 9}]
         set right [expr {$cell_x + $right + 9}]
+        set over 0
+        set clear 0
         for {set k [expr {($left - $m3_origin + $m3_pitch - 1) / $m3_pitch}]} {$k * $m3_pitch + $m3_origin <= $right} {incr k} {
+          incr over
+          incr clear
           if {![dict exists $m3_held $k]} continue
           foreach span [dict get $m3_held $k] {
             if {[lindex $span 0] < $cell_y + $high + 100 && [lindex $span 1] > $cell_y + $low - 100} {
-              set free 0
+              incr clear -1
               break
             }
           }
-          if {!$free} break
+        }
+        if {$clear < min($over, 2)} {
+          set free 0
         }
         foreach offset [expr {[dict exists $row_tracks $j] ? [dict get $row_tracks $j] : {}}] {
           if {$offset < $low - 9 || $offset > $high + 9} continue
