@@ -2,16 +2,20 @@ Mercedario-BPU integration notes
 ================================
 
 The block is delivered as one flat hard macro, ``bpu``, with the same views for every one of the twelve cores. The
-figures in these notes come from run 13, the closing run of release 1.1, where a table names it, and otherwise from
-run 12 (commit 2bb9a7b), the closing run of release 1.0, whose layout release 1.1 keeps but for the ECO's cells. The
-timing tables are made by ``make integration-figures``.
+release is 1.2, which keeps release 1.1's layout and adds spare cells (section Spare cells). The figures in these
+notes come from run 14, the closing run of release 1.2, where a table or the text names it, from run 13, the closing
+run of release 1.1, where a table names that, and otherwise from run 12 (commit 2bb9a7b), the closing run of release
+1.0, whose layout releases 1.1 and 1.2 keep but for their ECO cells. The timing tables are made by ``make
+integration-figures``.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database and its stream in build/flow to build/views. It never
-rebuilds a flow stage, so the flow must have run first. ``make eco-views`` writes the same views of release 1.1 from
-the ECO's final database in build/eco to build/eco/views, with the patched constraints and their four modes.
+rebuilds a flow stage, so the flow must have run first. ``make release-views`` writes the same views of release
+1.2 from its final database in build/spare to build/spare/views, with the patched constraints and their four modes
+(``RELEASE=1.1`` for release 1.1's, in build/eco/views). Release 1.2's netlist holds the 630 spare and tie cells,
+and its stream and abstract are written from the same database.
 ``make views-check`` reads the views back against the database, and the check includes the keep-out below.
 
 .. list-table::

@@ -531,14 +531,19 @@ Every logic cell must lie within 25 um of a spare of each type. The group centre
 logic cell, and the remaining 5 um is left for a group's own spread. A square grid at that radius has a pitch of
 20 x sqrt(2) = 28.3 um and 9 x 5 = 45 points over the core, but several of them would fall on macros while the
 channels between the north-row macros and the core's corners would be left out. The centres are therefore laid over
-the placed cells. A cover of the logic at 20 um takes 40 groups, among them one in each north-row channel that holds
-logic, and the other 5 go where the logic is densest, which is the selection and queue logic between the BTB rows
-and the FTQ macros (a weighted k-means over 2 um bins). No spare lies in the keep-out or within a macro's 2 um halo.
+the placed cells. A cover of the logic at 20 um takes 41 groups, six of them in the north-row channels and beside
+the keep-out, and the other 4 go where the logic is densest, which is the selection and queue logic between the BTB
+rows and the FTQ macros (a weighted k-means over 2 um bins). Each centre is moved to the least wired place within
+4 um that has twice the group's area free, and no spare lies in the keep-out or within a macro's 2 um halo.
 eco/spare/groups.py lays the centres.
 
-Each cell takes the free sites nearest its group's centre, with one free site on each side, where each of its pins
-has two M2 tracks over it that no existing wire comes within four sites of. The tie nets are routed with every
-other wire held, and the router reaches an M1 pin only from M2.
+The tie nets are routed with every other wire held, and the router reaches an M1 pin from M2 and goes up on M3. A
+held M2 wire across a pin, or a held M3 wire over it, leaves it no access or forces a short jog that breaks the
+end-of-line rules. Each cell therefore takes the free sites nearest its group's centre, with one free site on each
+side, where no held M2 wire comes within two sites of any of its wired pins and no held M3 wire runs within 0.1 um
+of a narrow pin (a pin under three M3 tracks or more keeps two of them clear). Where the wiring is crowded a group
+searches 8, then 14, then 20 um from its centre. In release 1.2 the largest distance of a spare from its group's
+centre is 9.9 um and the farthest logic cell from a spare of any one type 21.7 um (BUFx2).
 
 Power grid
 ----------

@@ -13,6 +13,7 @@ config.macro_resolution_mode = 1
 config.produce_blockages = True
 config.blockages_suffix = ".BLK"
 config.blockages_datatype = 4
+config.instance_property_name = "name"
 layout = pya.Layout()
 layout.read(in_file, options)
 top = layout.top_cell()
@@ -22,6 +23,7 @@ outline = layout.find_layer("DIEAREA")
 # sits.
 cells = pya.Region()
 macros = pya.Region()
+spares = pya.Region()
 macro_height = round(2.0 / layout.dbu)
 for inst in top.each_inst():
     master = inst.cell
@@ -31,6 +33,8 @@ for inst in top.each_inst():
     box = box.transformed(inst.trans)
     if box.height() > macro_height:
         macros.insert(box)
+    elif str(inst.property("name")).startswith("spare_"):
+        spares.insert(box)
     else:
         cells.insert(box)
 cells.merge()
@@ -98,7 +102,7 @@ legend_x = die.left
 legend_y = die.bottom - margin - legend_height + round(2.0 / layout.dbu)
 legend_text = pya.Region()
 swatches = {}
-for label in ["cells", "macros", "keep-out", *wire_shapes]:
+for label in ["cells", *(["spares"] if not spares.is_empty() else []), "macros", "keep-out", *wire_shapes]:
     swatches[label] = pya.Region(pya.Box(legend_x, legend_y, legend_x + swatch_size, legend_y + swatch_size))
     text = font.text(label, layout.dbu, 4.0).moved(legend_x + swatch_size * 3 // 2, legend_y)
     legend_text += text
@@ -123,6 +127,11 @@ paint(coverage(keepout) * hatch * 0.8, "#d01010")
 paint(coverage(ring(keepout, 3)), "#d01010")
 paint(coverage(ring(macros, 2)), "#183a8c")
 paint(coverage(ring(pya.Region(die), 1)), "#404040")
+
+# Spare cells are smaller than two pixels, so each is drawn 0.6 um larger on every side.
+if not spares.is_empty():
+    spares = spares.sized(round(0.6 / layout.dbu)) + swatches["spares"]
+    paint(coverage(spares), "#10b010")
 paint(coverage(legend_text), "#202020")
 
 # An indexed PNG keeps the file small. The palette holds the plain colours of the picture and then the most
