@@ -6,13 +6,54 @@ at 800 MHz with 22 SRAM macros, memory BIST over an AHB-Lite slave, and full sca
 tagged tables (TAGE) confirm or override the prediction one cycle later. A 128-entry queue in four register files
 hands two blocks per cycle to fetch and keeps a retire copy for training.
 
-![final layout of run 12: macros outlined in blue, the keep-out in red, cells in tan, signal wiring by layer, supply layers left out](runs/layout.png)
+![final layout of release 1.2, run 14: macros outlined in blue, the keep-out in red, cells in tan, spare cells in green, signal wiring by layer, supply layers left out](runs/layout.png)
 
-The picture is run 12's final layout, drawn by flow/image.py with the supply grid left out. The specification is
+The picture is release 1.2's final layout from run 14, drawn by flow/image.py with the supply grid left out and each
+spare cell enlarged to show it. The specification is
 doc/plan.rst, the ports and registers doc/interface.rst, the review table doc/design_review.rst, the integration
 notes doc/integration.rst and the scan chains doc/scan_chains.rst.
 
 ## Status
+
+**Release 1.2**, built from commit @COMMIT@, adds spare cells to release 1.1 as one ECO on its routed database, so
+that a fix found after the base layers are fixed can be made in metal and vias alone. Release 1.0's and release
+1.1's sources, patches and stages are unchanged, so make still rebuilds both databases. The new stages in eco/spare/
+work on release 1.1's final database in build/eco, and release 1.2 is signed off by its own configuration,
+signoff/bpu_spare.toml, with the same locked limits and a [frozen] table against release 1.1's final database.
+
+- Spares. 45 groups, each of one INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, AOI22x1, OAI21x1, OAI22x1,
+  XOR2x2 and XNOR2x2 (LVT) with a TIELOx1 and a TIEHIx1: 540 spares and 90 ties, 630 cells, one spare per hundred
+  logic cells. Their inputs alternate between the two ties of their group and their outputs are open; they are
+  fixed in place and `dont_touch`. No spare flip-flops, because every flop is a scan flop on a chain. The group
+  centres cover the logic at 20 um and go to the least wired place nearby (eco/spare/groups.py), and each cell
+  takes free sites where no existing M2 or M3 wire blocks the access to its wired pins (eco/spare/insert.tcl). The
+  derivation is in the specification's Floorplan section, the use in the integration notes' Spare cells section,
+  and doc/spare_groups.txt lists the groups. `make spares` reports the farthest logic cell from a spare of each type:
+  21.7 um at most (BUFx2), within 25 um, and fails with a group deleted (`make spares-bad`).
+- Routing. Release 1.1's route stage (eco/route.tcl, unchanged) routed the 90 tie nets and only those, holding every
+  other wire: one attempt, 0 router and 0 checker markers on them, 0 held wires changed, 0 open pins, 7.4 minutes of
+  routing and 10 minutes for the stage. An earlier placement that ignored the existing M2 and M3 wires over the
+  spares' pins left markers against held nets, and the stage then released those nets, a clock net among them;
+  runs/14-release-1-2.rst has the trials.
+- S-3 test. The bench's `bist_twice` run now writes BIST starts in each `hclk` cycle around done, from one cycle
+  after done is set to five cycles after the read that saw it (eco/spare/bist_start_during_ack.patch). It passes on
+  release 1.1's RTL, so no release 1.3 was needed, and it fails on release 1.1's slave with the S-3 hold taken out
+  (sign-off `faults`, start_during_acknowledge_not_held). Only the bench changed; the RTL and constraints are release
+  1.1's, and equiv compares the final netlist with release 1.1's synthesis.
+
+Sign-off's [frozen] check against release 1.1's final database counted 630 cells added, 0 removed, 0 resized,
+0 moved and 90 nets rerouted, with ports, pins, pin order, outline, clock tree and placement unchanged. Against
+release 1.1 (run 13), placed cells went from 54,323 to 54,953, cell area from 6,852.5 to 6,914.8 um2 (+0.9%),
+leakage at TT from 2.9115 to 2.9124 mW and total power from 120.945 to 120.947 mW. Worst setup moved from +14.9
+to +14.8 ps at SS and worst hold from +6.3 to +7.5 ps at FF, with the new extraction.
+
+@RUN14@
+
+Release 1.1 (below) is rebuilt and signed off in this tree by `make signoff RELEASE=1.1`, which stops after release
+1.1's ECO and signs off signoff/bpu_eco.toml with its own checks and IR drop. Release 1.0 is rebuilt as described
+under release 1.1.
+
+### Release 1.1
 
 **Release 1.1**, built from commit 82cd84c, is an ECO on release 1.0's routed database. Release 1.0's RTL,
 constraints, bench and flow scripts are unchanged, so `make flow` still rebuilds release 1.0's database. The ECO's
