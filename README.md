@@ -116,6 +116,17 @@ signoff/bpu.toml --out build/signoff/bpu` signs it off.
 
 Not run, or open as a weakness:
 
+- No metal-only change has been made on the spares yet, so the mapping of a fix onto them (integration notes,
+  Spare cells) is a procedure, not a tried flow.
+- The S-3 test reaches the held start only through starts written one and two cycles after done is set, timed from
+  an earlier run of the same length. In simulation the synchronizers take their shorter latency, so a start written
+  after the read that saw done is never held there. The test uses one clock phase and one seed.
+- The spare groups in the crowded centre and near the keep-out spread up to 9.9 um from their centres, because
+  their cells were placed only where no existing wire blocks the pins. Their distance figures count from cell
+  centres.
+- eco/spare/insert.tcl repeats the wire-extent reading of eco/route.tcl (six lines), because eco/route.tcl is
+  release 1.1's stage and stays as it is. Its report names its reference database release 1.0; for release 1.2
+  the reference is release 1.1's final database.
 - The supply-droop detector can be placed in the keep-out and joined to the M6 straps there, but the abstract gives
   its signals no way out of the keep-out: M1 to M5 are obstructed around it, M6 and above over it, and the block
   has no ports for the detector. A route for those signals has to be agreed before the chip's floorplan is closed
