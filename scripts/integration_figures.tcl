@@ -76,6 +76,14 @@ if {$spef eq "placement"} {
     }
     set driver [string trim $line]
     if {!$listed || $driver eq "" || [string match clkload*/Y $driver]} continue
+
+    # a spare cell's output is open and has no net to annotate
+    set slash [string last / $driver]
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} [string range $driver 0 [expr {$slash - 1}]]]]
+    if {$slash > 0 && $inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $driver [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} continue
+    }
     set port [[ord::get_db_block] findBTerm $driver]
     if {$port eq "NULL" || ([$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]])} {
       error "integration_figures: $driver has no parasitics"
