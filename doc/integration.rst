@@ -6,7 +6,8 @@ release is 1.2, which keeps release 1.1's layout and adds spare cells (section S
 notes come from run 14, the closing run of release 1.2, where a table or the text names it, from run 13, the closing
 run of release 1.1, where a table names that, and otherwise from run 12 (commit 2bb9a7b), the closing run of release
 1.0, whose layout releases 1.1 and 1.2 keep but for their ECO cells. The timing tables are made by ``make
-integration-figures``.
+integration-figures``. Run 14 made them again on release 1.2's database, and every figure lay within 1.5 ps of
+run 13's, so the tables keep run 13's figures.
 
 Hand-off views
 --------------
@@ -490,6 +491,9 @@ No metal-only change has been made on them yet.
      - 1 each
      - 45 each
      - the constant inputs of the group's spares
+
+Against release 1.1 the spares add 630 cells and 62.3 um2 of cell area (0.9%), 0.9 uW of leakage at TT and 1.6
+uW of total power in sign-off's power analysis (run 14). They change no port, pin, clock tree or existing cell.
 
 The spares' inputs are tied, alternately to the low and the high tie of their group, and their outputs are open.
 The spares and ties are placed where no existing wire crosses their pins on M2, they are ``dont_touch`` so that no

@@ -163,7 +163,18 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 0 router, 0 deck (release 1.0's ECO: the same 848 router markers, none of its seven shorts in the layout)
      - 6,852.5 um2 cells, 10,959 um2 macros, core 31,390 um2
+   * - 14-release-1-2
+     - d72e675 (releases 1.0 and 1.1), spare stages and later at 11b574b
+     - clean checkout to release 1.1's GDS, then release 1.2's spares and tie routing, its views, sign-off, own
+       checks and IR at three corners; SIGNOFF PASS in four modes; --release passed
+     - +14.8
+     - 0
+     - +7.5
+     - 0
+     - 0 router and 0 checker markers on the 90 tie nets, 0 deck
+     - 6,914.8 um2 cells (630 spare and tie cells added), 10,959 um2 macros, core 31,390 um2
 
-The layout picture is run 13's (layout.png, release 1.1's final database drawn by flow/image.py without the supply
-layers) and the placement picture run 12's (placed.png). signoff.csv holds run 12's figures of release 1.0 (bpu) and
-run 13's of release 1.1 (bpu_eco), each written by ``signoff run --record`` on its build.
+The layout picture is run 14's (layout.png, release 1.2's final database drawn by flow/image.py without the supply
+layers, spare cells in green) and the placement picture run 12's (placed.png, release 1.0). signoff.csv holds run
+12's figures of release 1.0 (bpu), run 13's of release 1.1 (bpu_eco) and those of release 1.2 (bpu_spare), written by
+``signoff run --record`` on run 14's development build, whose release 1.2 database the clean run rebuilt.

@@ -15,7 +15,7 @@ notes doc/integration.rst and the scan chains doc/scan_chains.rst.
 
 ## Status
 
-**Release 1.2**, built from commit @COMMIT@, adds spare cells to release 1.1 as one ECO on its routed database, so
+**Release 1.2**, built from commit 11b574b, adds spare cells to release 1.1 as one ECO on its routed database, so
 that a fix found after the base layers are fixed can be made in metal and vias alone. Release 1.0's and release
 1.1's sources, patches and stages are unchanged, so make still rebuilds both databases. The new stages in eco/spare/
 work on release 1.1's final database in build/eco, and release 1.2 is signed off by its own configuration,
@@ -31,8 +31,8 @@ signoff/bpu_spare.toml, with the same locked limits and a [frozen] table against
   and doc/spare_groups.txt lists the groups. `make spares` reports the farthest logic cell from a spare of each type:
   21.7 um at most (BUFx2), within 25 um, and fails with a group deleted (`make spares-bad`).
 - Routing. Release 1.1's route stage (eco/route.tcl, unchanged) routed the 90 tie nets and only those, holding every
-  other wire: one attempt, 0 router and 0 checker markers on them, 0 held wires changed, 0 open pins, 7.4 minutes of
-  routing and 10 minutes for the stage. An earlier placement that ignored the existing M2 and M3 wires over the
+  other wire: one attempt, 0 router and 0 checker markers on them, 0 held wires changed, 0 open pins, 7.8 minutes of
+  routing and 10.6 minutes for the stage in run 14. An earlier placement that ignored the existing M2 and M3 wires over the
   spares' pins left markers against held nets, and the stage then released those nets, a clock net among them;
   runs/14-release-1-2.rst has the trials.
 - S-3 test. The bench's `bist_twice` run now writes BIST starts in each `hclk` cycle around done, from one cycle
@@ -47,11 +47,21 @@ release 1.1 (run 13), placed cells went from 54,323 to 54,953, cell area from 6,
 leakage at TT from 2.9115 to 2.9124 mW and total power from 120.945 to 120.947 mW. Worst setup moved from +14.9
 to +14.8 ps at SS and worst hold from +6.3 to +7.5 ps at FF, with the new extraction.
 
-@RUN14@
+The closing run, run 14 (runs/14-release-1-2.rst), started `make flow eco-src eco-flow` in a clean clone of d72e675
+with an empty build folder. Its first pass stopped after 91 minutes in release 1.0's ECO stage, killed by the kernel
+when routing trials on the same machine ran it out of memory; the same command, run again in the same build, kept
+every stage before it and finished release 1.0 and release 1.1 in 91 minutes more. Both final databases are byte for
+byte those of run 13. `make signoff` then carried on in that build at 11b574b: it built release 1.2 (spare stages
+13.4 minutes with the stream, the route stage 10.6 minutes of it), its views, and gave SIGNOFF PASS in func, bist,
+shift and capture at SS and FF with every own check passed, the spare check, the scan capture and the view check
+with its keep-out hole included, and IR within 21 mV at TT, SS and FF (VDD 18.7, 20.7 and 17.2 mV, VSS 11.2, 12.4
+and 10.3 mV). Its `record` item passed against the figures that `signoff run --record` had written on the
+development build, whose release 1.2 database is the same file. `signoff run signoff/bpu_spare.toml --release` on
+the same build passed with nothing open. signoff/pending is empty.
 
 Release 1.1 (below) is rebuilt and signed off in this tree by `make signoff RELEASE=1.1`, which stops after release
-1.1's ECO and signs off signoff/bpu_eco.toml with its own checks and IR drop. Release 1.0 is rebuilt as described
-under release 1.1.
+1.1's ECO and signs off signoff/bpu_eco.toml with its own checks and IR drop (not run in run 14, whose release 1.1
+database is run 13's file). Release 1.0 is rebuilt as described under release 1.1.
 
 ### Release 1.1
 
@@ -143,31 +153,32 @@ Not run, or open as a weakness:
   specification reads 3% of the nominal 0.7 V at every corner, where 20.7 mV is within.
 - Two mutants survive, as in earlier runs: a stuck compare in bpu_tat.v:81 (the source-bank match of a two-ahead
   way) and a stuck read enable in bpu_rf_64x64.v:17.
-- CI (`bash .ci/run` with an empty HOME) passed in a fresh clone on 82cd84c (10 min 26 s) and again on 7feba00
-  (9 min 31 s), after the views and cell-model changes. Release 1.0's own
-  sign-off configuration was not run again on run 13's build.
+- CI (`bash .ci/run` with an empty HOME) passed in a fresh clone on e1c8bb8 (8 min 49 s), with release 1.2's
+  sign-off configuration and the S-3 test. The commits after it change a bad-input script, the integration-figure
+  script and documents, which CI does not run. Release 1.0's and release 1.1's own sign-off configurations were not
+  run again on run 14's build; their databases are byte for byte the ones that runs 12 and 13 signed off.
 
 The figures of timing and power rest on the SRAM macros' typical-only views and are estimates.
 
-Every target in the table is closed (met in run 13). What stays open is the list above, none of it a target of the
+Every target in the table is closed (met in run 14). What stays open is the list above, none of it a target of the
 specification.
 
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +14.9 ps (func and bist), shift and capture +933.0 ps | run 13 (82cd84c), sign-off | met |
-| Hold at SS and FF, every mode | slack at least 0, internal at least +5 ps | +6.3 ps (FF, an input path), internal +7.5 ps in every mode, capture included | run 13 (82cd84c), sign-off; internal hold from make integration-figures (074734f) | met |
-| BIST select's own paths (bist) | slack at least 0 | setup +500.4 ps (SS), hold +16.1 ps (FF) | run 13 (074734f), make integration-figures | met |
-| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 13 (82cd84c), sign-off | met |
-| Clock slew at register pins | 60 ps at TT | 48.2 ps, 0 of 6,363 pins over | run 13 (82cd84c), sign-off | met |
-| Next-block loop in one cycle | one cycle at 800 MHz | +62.5 ps at SS, 21 cells, 535.5 um of wire, BTB bank 3 through the selection to bank 0's address | run 13 (82cd84c), make loop-report | met |
-| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 13 (82cd84c) | met |
-| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 13 (82cd84c) | met |
-| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 13 (82cd84c) | met |
-| Twelve scan chains within 2% | 2% | 530 to 531 flops, 0.19% | run 13 (82cd84c), make scan-chains | met |
-| SLVT share | at most 35% of cells | 0.5% (286 cells) | run 13 (82cd84c), make vt-share | met |
-| Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.7 mV at TT, 20.7 mV at SS, 17.2 mV at FF; VSS 11.2, 12.4 and 10.3 mV | run 13 (82cd84c), sign-off ir (TT) and make ir-corners | met |
-| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 13 (82cd84c), sign-off | met |
-| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um, 52.6% | run 13 (82cd84c), make check-floorplan-routed | met |
+| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +14.8 ps (func and bist), shift and capture +933.0 ps | run 14 (11b574b), sign-off | met |
+| Hold at SS and FF, every mode | slack at least 0, internal at least +5 ps | +7.5 ps (FF, an input path), internal +7.5 ps in every mode, capture included | run 14 (11b574b), sign-off; internal hold from make integration-figures (run 14, ae4fdbe) | met |
+| BIST select's own paths (bist) | slack at least 0 | setup +500.2 ps (SS), hold +16.1 ps (FF) | run 14 (ae4fdbe), make integration-figures | met |
+| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 14 (11b574b), sign-off | met |
+| Clock slew at register pins | 60 ps at TT | 48.6 ps | run 14 (11b574b), sign-off | met |
+| Next-block loop in one cycle | one cycle at 800 MHz | +62.5 ps at SS, 21 cells, 535.5 um of wire, BTB bank 3 through the selection to bank 0's address | run 14 (11b574b), make loop-report | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 14 (11b574b) | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) | bench, +test=workload, run 14 (11b574b) | met |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 14 (11b574b) | met |
+| Twelve scan chains within 2% | 2% | 530 to 531 flops, 0.19% | run 14 (11b574b), make scan-chains | met |
+| SLVT share | at most 35% of cells | 0.5% (286 cells, spares counted) | run 14 (11b574b), make vt-share | met |
+| Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.7 mV at TT, 20.7 mV at SS, 17.2 mV at FF; VSS 11.2, 12.4 and 10.3 mV | run 14 (11b574b), sign-off ir (TT) and make ir-corners | met |
+| DRC and LVS | no error beyond a stock block's | no deck marker outside the stock rules, LVS clean | run 14 (11b574b), sign-off | met |
+| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um, 52.6% | run 14 (11b574b), make check-floorplan-routed | met |
 
 RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
 22 macros (10,959 um2), which fixed the core at 250.56 x 125.28 um and the die at 254.88 x 129.6 um. An RTL change
