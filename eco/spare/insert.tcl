@@ -2,7 +2,6 @@ set spare_dir $::env(SPARE_DIR)
 set base_dir $::env(BASE_DIR)
 read_db $base_dir/final.odb
 set_thread_count 4
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source eco/common.tcl
@@ -77,13 +76,28 @@ dict for {bin area} $free {
   puts $layout "free $bin [format %.4f [expr {double($area) / $dbu / $dbu}]]"
 }
 
-# M2 and M3 wire shapes by 1 um bin, so that groups go where the tie nets find tracks
+# M2 and M3 wire shapes by 1 um bin, so that groups go where the tie nets find tracks, and every M2 and M3 shape
+# that the spares' pins must keep clear of, via enclosures included
 set wiring {}
+set m2 {}
+set m3 {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M2 M3}} {
+          lappend [string tolower $layer] [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] \
+            [expr {[$box yMax] + $y}]]
+        }
+      }
+      continue
+    }
     lassign $shape kind layer x1 y1 x2 y2
-    if {$kind ne "rect" || [$layer getName] ni {M2 M3}} continue
+    if {[$layer getName] ni {M2 M3}} continue
+    lappend [string tolower [$layer getName]] [list $x1 $y1 $x2 $y2]
     for {set i [expr {$x1 / $dbu}]} {$i <= $x2 / $dbu} {incr i} {
       for {set j [expr {$y1 / $dbu}]} {$j <= $y2 / $dbu} {incr j} {
         dict incr wiring "$i $j"
@@ -145,6 +159,7 @@ foreach group $groups {
   }
   lappend added {*}[dict get $members $index]
 }
+set spare_names [dict create {*}[concat {*}[lmap inst $added {list [$inst getName] 1}]]]
 
 # Sites near each group, by row: free of cells, macros with their halo and the keep-out, and free of held M2
 # wires. The router reaches an M1 pin from M2 only, so a spare under a held M2 wire could be tied only by moving it.
@@ -152,8 +167,6 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set x0 [$core xMin]
 set y0 [$core yMin]
 set reaches {8.0 12 14.0 24 20.0 36}
-set reach_x [expr {round(20.0 * $dbu / $site)}]
-set reach_y 36
 proc row_of {y} {
   expr {($y - $::y0) / $::row_height}
 }
@@ -170,7 +183,7 @@ foreach row [$block getRows] {
 set taken {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" || [$master isBlock] || [lsearch -exact $added $inst] >= 0} continue
+  if {[$master getType] eq "CORE_SPACER" || [$master isBlock] || [dict exists $spare_names [$inst getName]]} continue
   set box [$inst getBBox]
   for {set j [row_of [$box yMin]]} {$j < [row_of [$box yMax]]} {incr j} {
     dict lappend taken $j [list [site_of [$box xMin]] [expr {([$box xMax] - $x0 + $site - 1) / $site}]]
@@ -183,51 +196,6 @@ foreach area $excluded {
   }
 }
 
-# held M2 and M3 shapes of the nets whose wires come near a group
-set m2 {}
-set m3 {}
-set windows {}
-foreach group $groups {
-  lassign $group index x y
-  lappend windows [list [expr {$x - ($reach_x + 20) * $site}] [expr {$y - ($reach_y + 2) * $row_height}] \
-    [expr {$x + ($reach_x + 20) * $site}] [expr {$y + ($reach_y + 2) * $row_height}]]
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set raw [raw_wire [$net getWire]]
-  set xs {}
-  set ys {}
-  foreach {op data} $raw {
-    switch [expr {$op & 31}] {
-      4 {lappend xs $data}
-      5 {lappend ys $data}
-    }
-  }
-  set near 0
-  foreach window $windows {
-    lassign $window wx1 wy1 wx2 wy2
-    if {[tcl::mathfunc::min {*}$xs] <= $wx2 && [tcl::mathfunc::max {*}$xs] >= $wx1 \
-        && [tcl::mathfunc::min {*}$ys] <= $wy2 && [tcl::mathfunc::max {*}$ys] >= $wy1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} continue
-  foreach shape [wire_shapes [$net getWire] $raw] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind via x y
-      foreach box [$via getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        if {$layer in {M2 M3}} {
-          lappend [string tolower $layer] [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] \
-            [expr {[$box yMax] + $y}]]
-        }
-      }
-    } elseif {[[lindex $shape 1] getName] in {M2 M3}} {
-      lappend [string tolower [[lindex $shape 1] getName]] [lrange $shape 2 5]
-    }
-  }
-}
 # M2 tracks by row, and the sites of each track that a held M2 shape comes near
 set clearance 2
 set tracks {}
@@ -259,7 +227,7 @@ foreach box $m2 {
     }
   }
 }
-puts "insert: [llength $m2] held M2 and [llength $m3] held M3 shapes near the groups"
+puts "insert: [llength $m2] held M2 and [llength $m3] held M3 shapes"
 
 # Held M3 shapes by vertical track. Where one runs over a pin, the router steps to the next track on a short M2
 # jog, which its checker then marks for end-of-line spacing.
@@ -284,7 +252,7 @@ foreach box $m3 {
 # pins that are wired, the spares' inputs and the ties' outputs, in each row orientation: their site span, their
 # height in the row and their extent in x
 proc pins {master orient} {
-  global pin_cache site row_height
+  global pin_cache site
   set key "[$master getName] $orient"
   if {[info exists pin_cache($key)]} {
     return $pin_cache($key)
@@ -493,7 +461,7 @@ foreach inst [$block getInsts] {
     dict unset cells_before $name
   } elseif {$spacer} {
     incr fill_changed
-  } elseif {[lsearch -exact $added $inst] < 0} {
+  } elseif {![dict exists $spare_names $name]} {
     lappend misses "cell $name added besides the spares"
   }
 }
@@ -526,8 +494,7 @@ set largest 0.0
 foreach group $groups {
   lassign $group index x y kind
   set spread 0.0
-  foreach inst [$block getInsts] {
-    if {![string match [format spare_%02d_* $index] [$inst getName]]} continue
+  foreach inst [dict get $members $index] {
     lassign [center $inst] cx cy
     set spread [expr {max($spread, hypot($cx - $x, $cy - $y) / $dbu)}]
   }
