@@ -442,12 +442,17 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(RTL) $(wildcard tb/* model/*) $(SDC) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model constraints $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -d $(ECO_SRC) -p1 < $$patch; done
+# $(call patched_copy,SOURCES,FOLDER,PATCHES) copies the source folders into FOLDER and applies the patches there.
+define patched_copy
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(1) $(2)/
+	for patch in $(3); do patch --no-backup-if-mismatch -s -d $(2) -p1 < $$patch; done
 	touch $@
+endef
+
+$(ECO_SRC)/patched: $(RTL) $(wildcard tb/* model/*) $(SDC) $(ECO_PATCHES)
+	$(call patched_copy,rtl tb model constraints,$(ECO_SRC),$(ECO_PATCHES))
 
 # The patched RTL is synthesized as release 1.0's was, and its netlist is the reference of the ECO's equivalence.
 ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -503,11 +508,7 @@ SPARE_PATCHES := $(sort $(wildcard eco/spare/*.patch))
 spare-src: $(SPARE_SRC)/patched
 
 $(SPARE_SRC)/patched: $(ECO_SRC)/patched $(SPARE_PATCHES)
-	rm -rf $(SPARE_SRC)
-	mkdir -p $(SPARE_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/constraints $(SPARE_SRC)/
-	for patch in $(SPARE_PATCHES); do patch --no-backup-if-mismatch -s -d $(SPARE_SRC) -p1 < $$patch; done
-	touch $@
+	$(call patched_copy,$(addprefix $(ECO_SRC)/,rtl tb model constraints),$(SPARE_SRC),$(SPARE_PATCHES))
 
 $(SPARE_DIR)/insert.key: $(ECO_DIR)/final.key eco/spare/insert.tcl eco/spare/groups.py eco/common.tcl FORCE
 	$(key)
