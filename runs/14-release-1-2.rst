@@ -191,4 +191,7 @@ Not run or open
 - Release 1.0's and release 1.1's own sign-off configurations were not run again on this build. Their databases
   are the files that run 12 and run 13 signed off.
 - The development build's trials are not kept; the table above gives their outcome.
+- 03036df, after the run, made the insert stage read each net's wires once and look spares up by name. On this
+  build's release 1.1 database it wrote a byte-identical insert.odb and report in 1.2 minutes (2.4 before). The
+  route and final stages were not run again on it; their inputs are the same files.
 

@@ -134,9 +134,12 @@ Not run, or open as a weakness:
 - The spare groups in the crowded centre and near the keep-out spread up to 9.9 um from their centres, because
   their cells were placed only where no existing wire blocks the pins. Their distance figures count from cell
   centres.
-- eco/spare/insert.tcl repeats the wire-extent reading of eco/route.tcl (six lines), because eco/route.tcl is
-  release 1.1's stage and stays as it is. Its report names its reference database release 1.0; for release 1.2
-  the reference is release 1.1's final database.
+- eco/route.tcl is release 1.1's stage and stays as it is. Its report names its reference database release 1.0; for
+  release 1.2 the reference is release 1.1's final database.
+- After 11b574b, 03036df made eco/spare/insert.tcl read each net's wires once (byte-identical insert.odb on run
+  14's database, in half the time) and 970ee3d folded the two patched-copy recipes into one macro (identical
+  copies). Both change the insert stage's key, so a build at a later commit runs release 1.2's stages again; that
+  rebuild was not run past the insert stage.
 - The supply-droop detector can be placed in the keep-out and joined to the M6 straps there, but the abstract gives
   its signals no way out of the keep-out: M1 to M5 are obstructed around it, M6 and above over it, and the block
   has no ports for the detector. A route for those signals has to be agreed before the chip's floorplan is closed
@@ -153,8 +156,8 @@ Not run, or open as a weakness:
   specification reads 3% of the nominal 0.7 V at every corner, where 20.7 mV is within.
 - Two mutants survive, as in earlier runs: a stuck compare in bpu_tat.v:81 (the source-bank match of a two-ahead
   way) and a stuck read enable in bpu_rf_64x64.v:17.
-- CI (`bash .ci/run` with an empty HOME) passed in a fresh clone on e1c8bb8 (8 min 49 s) and again on 8789d0d
-  (9 min 18 s), with release 1.2's sign-off configuration and the S-3 test. Release 1.0's and release 1.1's own sign-off configurations were not
+- CI (`bash .ci/run` with an empty HOME) passed in a fresh clone on e1c8bb8 (8 min 49 s), on 8789d0d (9 min 18 s)
+  and on @CI@, with release 1.2's sign-off configuration and the S-3 test. Release 1.0's and release 1.1's own sign-off configurations were not
   run again on run 14's build; their databases are byte for byte the ones that runs 12 and 13 signed off.
 
 The figures of timing and power rest on the SRAM macros' typical-only views and are estimates.
