@@ -157,8 +157,9 @@ Not run, or open as a weakness:
 - Two mutants survive, as in earlier runs: a stuck compare in bpu_tat.v:81 (the source-bank match of a two-ahead
   way) and a stuck read enable in bpu_rf_64x64.v:17.
 - CI (`bash .ci/run` with an empty HOME) passed in a fresh clone on e1c8bb8 (8 min 49 s), on 8789d0d (9 min 18 s)
-  and on bed1fb6 (10 min 34 s), after the Makefile and insert-stage rewrites, with release 1.2's sign-off configuration and the S-3 test. Release 1.0's and release 1.1's own sign-off configurations were not
-  run again on run 14's build; their databases are byte for byte the ones that runs 12 and 13 signed off.
+  and on bed1fb6 (10 min 34 s), after the Makefile and insert-stage rewrites, with release 1.2's sign-off
+  configuration and the S-3 test. Release 1.0's and release 1.1's own sign-off configurations were not run again on
+  run 14's build; their databases are byte for byte the ones that runs 12 and 13 signed off.
 
 The figures of timing and power rest on the SRAM macros' typical-only views and are estimates.
 
