@@ -588,3 +588,39 @@ RELEASE_CHECKS := $(OWN_CHECKS) scan-capture spares
 else
 $(error RELEASE is 1.1 or 1.2)
 endif
+
+# Release 1.3, the 900 MHz grade, on release 1.2's final database. Its constraints are release 1.2's with the core
+# period at 1,111 ps, a patch in eco/fast/ on a copy of release 1.2's sources. Only the measurement and the
+# threshold-voltage stage exist so far.
+FAST_DIR := build/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
+
+.PHONY: fast-src fast-measure fast-vt
+fast-src: $(FAST_SRC)/patched
+
+$(FAST_SRC)/patched: $(SPARE_SRC)/patched $(FAST_PATCHES)
+	$(call patched_copy,$(addprefix $(SPARE_SRC)/,rtl tb model constraints),$(FAST_SRC),$(FAST_PATCHES))
+
+# release 1.2's final database timed at 1,111 ps by path class in func and bist at SS and FF, on the parasitics of
+# release 1.2's sign-off run
+fast-measure: $(FAST_SRC)/patched
+	@mkdir -p $(FAST_DIR)/measure
+	@test -f build/signoff/bpu_spare/parasitics/SS.spef || { echo "$@: no sign-off parasitics of release 1.2"; exit 1; }
+	for corner in SS FF; do \
+	  for mode in func bist; do \
+	    ODB=$(SPARE_DIR)/final.odb SPEF=build/signoff/bpu_spare/parasitics/$$corner.spef SDC=$(FAST_SRC)/constraints/bpu.sdc \
+	      CORNER=$$corner MODE=$$mode $(OWN_OPENROAD) eco/fast/measure.tcl > $(FAST_DIR)/measure/start_$${mode}_$$corner.log 2>&1; \
+	  done; \
+	done
+	grep -h '^class' $(FAST_DIR)/measure/start_*.log
+
+$(FAST_DIR)/vt.key: $(SPARE_DIR)/final.key eco/fast/vt.tcl $(FAST_SRC)/patched flow/setup.tcl flow/corners.tcl FORCE
+	$(key)
+
+$(FAST_DIR)/vt.odb: $(FAST_DIR)/vt.key | $(SPARE_DIR)/final.odb
+	@mkdir -p $(FAST_DIR)/logs $(FAST_DIR)/reports
+	FAST_DIR=$(FAST_DIR) BASE_DIR=$(SPARE_DIR) FAST_SDC=$(FAST_SRC)/constraints/bpu.sdc $(OPENROAD) eco/fast/vt.tcl 2>&1 \
+	  | tee $(FAST_DIR)/logs/vt.log
+
+fast-vt: $(FAST_DIR)/vt.odb

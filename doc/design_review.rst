@@ -292,3 +292,23 @@ registers*. The last column names what covers each case, not a result.
      - minor
      - Captions name the run and release of each picture.
      - the README and runs/index.rst (run 14)
+   * - R13-1
+     - The bench runs ``hclk`` at half its core period, so the 900 MHz grade's 2.25 to 1 ratio of ``clk`` to ``hclk``
+       is never simulated, and sign-off's power item refuses every workload of that grade.
+     - moderate
+     - None in the RTL. The crossings are bounded by sign-off ``crossings`` and simulated at 2 to 1. The power and
+       IR items of the 900 MHz grade stand in signoff/pending.
+     - not run (run 15)
+   * - R13-2
+     - At 1,111 ps a ``clk`` edge falls 1 ps before an ``hclk`` edge, so ``scan_in[2]``, timed on ``clk`` but
+       captured by ``hclk`` flops, read -628.4 ps of setup.
+     - moderate
+     - The 900 MHz constraints time ``scan_in[2]`` on ``hclk``. Its hold then reads -5.6 ps at SS and needs a delay
+       cell, not yet made.
+     - make fast-measure and integration figures at 1,111 ps (run 15)
+   * - R13-3
+     - The README gave "every flop is a scan flop on a chain" as the reason for no spare flip-flops. That describes
+       the block, and sign-off needs no entry for a spare flop left off the chains.
+     - minor
+     - The documents say that spare flops were not tried and that a metal-only fix needing new state cannot be made.
+     - README, plan and integration notes (run 15)

@@ -497,8 +497,8 @@ uW of total power in sign-off's power analysis (run 14). They change no port, pi
 
 The spares' inputs are tied, alternately to the low and the high tie of their group, and their outputs are open.
 The spares and ties are placed where no existing wire crosses their pins on M2, they are ``dont_touch`` so that no
-repair uses or removes them, and they are fixed in place. There are no spare flip-flops, because every flop of the
-block is a scan flop on a chain.
+repair uses or removes them, and they are fixed in place. There are no spare flip-flops, so a fix that needs new
+state cannot be made in metal alone.
 
 A fix is mapped onto spares as follows. The changed RTL is synthesized and its changed register cones are compared
 with the netlist, as eco/cones.py does for release 1.1. Each new gate is given a spare of its type, or of a type

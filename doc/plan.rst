@@ -521,8 +521,8 @@ From release 1.2 the block carries spare gates, so that a later fix can be made 
 holds one each of INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, AOI22x1, OAI21x1, OAI22x1, XOR2x2 and
 XNOR2x2, in LVT like 99% of the logic, with a TIELOx1 and a TIEHIx1. The inputs alternate between the two ties, 13
 of the group's 26 inputs on each, far below the fanout limit of 32, and no two pins of one cell share a tie net.
-Outputs are left open. There are no spare flip-flops, because every flop of the block is a scan flop on a chain,
-and a spare flop would be either off the chains or a change to their order and length.
+Outputs are left open. There are no spare flip-flops, and none was tried. A spare flop needs its clock pin on the
+built tree, which the spare stages leave as it is, so a metal-only fix that needs new state cannot be made.
 
 The amount is one spare per hundred logic cells. The 54,323 logic cells of release 1.1 give 543, which is 45 groups
 of 12 spares (540 spares and 90 ties, 630 cells).

@@ -173,6 +173,16 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - 0 router and 0 checker markers on the 90 tie nets, 0 deck
      - 6,914.8 um2 cells (630 spare and tie cells added), 10,959 um2 macros, core 31,390 um2
+   * - 15-release-1-3-start
+     - 548cf0f (releases 1.0 to 1.2), release 1.3's first stages after it
+     - clean checkout to release 1.2's GDS (byte for byte run 14's); release 1.2 timed at 1,111 ps; release 1.3's
+       threshold-voltage stage (1,111 ps; not routed, not signed off)
+     - -124.2 at 1,111 ps before, -87.0 after 4,491 SLVT swaps (the stage's own extraction, flow mode)
+     - -125,225.9 at 1,111 ps before
+     - +7.5 (FF, release 1.2)
+     - 0
+     - not run
+     - release 1.2's; the swaps keep every footprint
 
 The layout picture is run 14's (layout.png, release 1.2's final database drawn by flow/image.py without the supply
 layers, spare cells in green) and the placement picture run 12's (placed.png, release 1.0). signoff.csv holds run

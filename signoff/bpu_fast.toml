@@ -1,0 +1,139 @@
+include = "signoff/bpu.limits.toml"
+design = "eco/fast/design.json"
+patience = 3
+
+# release 1.3, its folder and patched sources, and release 1.1's synthesis, since the netlist keeps its function
+[vars]
+flow = "build/fast"
+src = "build/fast/src"
+
+[files]
+synth = "build/eco/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
+
+# Scan flops replace the flops after synthesis, and the chains, their lockup latch and the scan outputs are wired
+# after global placement.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the lockup latch are inserted in the layout flow"
+
+# Bump sites on a 50 um grid for each rail, the two rails 25 um apart, each site on the nearest strap of its rail.
+[power]
+sources.VDD = [
+  ["M9", 16.66, 14.80], ["M9", 65.26, 14.80], ["M9", 113.86, 14.80], ["M9", 162.46, 14.80], ["M9", 216.46, 14.80],
+  ["M9", 16.66, 64.80], ["M9", 65.26, 64.80], ["M9", 113.86, 64.80], ["M9", 162.46, 64.80], ["M9", 216.46, 64.80],
+  ["M9", 16.66, 114.80], ["M9", 65.26, 114.80], ["M9", 113.86, 114.80], ["M9", 162.46, 114.80], ["M9", 216.46, 114.80]
+]
+sources.VSS = [
+  ["M9", 40.96, 14.80], ["M9", 89.56, 14.80], ["M9", 138.16, 14.80], ["M9", 192.16, 14.80], ["M9", 240.76, 14.80],
+  ["M9", 40.96, 64.80], ["M9", 89.56, 64.80], ["M9", 138.16, 64.80], ["M9", 192.16, 64.80], ["M9", 240.76, 64.80],
+  ["M9", 40.96, 114.80], ["M9", 89.56, 114.80], ["M9", 138.16, 114.80], ["M9", 192.16, 114.80], ["M9", 240.76, 114.80]
+]
+
+[[mode]]
+name = "func"
+sdc = ["$src/constraints/bpu.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["$src/constraints/bpu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$src/constraints/bpu.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["$src/constraints/bpu.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["$src/tb/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["$src/tb/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["$src/tb/fakeregfile_64x64.v"]
+
+[[coverage.exclude]]
+module = "bpu_ahb"
+text = ["end else if (finish) begin"]
+reason = "the result registers are clocked by a gate enabled by finish or the fabric reset, so every edge takes one of those two arms"
+
+[[coverage.exclude]]
+module = "bpu_bist"
+text = ["end else if (bist_busy) begin"]
+reason = "the cycle counter is clocked by a gate enabled by bist_busy, start or the core reset, so every edge takes one of the written arms"
+
+# crossings between clk and hclk, all in the AHB slave
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bist_req", "u_ahb.enable", "u_bist.bist_ack", "u_bist.core_reset_state"]
+reason = "BIST start request, quasi-static enables, BIST acknowledge and core reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.bist_cycles"]
+to = ["u_ahb.result_cycles"]
+reason = "the cycle count is held while the acknowledge crosses and is captured once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.btb_check[*].u_compare.fail", "u_bist.ftq_check[*].u_compare.fail", "u_bist.tage_check[*].u_compare.fail", "u_bist.tat_check[*].u_compare.fail"]
+to = ["u_ahb.result_any", "u_ahb.result_fail"]
+reason = "the fail bits are held while the acknowledge crosses and are captured once the synchronized acknowledge is seen"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "scan lockup latch between the last hclk flop and the first clk flop of its chain"
+
+[[allow]]
+what = "unread_input"
+names = ["dec_redirect_target[0]", "dec_redirect_target[1]", "exe_redirect_target[0]", "exe_redirect_target[1]", "ret0_target[0]", "ret0_target[1]", "ret1_target[0]", "ret1_target[1]"]
+reason = "instruction addresses are 4-byte aligned, so target bits 1 and 0 are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "the AHB slave decodes word registers only and tells a transfer from idle or busy by htrans[1]"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field lies above bit 3"
+
+[[allow]]
+what = "constant_output"
+names = ["fetch0_addr[0]", "fetch0_addr[1]", "fetch1_addr[0]", "fetch1_addr[1]"]
+reason = "fetch addresses are 4-byte aligned, so bits 1 and 0 are always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[23]", "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "these bits are zero in the identification value and reserved in every other register"
+
+# Release 1.3 closes the core clock at 900 MHz on release 1.2's routed block.
+[frozen]
+start = "build/spare/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.3 is an ECO on release 1.2's routed block that closes the core clock at 900 MHz"
+
+# Release 1.0's slave, whose core-reset synchronizer resets to "core out of reset", must fail the bench's reset test.
+[[fault]]
+name = "release_1_0_core_reset_sync"
+build = "cp rtl/bpu_ahb.v build/fast/src/rtl/bpu_ahb.v"
+fails = "bench"
+
+# Release 1.1's slave without the hold of a start written while the last run's acknowledge is still high (design
+# review S-3) must fail the bench's test of starts around done.
+[[fault]]
+name = "start_during_acknowledge_not_held"
+build = "sed -i \"s/bist_pending <= 1'b1;/bist_req <= 1'b1;/\" build/fast/src/rtl/bpu_ahb.v"
+fails = "bench"

@@ -24,7 +24,10 @@ signoff/bpu_spare.toml, with the same locked limits and a [frozen] table against
 - Spares. 45 groups, each of one INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, AOI22x1, OAI21x1, OAI22x1,
   XOR2x2 and XNOR2x2 (LVT) with a TIELOx1 and a TIEHIx1: 540 spares and 90 ties, 630 cells, one spare per hundred
   logic cells. Their inputs alternate between the two ties of their group and their outputs are open; they are
-  fixed in place and `dont_touch`. No spare flip-flops, because every flop is a scan flop on a chain. The group
+  fixed in place and `dont_touch`. No spare flip-flops were added, and none was tried.
+  A spare flop needs its clock pin on the built tree, which release 1.2's stages leave as it is, and a `dont_touch`
+  one stops the tree builder; sign-off itself needs no entry for a spare flop left off the chains. A metal-only fix
+  that needs new state therefore cannot be made, and that stays open. The group
   centres cover the logic at 20 um and go to the least wired place nearby (eco/spare/groups.py), and each cell
   takes free sites where no existing M2 or M3 wire blocks the access to its wired pins (eco/spare/insert.tcl). The
   derivation is in the specification's Floorplan section, the use in the integration notes' Spare cells section,
@@ -57,11 +60,40 @@ shift and capture at SS and FF with every own check passed, the spare check, the
 with its keep-out hole included, and IR within 21 mV at TT, SS and FF (VDD 18.7, 20.7 and 17.2 mV, VSS 11.2, 12.4
 and 10.3 mV). Its `record` item passed against the figures that `signoff run --record` had written on the
 development build, whose release 1.2 database is the same file. `signoff run signoff/bpu_spare.toml --release` on
-the same build passed with nothing open. signoff/pending is empty.
+the same build passed with nothing open. signoff/pending lists nothing of release 1.2; its two rows belong to
+release 1.3 (below).
 
 Release 1.1 (below) is rebuilt and signed off in this tree by `make signoff RELEASE=1.1`, which stops after release
 1.1's ECO and signs off signoff/bpu_eco.toml with its own checks and IR drop (not run in run 14, whose release 1.1
 database is run 13's file). Release 1.0 is rebuilt as described under release 1.1.
+
+### Release 1.3, 900 MHz grade
+
+Release 1.3 is to close the core clock at 900 MHz (1,111 ps; `hclk` stays at 400 MHz) by ECO on release 1.2's
+routed database. It is **not built and not signed off**. `make signoff` still builds and signs off release 1.2.
+What exists, with runs/15-release-1-3-start.rst:
+
+- Constraints: eco/fast/core_900mhz.patch on release 1.2's patched copy (`make fast-src`). Core period 1,111 ps,
+  test pins 333 ps, crossings bounded by 1,111 ps, port budgets unchanged. `scan_in[2]`, whose chain starts on
+  `hclk` flops, is timed on `hclk`, since at 1,111 and 2,500 ps a `clk` edge falls 1 ps before an `hclk` edge.
+- Measurement (`make fast-measure`, run 15): release 1.2 at 1,111 ps reads -124.2 ps of setup at SS internally
+  (2,011 failing endpoints, TNS -125,225.9 ps), -121.6 ps into the macros, -76.5 ps on the next-block loop,
+  -106.5 ps from the south-edge inputs and -56.1 ps from the east-edge inputs. FF meets setup, and hold is as in
+  release 1.2. The worst paths are 75 to 95% cell delay, nearly all of it in LVT cells.
+- eco/fast/vt.tcl (`make fast-vt`): the threshold-voltage stage, LVT to SLVT by slack with swaps on hold paths
+  under +7 ps taken back. On release 1.2's database it swapped 4,491 cells (8 taken back for hold). Timed on its own
+  extraction at SS in func, the next-block loop then meets 1,111 ps (+35.0 ps), the macro inputs miss by 0.7 ps, the
+  internal paths by 73.5 ps (136 endpoints) and the south-edge inputs by 87.1 ps (`rst_n` into the BIST run gate).
+  Those last paths have almost no LVT cell left; they need sizing and buffering with a routed ECO, or useful skew,
+  which were not tried. The stage's database is not routed further, so this is one attempt of the three.
+- Sign-off configuration signoff/bpu_fast.toml (with bpu_fast_ir.toml and eco/fast/design.json) and its [frozen]
+  table against release 1.2's final database. Its power item cannot pass, because the locked bench runs `hclk` at
+  half the core period (2.222 ns against the 2.5 ns signed off), and its IR item then does not run. Both are listed
+  in signoff/pending. The power item computed 129.1 mW at TT on release 1.2's database at 1,111 ps.
+
+Not run for release 1.3: sizing and buffering, the hold fix that `scan_in[2]` needs at its new reference (-5.6 ps
+at SS), static IR drop at 900 MHz by any means, a grid stage, the final stage, views, own checks, sign-off, and the
+bench at 1,111 ps. The 2.25 to 1 clock ratio is never simulated.
 
 ### Release 1.1
 
@@ -83,7 +115,8 @@ floorplan check's synthesized database in d819414). `signoff run signoff/bpu_eco
 gave SIGNOFF PASS and wrote runs/signoff.csv. A second `make signoff` at 82cd84c, with nothing left to rebuild but
 the views, gave SIGNOFF PASS in func, bist, shift and capture at SS and FF, and every own check passed on the ECO's
 database, the scan capture and the view check with its keep-out hole included. `signoff run signoff/bpu_eco.toml
---release` on the same build passed with nothing open. signoff/pending is empty.
+--release` on the same build passed with nothing open. signoff/pending lists nothing of release 1.2; its two rows belong to
+release 1.3 (below).
 
 Changes since release 1.0:
 
@@ -138,8 +171,8 @@ Not run, or open as a weakness:
   release 1.2 the reference is release 1.1's final database.
 - After 11b574b, 03036df made eco/spare/insert.tcl read each net's wires once (byte-identical insert.odb on run
   14's database, in half the time) and 970ee3d folded the two patched-copy recipes into one macro (identical
-  copies). Both change the insert stage's key, so a build at a later commit runs release 1.2's stages again; that
-  rebuild was not run past the insert stage.
+  copies). Run 15 rebuilt releases 1.0 to 1.2 from a clean checkout of 548cf0f (2 h 58 min): every final
+  database, release 1.2's included, is byte for byte run 14's. `make signoff` was not run on that build.
 - The supply-droop detector can be placed in the keep-out and joined to the M6 straps there, but the abstract gives
   its signals no way out of the keep-out: M1 to M5 are obstructed around it, M6 and above over it, and the block
   has no ports for the detector. A route for those signals has to be agreed before the chip's floorplan is closed
