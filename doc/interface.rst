@@ -290,8 +290,10 @@ Both redirects name the entry ``qidx`` = q and the slot s of the branch that cha
 address to fetch next: the taken destination, or for a not-taken conditional branch the VA of slot s+1.
 
 * Every entry above q is flushed, and every block the predictor holds beyond q is discarded. Entry q stays.
-* The return stack is restored to its state before block q's own push or pop. Then a call at s pushes the VA of slot
-  s+1, a return pops, and a conditional branch or a jump changes nothing. A not-taken execute redirect
+* The return stack's top and allocation pointers are restored to their values before block q's own push or pop.
+  An entry that was taken again after the allocation pointer wrapped, by any block that left P1 whether shown or
+  not, is lost. Then a call at s pushes the VA of slot s+1, a return pops, and a conditional branch or a jump
+  changes nothing. A not-taken execute redirect
   (``exe_redirect_taken`` low) is always a conditional branch. A decode redirect is always taken.
 * The first block of the new path has ``qidx`` q+1 and starts at ``target``.
 * When a redirect is accepted in cycle n, the fetch ports behave as follows.
@@ -310,7 +312,8 @@ address to fetch next: the taken destination, or for a not-taken conditional bra
      - ``fetch0_valid`` high with the first new block (``qidx`` q+1, ``addr`` = target). ``fetch1`` may show the
        second.
 
-The four-cycle count holds while the queue has at least two free entries after the flush. When redirects are
+The four-cycle count holds while the queue has at least two free entries after the flush. An entry retired in
+cycle r is free from cycle r+5. When redirects are
 accepted in consecutive cycles, the later one defines the path and the count restarts from it. A redirect must never
 name an entry that an earlier accepted redirect flushed and that has not been allocated again.
 
@@ -382,7 +385,8 @@ written while the predictor runs.
      - P2 never overrides. The BTB counters alone decide direction.
    * - 3
      - training
-     - Retires form no updates. Entries are still freed.
+     - Retires form no updates. Entries are still freed. A retire in cycle r forms its update in cycle r+4 with the
+       bit as the ``clk`` side holds it then, and updates formed before the bit clears are still written.
 
 AHB-Lite slave
 --------------
@@ -459,8 +463,8 @@ what ``rst_n`` alone does to the field. Bits not listed read 0 and ignore writes
      - Bit n enables the feature of bit n under Configuration enables. A write takes effect in the register at the
        end of its data phase and in the ``clk`` domain within three ``clk`` cycles. A write while
        ``BIST_STATUS[3]`` is set gets an ERROR and is not performed.
-     - The register keeps its value. The ``clk`` side acts on all four bits set while ``rst_n`` is low and on the
-       register's value again from the third cycle after the release.
+     - The register keeps its value. The ``clk`` side acts on all four bits set while ``rst_n`` is low and in the
+       first two cycles with ``rst_n`` high, and on the register's value from the third cycle with ``rst_n`` high.
    * - ``BIST_CTRL[0]`` start
      - WO
      - 0
@@ -571,7 +575,7 @@ cycle after either reset ends, a transfer offered on any port of that domain is 
        queue, pending updates, history and return stack are cleared. The tables keep their contents. A BIST run in
        progress is aborted. It raises no done, busy clears when the core reset is seen, and ``BIST_FAIL`` and
        ``BIST_CYCLES`` keep the last completed run. ``CTRL``, a done already set and the other ``hclk`` registers are
-       unchanged, but the ``clk`` side acts on every ``CTRL`` bit set until the third cycle after the release. No BIST
+       unchanged, but the ``clk`` side acts on every ``CTRL`` bit set until the third cycle with ``rst_n`` high. No BIST
        run starts because of this reset.
    * - ``hresetn`` alone
      - Every register of the slave returns to its reset value, so ``CTRL`` becomes 0x0000000F and the enables reach

@@ -293,7 +293,8 @@ affects prediction quality and the retire port has no ready.
 The banks are single-port, so an update takes the macros from the prediction. A grant (``upd_go``) is decided from
 the update unit's registers only, in three cases: while P1 cannot advance because the queue has fewer than two free
 entries, while the buffer holds more than four updates (its high-water mark), and when the oldest update has waited
-63 cycles, so that a lone update is not left waiting. No grant is issued while a flush is in progress.
+63 cycles since it became the oldest (at the previous grant, or on entering an empty buffer), so that a lone update
+is not left waiting. Updates below the high-water mark therefore leave about one every 65 cycles. No grant is issued while a flush is in progress.
 A grant in cycle c has this timing:
 
 .. list-table::
@@ -645,8 +646,8 @@ At SS, 0.63 V, 100 C, from the address register and bank clock pins back to the 
 The gates get about 687 ps, near 21 SLVT stages of about 33 ps. The path is tag compare (about 5 stages), bank hit
 and direction (1), first-taken select (5), target mux (3), two-ahead select (2), redirect mux (1), BIST mux (1) and
 address fanout (2), about 20 stages. The loop at SLVT is estimated at about 730 ps with wire, leaving about 107 ps,
-against 875 ps at LVT, which would fail. The estimate proved pessimistic. Synthesis maps for delay, and the routed
-loop meets the period with mostly LVT cells. Repair and the vt stage take SLVT only where a path needs it (394 cells in
+against 875 ps at LVT, which would fail. The estimate proved pessimistic. Synthesis runs ABC once with the flow's area script
+(``ABC_AREA = 1``), and the routed loop still meets the period with mostly LVT cells. Repair and the vt stage take SLVT only where a path needs it (394 cells in
 run 06).
 
 Enqueue rate

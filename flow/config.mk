@@ -26,7 +26,7 @@ export ADDITIONAL_LIBS = $(platform_dir)/lib/NLDM/fakeram_256x64.lib \
                          $(platform_dir)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                          $(platform_dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-# mapping for speed at 800 MHz
+# Yosys's own adder mapping, then one ABC pass with the flow's area script (ABC_AREA = 1)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
