@@ -281,7 +281,7 @@ loop-report-bad:
 # the database and its stream must be there already.
 VIEWS_DIR := build/views
 VIEW_SDC ?= constraints/bpu.sdc
-VIEW_MODES ?= func bist shift
+VIEW_MODES ?= func bist shift capture
 
 .PHONY: views scan-doc
 views:
@@ -300,11 +300,10 @@ views:
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/bpu.gds
 	cp $(VIEW_SDC) $(VIEWS_DIR)/bpu.sdc
 
-# the same views of a release's final database, with its patched constraints and their capture mode
+# the same views of the release's final database, the spares included
 .PHONY: release-views
 release-views:
-	$(MAKE) --no-print-directory views FLOW_DIR=$(RELEASE_DIR) VIEWS_DIR=$(RELEASE_DIR)/views \
-	  VIEW_SDC=$(RELEASE_SRC)/constraints/bpu.sdc VIEW_MODES="func bist shift capture"
+	$(MAKE) --no-print-directory views FLOW_DIR=$(RELEASE_DIR) VIEWS_DIR=$(RELEASE_DIR)/views
 
 # Views read back against CHECK_DB and the RTL. The bad inputs are a timing model whose setup arc is 50 ps off and
 # release 1.0's abstract, which obstructs the keep-out on every layer.
@@ -332,14 +331,13 @@ views-check-bad:
 # session of its own
 INTEGRATION_SPEF_DIR ?= build/signoff/bpu/parasitics
 
-# The patched constraints hold the capture mode and leave the BIST select free in bist, where its paths are timed.
-INTEGRATION_SDC ?= $(RELEASE_SRC)/constraints/bpu.sdc
+INTEGRATION_SDC ?= constraints/bpu.sdc
 
 .PHONY: integration-figures
 integration-figures:
 	@mkdir -p $(OWN_DIR)/integration
 	@test -f $(CHECK_DB) || { echo "$@: no database $(CHECK_DB)"; exit 1; }
-	@test -f $(INTEGRATION_SDC) || { echo "$@: no constraints $(INTEGRATION_SDC), run make eco-src spare-src first"; exit 1; }
+	@test -f $(INTEGRATION_SDC) || { echo "$@: no constraints $(INTEGRATION_SDC)"; exit 1; }
 	rm -f $(OWN_DIR)/integration/*.log
 	for corner in SS FF; do \
 	  for mode in func bist shift capture; do \
@@ -358,18 +356,16 @@ scan-doc:
 	ODB=$(CHECK_DB) OUT=$(OWN_DIR)/scan_chains.txt $(OWN_OPENROAD) scripts/scan_order.tcl
 	python3 scripts/scan_doc.py $(CHECK_DB) $(OWN_DIR)/scan_chains.txt doc/scan_chains.rst doc/scan_chain_order.txt
 
-# Continuous integration: sign-off of release 1.2's patched sources (the faults item shows the bench failing on
-# release 1.0's slave), release 1.0's flow through global placement and the checks that the placed database can
-# answer, each own check also seen to fail on its bad input.
+# Continuous integration: sign-off of the sources (the faults item shows the bench failing on each planted
+# fault), the flow through global placement and the checks that the placed database can answer, each own check also
+# seen to fail on its bad input.
 CI_DIR := build/flow_ci
 
 .PHONY: ci
 ci:
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory spare-src
-	signoff run signoff/bpu_spare.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci -j 8
+	signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci -j 8
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory FLOW_DIR=$(CI_DIR) CHECK_DB=$(CI_DIR)/stitch.odb CHECK_RTL=$(SPARE_SRC)/rtl OWN_DIR=build/own_ci \
+	$(MAKE) --no-print-directory FLOW_DIR=$(CI_DIR) CHECK_DB=$(CI_DIR)/stitch.odb OWN_DIR=build/own_ci \
 	  scan-chains scan-chains-bad scan-shift reset-x reset-x-bad vt-share-bad
 	ODB=$(CI_DIR)/place.odb TURNED=$(CI_DIR)/turned.odb $(OPENROAD) scripts/turn_macro.tcl
 	if ODB=$(CI_DIR)/turned.odb $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/logs/check_floorplan_bad.log 2>&1; then \
@@ -377,20 +373,19 @@ ci:
 	fi
 	@echo "ci: all checks passed"
 
-# Sign-off from a clean checkout: release 1.0's flow, the ECOs of the later releases up to RELEASE, the release's
-# views, the sign-off command on its configuration and the own checks on its database. The command fails on a
-# miss that signoff/pending does not list, and a miss of an own check passes only when signoff/pending lists it
-# under its own name. RELEASE=1.1 repeats release 1.1's sign-off.
-RELEASE ?= 1.2
+# Sign-off from a clean checkout: the flow, the spare stages, the release's views, the sign-off command on its
+# configuration and the own checks on its database. The command fails on a miss that signoff/pending does not list,
+# and a miss of an own check passes only when signoff/pending lists it under its own name.
+RELEASE_DIR := build/spare
+RELEASE_CONFIG := bpu
+RELEASE_CHECKS := $(OWN_CHECKS) scan-capture spares
 RELEASE_SIGNOFF_DIR = build/signoff/$(RELEASE_CONFIG)
-RELEASE_CHECK_VARS = CHECK_DB=$(RELEASE_DIR)/final.odb CHECK_RTL=$(RELEASE_SRC)/rtl VIEWS_DIR=$(RELEASE_DIR)/views \
-                     CHECK_SYNTH=$(ECO_DIR)/synth.v LOOP_SPEF=$(RELEASE_SIGNOFF_DIR)/parasitics/SS.spef \
-                     INTEGRATION_SPEF_DIR=$(RELEASE_SIGNOFF_DIR)/parasitics
+RELEASE_CHECK_VARS = CHECK_DB=$(RELEASE_DIR)/final.odb VIEWS_DIR=$(RELEASE_DIR)/views CHECK_SYNTH=$(FLOW_DIR)/synth.v \
+                     LOOP_SPEF=$(RELEASE_SIGNOFF_DIR)/parasitics/SS.spef INTEGRATION_SPEF_DIR=$(RELEASE_SIGNOFF_DIR)/parasitics
 
 .PHONY: signoff release-checks release-checks-bad
 signoff:
 	$(MAKE) --no-print-directory flow
-	$(MAKE) --no-print-directory $(RELEASE_SOURCES)
 	$(MAKE) --no-print-directory $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.png
 	$(MAKE) --no-print-directory release-views
 	@status=0; \
@@ -432,99 +427,25 @@ ir-corners:
 	  || { cat $(RELEASE_SIGNOFF_DIR)_ir_corners.txt; exit 1; }
 	cat $(RELEASE_SIGNOFF_DIR)_ir_corners.txt
 
-# Release 1.1, an ECO on release 1.0's final database. The sources of release 1.0 stay as they are, so that the
-# flow above still rebuilds that database, and the ECO's changes to RTL, bench and constraints are patches in eco/,
-# applied to a copy.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/patched
-
-# $(call patched_copy,SOURCES,FOLDER,PATCHES) copies the source folders into FOLDER and applies the patches there.
-define patched_copy
-	rm -rf $(2)
-	mkdir -p $(2)
-	cp -r $(1) $(2)/
-	for patch in $(3); do patch --no-backup-if-mismatch -s -d $(2) -p1 < $$patch; done
-	touch $@
-endef
-
-$(ECO_SRC)/patched: $(RTL) $(wildcard tb/* model/*) $(SDC) $(ECO_PATCHES)
-	$(call patched_copy,rtl tb model constraints,$(ECO_SRC),$(ECO_PATCHES))
-
-# The patched RTL is synthesized as release 1.0's was, and its netlist is the reference of the ECO's equivalence.
-ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-            WORK_HOME=$(abspath $(ECO_DIR)/synth) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
-
-# in config.mk's order, expanded once the patched copy exists
-ECO_VERILOG = $(filter-out %/bpu_clock_gate.v,$(sort $(abspath $(wildcard $(ECO_SRC)/rtl/*.v)))) $(CURDIR)/flow/bpu_clock_gate.v
-
-$(ECO_DIR)/synth.key: $(ECO_SRC)/patched flow/config.mk flow/bpu_clock_gate.v FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_SRC)/rtl/*.v flow/config.mk flow/bpu_clock_gate.v; echo "$(DONT_USE)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.key
-	$(ORFS_ECO) VERILOG_FILES="$(ECO_VERILOG)" clean_synth
-	$(ORFS_ECO) VERILOG_FILES="$(ECO_VERILOG)" synth
-	cp $(ECO_DIR)/synth/results/asap7/bpu/base/1_2_yosys.v $@
-
-# ECO stages on release 1.0's final database, each keyed like the flow's
-ECO_SDC := $(ECO_SRC)/constraints/bpu.sdc
-
-$(ECO_DIR)/netlist.key: $(FLOW_DIR)/final.key $(ECO_DIR)/synth.key eco/cones.py eco/common.tcl
-$(ECO_SDC): $(ECO_SRC)/patched ;
-$(ECO_DIR)/repair.key: $(ECO_DIR)/netlist.key $(ECO_SDC) eco/common.tcl flow/extract.tcl flow/setup.tcl $(CORNERS)
-$(ECO_DIR)/route.key: $(ECO_DIR)/repair.key eco/common.tcl eco/route_nets.tcl
-$(ECO_DIR)/final.key: $(ECO_DIR)/route.key
-$(ECO_DIR)/%.key: eco/%.tcl FORCE
-	$(key)
-
-$(ECO_DIR)/netlist.odb: $(ECO_DIR)/synth.v | $(FLOW_DIR)/final.odb
-$(ECO_DIR)/repair.odb: | $(ECO_DIR)/netlist.odb
-$(ECO_DIR)/route.odb: | $(ECO_DIR)/repair.odb
-$(ECO_DIR)/final.odb: | $(ECO_DIR)/route.odb
-$(ECO_DIR)/%.odb: $(ECO_DIR)/%.key
-	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	ECO_DIR=$(ECO_DIR) FLOW_DIR=$(FLOW_DIR) ECO_SDC=$(ECO_SDC) $(OPENROAD) eco/$*.tcl 2>&1 | tee $(ECO_DIR)/logs/$*.log
-
-.PHONY: eco-synth eco-netlist eco-repair eco-route eco-final eco-flow
-eco-synth: $(ECO_DIR)/synth.v
-eco-netlist: $(ECO_DIR)/netlist.odb
-eco-repair: $(ECO_DIR)/repair.odb
-eco-route: $(ECO_DIR)/route.odb
-eco-final: $(ECO_DIR)/final.odb
-eco-flow: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
-
-# Release 1.2, spare cells placed and tied on release 1.1's final database. Its bench change is a patch in
-# eco/spare/, applied on top of release 1.1's patched copy, and its RTL and constraints are release 1.1's.
+# Spare cells placed and tied on the flow's final database, their tie nets routed with every other wire held
 SPARE_DIR := build/spare
-SPARE_SRC := $(SPARE_DIR)/src
-SPARE_PATCHES := $(sort $(wildcard eco/spare/*.patch))
 
-.PHONY: spare-src spare-insert spare-route spare-final spare-flow
-spare-src: $(SPARE_SRC)/patched
-
-$(SPARE_SRC)/patched: $(ECO_SRC)/patched $(SPARE_PATCHES)
-	$(call patched_copy,$(addprefix $(ECO_SRC)/,rtl tb model constraints),$(SPARE_SRC),$(SPARE_PATCHES))
-
-$(SPARE_DIR)/insert.key: $(ECO_DIR)/final.key eco/spare/insert.tcl eco/spare/groups.py eco/common.tcl FORCE
+.PHONY: spare-insert spare-route spare-final spare-flow
+$(SPARE_DIR)/insert.key: $(FLOW_DIR)/final.key eco/spare/insert.tcl eco/spare/groups.py eco/common.tcl FORCE
 	$(key)
 
-$(SPARE_DIR)/insert.odb: $(SPARE_DIR)/insert.key | $(ECO_DIR)/final.odb
+$(SPARE_DIR)/insert.odb: $(SPARE_DIR)/insert.key | $(FLOW_DIR)/final.odb
 	@mkdir -p $(SPARE_DIR)/logs
-	SPARE_DIR=$(SPARE_DIR) BASE_DIR=$(ECO_DIR) $(OPENROAD) eco/spare/insert.tcl 2>&1 | tee $(SPARE_DIR)/logs/insert.log
+	SPARE_DIR=$(SPARE_DIR) BASE_DIR=$(FLOW_DIR) $(OPENROAD) eco/spare/insert.tcl 2>&1 | tee $(SPARE_DIR)/logs/insert.log
 
-# Release 1.1's route stage routes the tie nets. It reads the stage before it as repair.odb and holds every other
-# wire as its reference database has it, here release 1.1's final one.
+# The ECO route stage routes the tie nets. It reads the stage before it as repair.odb and holds every other wire as
+# its reference database, the flow's final one, has it.
 $(SPARE_DIR)/route.key: $(SPARE_DIR)/insert.key eco/route.tcl eco/common.tcl eco/route_nets.tcl FORCE
 	$(key)
 
 $(SPARE_DIR)/route.odb: $(SPARE_DIR)/route.key | $(SPARE_DIR)/insert.odb
 	ln -sf insert.odb $(SPARE_DIR)/repair.odb
-	ECO_DIR=$(SPARE_DIR) FLOW_DIR=$(ECO_DIR) $(OPENROAD) eco/route.tcl 2>&1 | tee $(SPARE_DIR)/logs/route.log
+	ECO_DIR=$(SPARE_DIR) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) eco/route.tcl 2>&1 | tee $(SPARE_DIR)/logs/route.log
 
 $(SPARE_DIR)/final.key: $(SPARE_DIR)/route.key eco/spare/final.tcl eco/final.tcl FORCE
 	$(key)
@@ -556,7 +477,7 @@ spare-doc:
 	ODB=$(CHECK_DB) GROUPS_OUT=doc/spare_groups.txt $(OWN_OPENROAD) scripts/check_spares.tcl
 
 # layout stream and picture of each release's final database
-RELEASE_DIRS := $(ECO_DIR) $(SPARE_DIR)
+RELEASE_DIRS := $(SPARE_DIR)
 
 $(addsuffix /klayout.lyt,$(RELEASE_DIRS)):
 	@mkdir -p $(@D)
@@ -571,56 +492,3 @@ $(addsuffix /final.gds,$(RELEASE_DIRS)): %/final.gds: %/final.odb %/klayout.lyt
 $(addsuffix /final.png,$(RELEASE_DIRS)): %/final.png: %/final.odb %/klayout.lyt flow/def.tcl flow/image.py
 	STAGE=final FLOW_DIR=$* $(OPENROAD) flow/def.tcl
 	klayout -zz -rd tech_file=$*/klayout.lyt -rd in_file=$*/final_view.def -rd out_file=$@ -r flow/image.py
-
-# the release that make signoff builds and signs off
-ifeq ($(RELEASE),1.1)
-RELEASE_DIR := $(ECO_DIR)
-RELEASE_SRC := $(ECO_SRC)
-RELEASE_SOURCES := eco-src
-RELEASE_CONFIG := bpu_eco
-RELEASE_CHECKS := $(OWN_CHECKS) scan-capture
-else ifeq ($(RELEASE),1.2)
-RELEASE_DIR := $(SPARE_DIR)
-RELEASE_SRC := $(SPARE_SRC)
-RELEASE_SOURCES := eco-src spare-src
-RELEASE_CONFIG := bpu_spare
-RELEASE_CHECKS := $(OWN_CHECKS) scan-capture spares
-else
-$(error RELEASE is 1.1 or 1.2)
-endif
-
-# Release 1.3, the 900 MHz grade, on release 1.2's final database. Its constraints are release 1.2's with the core
-# period at 1,111 ps, a patch in eco/fast/ on a copy of release 1.2's sources. Only the measurement and the
-# threshold-voltage stage exist so far.
-FAST_DIR := build/fast
-FAST_SRC := $(FAST_DIR)/src
-FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
-
-.PHONY: fast-src fast-measure fast-vt
-fast-src: $(FAST_SRC)/patched
-
-$(FAST_SRC)/patched: $(SPARE_SRC)/patched $(FAST_PATCHES)
-	$(call patched_copy,$(addprefix $(SPARE_SRC)/,rtl tb model constraints),$(FAST_SRC),$(FAST_PATCHES))
-
-# release 1.2's final database timed at 1,111 ps by path class in func and bist at SS and FF, on the parasitics of
-# release 1.2's sign-off run
-fast-measure: $(FAST_SRC)/patched
-	@mkdir -p $(FAST_DIR)/measure
-	@test -f build/signoff/bpu_spare/parasitics/SS.spef || { echo "$@: no sign-off parasitics of release 1.2"; exit 1; }
-	for corner in SS FF; do \
-	  for mode in func bist; do \
-	    ODB=$(SPARE_DIR)/final.odb SPEF=build/signoff/bpu_spare/parasitics/$$corner.spef SDC=$(FAST_SRC)/constraints/bpu.sdc \
-	      CORNER=$$corner MODE=$$mode $(OWN_OPENROAD) eco/fast/measure.tcl > $(FAST_DIR)/measure/start_$${mode}_$$corner.log 2>&1; \
-	  done; \
-	done
-	grep -h '^class' $(FAST_DIR)/measure/start_*.log
-
-$(FAST_DIR)/vt.key: $(SPARE_DIR)/final.key eco/fast/vt.tcl $(FAST_SRC)/patched flow/setup.tcl flow/corners.tcl FORCE
-	$(key)
-
-$(FAST_DIR)/vt.odb: $(FAST_DIR)/vt.key | $(SPARE_DIR)/final.odb
-	@mkdir -p $(FAST_DIR)/logs $(FAST_DIR)/reports
-	FAST_DIR=$(FAST_DIR) BASE_DIR=$(SPARE_DIR) FAST_SDC=$(FAST_SRC)/constraints/bpu.sdc $(OPENROAD) eco/fast/vt.tcl 2>&1 \
-	  | tee $(FAST_DIR)/logs/vt.log
-
-fast-vt: $(FAST_DIR)/vt.odb

@@ -2,14 +2,15 @@ include = "signoff/bpu.limits.toml"
 design = "design.json"
 patience = 3
 
-# the flow's folder, another one for a trial database
+# the flow's folder and the spare stages' folder, other ones for a trial database
 [vars]
 flow = "build/flow"
+spare = "build/spare"
 
 [files]
 synth = "$flow/synth.v"
-odb = "$flow/final.odb"
-gds = "$flow/final.gds"
+odb = "$spare/final.odb"
+gds = "$spare/final.gds"
 
 # Scan flops replace the flops after synthesis, and the chains, their lockup latch and the scan outputs are wired
 # after global placement.
@@ -42,6 +43,10 @@ sdc = ["constraints/bpu.sdc"]
 
 [[mode]]
 name = "shift"
+sdc = ["constraints/bpu.sdc"]
+
+[[mode]]
+name = "capture"
 sdc = ["constraints/bpu.sdc"]
 
 [[macro]]
@@ -113,3 +118,22 @@ reason = "fetch addresses are 4-byte aligned, so bits 1 and 0 are always zero"
 what = "constant_output"
 names = ["hrdata[23]", "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
 reason = "these bits are zero in the identification value and reserved in every other register"
+
+# The spare stages place and tie spare cells on the flow's routed block and route only their tie nets.
+[frozen]
+start = "$flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the spare stages add spare cells and their ties to the flow's routed block and change nothing else"
+
+# A core-reset synchronizer that resets to "core out of reset" must fail the bench's reset test.
+[[fault]]
+name = "core_reset_sync_released"
+patch = "tests/faults/core_reset_sync_released.patch"
+fails = "bench"
+
+# Without the hold of a start written while the last run's acknowledge is still high (design review S-3), the
+# bench's test of starts around done must fail.
+[[fault]]
+name = "start_during_acknowledge_not_held"
+build = "sed -i \"s/bist_pending <= 1'b1;/bist_req <= 1'b1;/\" rtl/bpu_ahb.v"
+fails = "bench"
