@@ -110,7 +110,7 @@ module bpu_ahb #(
 
   wire bist_active = bist_pending | bist_req;
   wire start_write = data_write & (data_word == REG_BIST_CTRL) & hwdata[0];
-  wire start = start_write & ~bist_active & ~core_reset_sync;
+  wire start = start_write & ~bist_active;
   wire finish = bist_req & ack_sync & ~core_reset_sync;
 
   // a new request waits for the previous acknowledge to fall
@@ -122,6 +122,11 @@ module bpu_ahb #(
     end else if (core_reset_sync) begin
       bist_pending <= 1'b0;
       bist_req <= 1'b0;
+      // A start whose address phase came before the core reset was seen is taken and aborted at once. Clearing
+      // done keeps software from reading the previous run's results as its own.
+      if (start) begin
+        bist_done <= 1'b0;
+      end
     end else if (start) begin
       bist_pending <= 1'b1;
       bist_done <= 1'b0;

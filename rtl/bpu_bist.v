@@ -92,8 +92,10 @@ module bpu_bist #(
     .gclk    (run_clk)
   );
 
+  // Only a start clears the count, not the core reset. A reset just after a run ends would otherwise zero it while
+  // the acknowledge is still crossing to hclk.
   always @(posedge run_clk) begin
-    if (!rst_n || start) begin
+    if (start) begin
       bist_cycles <= 16'd0;
     end else if (bist_busy) begin
       bist_cycles <= bist_cycles + 16'd1;
@@ -193,7 +195,6 @@ module bpu_bist #(
         .WIDTH (64)
       ) u_compare (
         .clk         (clk),
-        .rst_n       (rst_n),
         .clear       (start),
         .compare_en  (compare64_en),
         .expect_even (expect64_even),
@@ -208,7 +209,6 @@ module bpu_bist #(
         .WIDTH (64)
       ) u_compare (
         .clk         (clk),
-        .rst_n       (rst_n),
         .clear       (start),
         .compare_en  (compare64_en),
         .expect_even (expect64_even),
@@ -223,7 +223,6 @@ module bpu_bist #(
         .WIDTH (34)
       ) u_compare (
         .clk         (clk),
-        .rst_n       (rst_n),
         .clear       (start),
         .compare_en  (compare34_en),
         .expect_even (expect34_even),
@@ -238,7 +237,6 @@ module bpu_bist #(
         .WIDTH (64)
       ) u_compare (
         .clk         (clk),
-        .rst_n       (rst_n),
         .clear       (start),
         .compare_en  (comparerf_en),
         .expect_even (expectrf_even),

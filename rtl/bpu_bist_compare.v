@@ -2,7 +2,6 @@ module bpu_bist_compare #(
   parameter WIDTH = 64
 ) (
   input  wire             clk,
-  input  wire             rst_n,
   input  wire             clear,
   input  wire             compare_en,
   input  wire             expect_even,
@@ -22,9 +21,10 @@ module bpu_bist_compare #(
 
   wire mismatch = |(rdata ^ expected);
 
-  // sticky fail flag
+  // Sticky fail flag, cleared by a start alone. It must keep a finished run's result across a core reset until
+  // the acknowledge has crossed to hclk.
   always @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       fail <= 1'b0;
     end else if (compare_en && mismatch) begin
       fail <= 1'b1;
