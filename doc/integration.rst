@@ -385,9 +385,9 @@ At power-on the parent brings the block up as follows.
 
 Until ``BIST_STATUS[3]`` reads 0, every write to ``CTRL`` or ``BIST_CTRL`` gets an ERROR, so a start is either
 refused or runs to done unless a later reset aborts it. The bit is set by ``hresetn`` and stays set until the core's
-own state has crossed, so the sequence need not see it set before it waits for 0. Release 1.0 cleared the bit on
-``hresetn`` instead. There a start written in the first two ``hclk`` cycles after ``hresetn``, with ``rst_n`` still
-low, got OKAY and was dropped, and done never rose. The effect of each reset on the registers, and the cycle
+own state has crossed, so the sequence need not see it set before it waits for 0. A start that reads back with
+done and busy clear while the bit is set was aborted by a core reset, and it is written again once the bit reads 0.
+The effect of each reset on the registers, and the cycle
 counts of the bit, are given in *Mercedario-BPU ports and registers*, section Resets and section AHB-Lite slave.
 
 Test

@@ -469,8 +469,9 @@ what ``rst_n`` alone does to the field. Bits not listed read 0 and ignore writes
      - WO
      - 0
      - Writing 1 starts a run (BIST run below) unless busy is set, and writing 0 does nothing. Reads 0. A write while
-       ``BIST_STATUS[3]`` is set gets an ERROR and is not performed. A start whose data phase ends after the bit has
-       been set is ignored, although its response is OKAY.
+       ``BIST_STATUS[3]`` is set gets an ERROR and is not performed. A start whose address phase comes before the bit
+       is set and whose data phase ends after it gets OKAY and clears done, and the core reset aborts it at once,
+       so busy stays clear and no run starts.
      - No run starts because of a reset.
    * - ``BIST_STATUS[0]`` busy
      - RO

@@ -346,9 +346,9 @@ resets because no ASAP7 scan flop has an asynchronous clear. The prediction pipe
 reset clears a macro.
 
 All crossings live in ``bpu_ahb``. The four enables cross to ``clk`` through one ``bpu_sync`` each (quasi-static).
-BIST start is a level request and acknowledge. BIST done, the fail bits and the cycle count are held stable in the
-``clk`` domain while the acknowledge is high and captured by ``hclk`` registers when the synchronized acknowledge
-is seen. The state of ``rst_n`` reaches ``hclk`` through a ``bpu_sync`` that ``hresetn`` sets, so the slave takes the
+BIST start is a level request and acknowledge. The fail bits and the cycle count are cleared only when a run
+starts, not by ``rst_n``, so they hold a completed run's results while its acknowledge crosses, across a core reset
+too, and ``hclk`` registers capture them when the synchronized acknowledge is seen. The state of ``rst_n`` reaches ``hclk`` through a ``bpu_sync`` that ``hresetn`` sets, so the slave takes the
 core as held in reset until the core's own state has crossed. Every crossing has a
 ``set_max_delay -ignore_clock_latency`` of at most 1.25 ns.
 

@@ -69,7 +69,7 @@ reason = "the result registers are clocked by a gate enabled by finish or the fa
 [[coverage.exclude]]
 module = "bpu_bist"
 text = ["end else if (bist_busy) begin"]
-reason = "the cycle counter is clocked by a gate enabled by bist_busy, start or the core reset, so every edge takes one of the written arms"
+reason = "the cycle counter is clocked by a gate enabled by bist_busy, start or the core reset, so only an edge in a core reset with no run takes neither arm, and the count then holds as with the gate closed"
 
 # crossings between clk and hclk, all in the AHB slave
 [[crossing]]
@@ -81,13 +81,13 @@ reason = "BIST start request, quasi-static enables, BIST acknowledge and core re
 scheme = "qualified"
 from = ["u_bist.bist_cycles"]
 to = ["u_ahb.result_cycles"]
-reason = "the cycle count is held while the acknowledge crosses and is captured once the synchronized acknowledge is seen"
+reason = "the cycle count changes only when a run starts, which the clk side takes only after the request has fallen, so it is steady whenever the synchronized acknowledge enables the capture"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.btb_check[*].u_compare.fail", "u_bist.ftq_check[*].u_compare.fail", "u_bist.tage_check[*].u_compare.fail", "u_bist.tat_check[*].u_compare.fail"]
 to = ["u_ahb.result_any", "u_ahb.result_fail"]
-reason = "the fail bits are held while the acknowledge crosses and are captured once the synchronized acknowledge is seen"
+reason = "the fail bits change only during a run, which the clk side starts only after the request has fallen, so they are steady whenever the synchronized acknowledge enables the capture"
 
 [[allow]]
 what = "latch"
