@@ -477,7 +477,8 @@ what ``rst_n`` alone does to the field. Bits not listed read 0 and ignore writes
      - RO
      - 0
      - Set by an accepted start at the end of its data phase. Cleared together with the setting of done.
-     - Cleared when the core reset is seen, and a run in progress is aborted without done.
+     - Cleared one ``hclk`` cycle after ``BIST_STATUS[3]`` is set, so the first read that returns bit 3 set still
+       returns busy. A run in progress is aborted without done.
    * - ``BIST_STATUS[1]`` done
      - RO
      - 0
