@@ -20,6 +20,7 @@ module bpu_ftq (
   input  wire         flush_valid,
   input  wire [7:0]   flush_ptr,
   input  wire [6:0]   redirect_qidx,
+  input  wire         redirect_taken,
   output wire [41:0]  fetch_even_line,
   output wire [41:0]  fetch_odd_line,
 
@@ -38,6 +39,8 @@ module bpu_ftq (
   input  wire [6:0]   retire_qidx,
   output wire [63:0]  retire0_word,
   output wire [63:0]  retire1_word,
+  output wire         retire0_redirected,
+  output wire         retire1_redirected,
 
   input  wire         bist_sel,
   input  wire         brf_re,
@@ -219,6 +222,47 @@ module bpu_ftq (
 
   assign retire0_word = retire_odd_first ? retire_odd_rdata : retire_even_rdata;
   assign retire1_word = retire_odd_first ? retire_even_rdata : retire_odd_rdata;
+
+  // entries named by a taken redirect
+  // The retire copy holds no predicted target, so this flag tells the update path that it was wrong. It is
+  // cleared by the registered retire copy write, to keep the late enq_valid[1] off these flops.
+  reg  [63:0] even_redirected;
+  reg  [63:0] odd_redirected;
+  reg         retire_even_redirected;
+  reg         retire_odd_redirected;
+
+  wire        redirect_mark = flush_valid && redirect_taken;
+  wire        mark_even = redirect_mark && !redirect_qidx[0];
+  wire        mark_odd = redirect_mark && redirect_qidx[0];
+
+  always @(posedge clk) begin
+    if (retire_even_we) begin
+      even_redirected[retire_even_waddr] <= 1'b0;
+    end
+    if (retire_odd_we) begin
+      odd_redirected[retire_odd_waddr] <= 1'b0;
+    end
+    if (mark_even) begin
+      even_redirected[redirect_qidx[6:1]] <= 1'b1;
+    end
+    if (mark_odd) begin
+      odd_redirected[redirect_qidx[6:1]] <= 1'b1;
+    end
+  end
+
+  // read beside the retire copy, with a bypass for a redirect marked at the same edge
+  wire        even_marked_now = mark_even && (redirect_qidx[6:1] == retire_even_raddr);
+  wire        odd_marked_now = mark_odd && (redirect_qidx[6:1] == retire_odd_raddr);
+
+  always @(posedge clk) begin
+    if (retire_read) begin
+      retire_even_redirected <= even_redirected[retire_even_raddr] || even_marked_now;
+      retire_odd_redirected <= odd_redirected[retire_odd_raddr] || odd_marked_now;
+    end
+  end
+
+  assign retire0_redirected = retire_odd_first ? retire_odd_redirected : retire_even_redirected;
+  assign retire1_redirected = retire_odd_first ? retire_even_redirected : retire_odd_redirected;
 
   bpu_rf_64x64 u_fetch_even (
     .clk        (clk),

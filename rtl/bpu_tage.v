@@ -166,12 +166,10 @@ module bpu_tage #(
     p2_ras_after_free <= ras_after_free;
   end
 
-  // provider is the longest-history hit, alternate the next one
+  // provider is the longest-history hit
   reg [2:0]  provider;
   reg        provider_way;
   reg [23:0] provider_counters;
-  reg [2:0]  alternate;
-  reg        alternate_way;
   integer    i;
   integer    b;
 
@@ -179,12 +177,8 @@ module bpu_tage #(
     provider = 3'd0;
     provider_way = 1'b0;
     provider_counters = 24'd0;
-    alternate = 3'd0;
-    alternate_way = 1'b0;
     for (i = 0; i < N; i = i + 1) begin
       if (table_hit[2*i] | table_hit[2*i+1]) begin
-        alternate = provider;
-        alternate_way = provider_way;
         provider = i[2:0] + 3'd1;
         provider_way = ~table_hit[2*i];
         provider_counters = table_hit[2*i] ? tage_rdata[68*i +: 24] : tage_rdata[68*i+34 +: 24];
@@ -196,6 +190,10 @@ module bpu_tage #(
   wire [15:0] slot_allowed = 16'hffff << p2_pc[3:0];
   wire [7:0]  bank_taken;
   wire [7:0]  bank_strong;
+  wire [7:0]  bank_weak;
+
+  // with overrides off the BTB counters decide, even where a table provides
+  wire        tagged_decides = override_enable & (provider != 3'd0);
 
   genvar k;
   generate
@@ -204,13 +202,27 @@ module bpu_tage #(
       wire [1:0] base_counter = p2_bank_counter[2*k +: 2];
       wire       conditional = (p2_bank_kind[2*k +: 2] == 2'b00);
       wire       direction = (provider != 3'd0) ? tagged_counter[2] : base_counter[1];
-      wire       saturated = (provider != 3'd0) ? ((tagged_counter == 3'd7) | (tagged_counter == 3'd0))
-                                                : ((base_counter == 2'd3) | (base_counter == 2'd0));
+      wire       saturated = tagged_decides ? ((tagged_counter == 3'd7) | (tagged_counter == 3'd0))
+                                            : ((base_counter == 2'd3) | (base_counter == 2'd0));
       wire       allowed = p2_bank_slot[k] ? slot_allowed[2*k+1] : slot_allowed[2*k];
       assign bank_taken[k] = p2_bank_hit[k] & allowed & (~conditional | direction) & predict_enable;
       assign bank_strong[k] = p2_bank_hit[k] & (~conditional | saturated);
+      assign bank_weak[k] = p2_bank_hit[k] & allowed & conditional & (base_counter == 2'b01) & ~tagged_decides;
     end
   endgenerate
+
+  // first conditional that the BTB counter predicts not taken at 01, stepped to 00 at retire
+  reg [3:0] weak_slot;
+  integer   w;
+
+  always @(*) begin
+    weak_slot = 4'd0;
+    for (w = 7; w >= 0; w = w - 1) begin
+      if (bank_weak[w]) begin
+        weak_slot = {w[2:0], p2_bank_slot[w]};
+      end
+    end
+  end
 
   wire [7:0] tage_first;
   assign tage_first[0] = bank_taken[0];
@@ -284,8 +296,9 @@ module bpu_tage #(
   assign enq0_index = p2_pc[11:4];
   assign enq0_tag12 = p2_pc[23:12] ^ p2_pc[35:24] ^ {p2_pc[45:36], 2'b00};
   assign enq0_meta = {final_end, final_taken, final_kind, p2_bank_hit, bank_strong,
-                      provider, provider_way, alternate, alternate_way,
-                      second_live, 1'b0, p2_tat_hit, p2_tat_hit_way, p2_tat_strong, differs, 3'b000};
+                      provider, provider_way, weak_slot,
+                      second_live, 1'b0, p2_tat_hit, p2_tat_hit_way, p2_tat_strong, differs,
+                      |bank_weak, tagged_decides, 1'b0};
 
   assign enq1_pc = p2_second_pc;
   assign enq1_end = p2_second_slot;
@@ -293,7 +306,7 @@ module bpu_tage #(
   assign enq1_index = p2_second_pc[11:4];
   assign enq1_tag12 = p2_second_pc[23:12] ^ p2_second_pc[35:24] ^ {p2_second_pc[45:36], 2'b00};
   assign enq1_meta = {p2_second_slot, 1'b1, p2_second_kind, 8'd0, 8'd0,
-                      3'd0, 1'b0, 3'd0, 1'b0,
+                      3'd0, 1'b0, 4'd0,
                       1'b0, 1'b1, p2_tat_hit, p2_tat_hit_way, p2_tat_strong, 1'b0, 3'b000};
 
   assign enq0_checkpoint = {p2_ras_free, p2_ras_top};

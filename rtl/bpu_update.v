@@ -32,6 +32,8 @@ module bpu_update #(
   input  wire [63:0]                     retire0_word,
   input  wire [63:0]                     retire1_word,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  wire                            retire0_redirected,
+  input  wire                            retire1_redirected,
 
   output reg                             rhash_valid,
   output reg  [7:0]                      rhash_ptr,
@@ -171,6 +173,11 @@ module bpu_update #(
   reg  [1:0]  dec_kind [0:1];
   reg  [45:0] dec_target [0:1];
   reg  [49:0] dec_word [0:1];
+  reg  [1:0]  dec_pred_kind [0:1];
+  reg  [3:0]  dec_weak_slot [0:1];
+  reg         dec_weak [0:1];
+  reg         dec_decided [0:1];
+  reg         dec_redirected [0:1];
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -196,6 +203,16 @@ module bpu_update #(
     // index, tag and the metadata fields that training reads
     dec_word[0] <= {retire0_word[63:44], retire0_word[39:35], retire0_word[32:13], retire0_word[8:4]};
     dec_word[1] <= {retire1_word[63:44], retire1_word[39:35], retire1_word[32:13], retire1_word[8:4]};
+    dec_pred_kind[0] <= retire0_word[34:33];
+    dec_pred_kind[1] <= retire1_word[34:33];
+    dec_weak_slot[0] <= retire0_word[12:9];
+    dec_weak_slot[1] <= retire1_word[12:9];
+    dec_weak[0] <= retire0_word[2];
+    dec_weak[1] <= retire1_word[2];
+    dec_decided[0] <= retire0_word[1];
+    dec_decided[1] <= retire1_word[1];
+    dec_redirected[0] <= retire0_redirected;
+    dec_redirected[1] <= retire1_redirected;
   end
 
   // previous retired block, block A of a two-ahead pair
@@ -216,6 +233,7 @@ module bpu_update #(
   wire        act_taken [0:1];
   wire [3:0]  act_slot [0:1];
   wire        pred_right [0:1];
+  wire        pred_exact [0:1];
   wire [3:0]  final_slot [0:1];
   wire        btb_valid [0:1];
   wire [1:0]  btb_mode [0:1];
@@ -278,7 +296,7 @@ module bpu_update #(
   assign a_tat_hit[1] = tat_hit[0];
   assign a_tat_way[1] = tat_way[0];
   assign a_tat_strong[1] = tat_strong[0];
-  assign a_correct[1] = pred_right[0];
+  assign a_correct[1] = pred_exact[0];
 
   genvar b;
   genvar j;
@@ -293,6 +311,11 @@ module bpu_update #(
       wire        pred_taken = word[25];
       wire [7:0]  btb_hit = word[24:17];
       wire [7:0]  saturated = word[16:9];
+      wire [1:0]  pred_kind = dec_pred_kind[b];
+      wire [3:0]  weak_slot = dec_weak_slot[b];
+      wire        weak_valid = dec_weak[b];
+      wire        tagged_decided = dec_decided[b];
+      wire        redirected = dec_redirected[b];
 
       assign provider[b] = word[8:6];
       assign provider_way[b] = word[5];
@@ -317,18 +340,30 @@ module bpu_update #(
       wire        false_hit = pred_taken && !act_taken[b] && !end_executed;
       wire        missed_not_taken = pred_taken && !act_taken[b] && end_executed;
 
+      // A taken redirect at the predicted end slot means another target. A return's word holds no
+      // target of its own, so a return stack miss alone rewrites nothing.
+      wire        word_right = (pred_kind == kind) && (!redirected || (kind == KIND_RETURN));
+      wire        retarget = pred_right[b] && !word_right;
+
       assign pred_right[b] = pred_taken && act_taken[b] && (pred_end == act_slot[b]);
-      assign final_slot[b] = act_taken[b] ? act_slot[b] : pred_end;
+      assign pred_exact[b] = pred_right[b] && word_right;
 
       // branch target buffer
-      wire        btb_settled = pred_right[b] && (!is_cond || saturated_at_act || (provider[b] != 3'd0));
+      wire        btb_settled = pred_exact[b] && (!is_cond || saturated_at_act || tagged_decided);
       wire        btb_taken_op = act_taken[b] && !(hit_at_act && btb_settled);
+      wire        btb_new_word = !pair_second[b] && btb_taken_op && !hit_at_act;
+      wire        weak_executed = branch_mask[weak_slot] && !taken_mask[weak_slot];
+      wire        tat_wanted;
+      wire        weak_step = weak_valid && weak_executed && !false_hit && !btb_taken_op && !missed_not_taken && !tat_wanted;
 
-      assign btb_valid[b] = !pair_second[b] && (false_hit || btb_taken_op || missed_not_taken);
+      // the second block of a pair was predicted from the two-ahead word, so its own word is only read and
+      // rewritten when the target or kind was wrong
+      assign btb_valid[b] = pair_second[b] ? retarget : (false_hit || btb_taken_op || missed_not_taken || weak_step);
       assign btb_mode[b] = false_hit ? BTB_WRITE_CLEAR :
-                           !act_taken[b] ? BTB_STEP_NOT_TAKEN :
-                           hit_at_act ? BTB_STEP_TAKEN :
+                           (!act_taken[b] || weak_step) ? BTB_STEP_NOT_TAKEN :
+                           (hit_at_act || pair_second[b]) ? BTB_STEP_TAKEN :
                            BTB_WRITE_NEW;
+      assign final_slot[b] = weak_step ? weak_slot : act_taken[b] ? act_slot[b] : pred_end;
 
       // tagged tables
       wire [15:0] cond_taken_mask = is_cond ? taken_mask : 16'd0;
@@ -356,11 +391,17 @@ module bpu_update #(
       // two-ahead table, this block as the second of the pair
       wire        eligible = a_taken[b] && act_taken[b] && (a_kind[b] != KIND_RETURN) && (is_cond || (kind == KIND_JUMP));
       wire        pair_checked = a_pair_first[b] && a_correct[b];
-      wire        pair_held = eligible && pair_second[b] && pred_right[b];
+      wire        pair_held = eligible && pair_second[b] && pred_exact[b];
+      wire        pair_moved = eligible && pair_second[b] && retarget;
       wire        pair_new = !a_pair_first[b] && !a_pair_second[b] && !a_tat_hit[b] && eligible;
 
-      assign tat_valid[b] = a_valid[b] && ((pair_checked && !(pair_held && a_tat_strong[b])) || pair_new);
-      assign tat_mode[b] = !pair_checked ? TAT_NEW : pair_held ? TAT_STRONG : TAT_CLEAR;
+      // a new BTB word takes the grant's two-ahead operation to invalidate its own index
+      assign tat_wanted = a_valid[b] && ((pair_checked && !(pair_held && a_tat_strong[b])) || pair_new);
+      assign tat_valid[b] = tat_wanted && !btb_new_word;
+      assign tat_mode[b] = !pair_checked ? TAT_NEW :
+                           pair_held ? TAT_STRONG :
+                           pair_moved ? TAT_NEW :
+                           TAT_CLEAR;
       assign tat_new_way[b] = pair_checked ? a_tat_way[b] : (victim_way ^ YOUNGER);
       assign a_tag5[b] = a_tag12[b][4:0] ^ a_tag12[b][9:5] ^ {a_tag12[b][11:10], 3'b000};
     end
@@ -388,7 +429,7 @@ module bpu_update #(
       prev_tat_hit <= dec_valid[1] ? tat_hit[1] : tat_hit[0];
       prev_tat_way <= dec_valid[1] ? tat_way[1] : tat_way[0];
       prev_tat_strong <= dec_valid[1] ? tat_strong[1] : tat_strong[0];
-      prev_correct <= dec_valid[1] ? pred_right[1] : pred_right[0];
+      prev_correct <= dec_valid[1] ? pred_exact[1] : pred_exact[0];
     end
   end
 
@@ -637,6 +678,7 @@ module bpu_update #(
   wire [7:0]  head_bank_select = 8'd1 << head_bank;
   wire        head_btb_write = head_btb_valid && !head_btb_mode[1];
   wire        head_btb_read = head_btb_valid && head_btb_mode[1];
+  wire        head_btb_new = head_btb_valid && (head_btb_mode == BTB_WRITE_NEW);
   wire        head_needs_read = head_btb_read || head_rmw_valid;
 
   wire [63:0] new_btb_word = {1'b1, head_tag12, head_slot[0], head_kind, 2'b10, head_target};
@@ -663,6 +705,7 @@ module bpu_update #(
   reg  [32:0] tage_raw;
   reg  [63:0] btb_new;
   reg         btb_write;
+  reg         btb_retarget;
   reg  [33:0] tage_new;
   reg         tage_write;
 
@@ -737,13 +780,13 @@ module bpu_update #(
     end else if (issue && issue_first) begin
       upd_btb_ce <= head_btb_valid ? head_bank_select : 8'd0;
       upd_btb_we <= head_btb_write ? head_bank_select : 8'd0;
-      upd_tat_ce <= head_tat_valid ? {head_tat_way, !head_tat_way} : 2'd0;
-      upd_tat_we <= head_tat_valid ? {head_tat_way, !head_tat_way} : 2'd0;
+      upd_tat_ce <= head_btb_new ? 2'b11 : head_tat_valid ? {head_tat_way, !head_tat_way} : 2'd0;
+      upd_tat_we <= head_btb_new ? 2'b11 : head_tat_valid ? {head_tat_way, !head_tat_way} : 2'd0;
     end else if (issue) begin
       upd_btb_ce <= btb_write ? head_bank_select : 8'd0;
       upd_btb_we <= btb_write ? head_bank_select : 8'd0;
-      upd_tat_ce <= 2'd0;
-      upd_tat_we <= 2'd0;
+      upd_tat_ce <= btb_retarget ? 2'b11 : 2'd0;
+      upd_tat_we <= btb_retarget ? 2'b11 : 2'd0;
     end else begin
       upd_btb_ce <= 8'd0;
       upd_btb_we <= 8'd0;
@@ -752,11 +795,14 @@ module bpu_update #(
     end
   end
 
+  // a write that changes a BTB target invalidates both two-ahead ways at that index in its own grant
+  wire        tat_invalidate = (engine_state == ENGINE_READY) ? btb_retarget : head_btb_new;
+
   always @(posedge clk) begin
     upd_btb_addr <= head_index;
     upd_btb_wdata <= issue_first ? ((head_btb_mode == BTB_WRITE_CLEAR) ? 64'd0 : new_btb_word) : btb_new;
-    upd_tat_addr <= head_tat_index;
-    upd_tat_wdata <= (head_tat_mode == TAT_CLEAR) ? 64'd0 : new_tat_word;
+    upd_tat_addr <= tat_invalidate ? head_index : head_tat_index;
+    upd_tat_wdata <= (tat_invalidate || (head_tat_mode == TAT_CLEAR)) ? 64'd0 : new_tat_word;
   end
 
   // tagged table operations, one cycle after the grant
@@ -801,13 +847,17 @@ module bpu_update #(
 
   // read-modify-write
   wire [1:0]  old_counter = btb_raw[47:46];
+  wire        old_unconditional = (btb_raw[49:48] != KIND_COND);
   wire        btb_match = btb_raw[63] && (btb_raw[62:51] == head_tag12) && (btb_raw[50] == head_slot[0]);
   wire        step_up = (head_btb_mode == BTB_STEP_TAKEN);
   wire [1:0]  counter_up = (old_counter == 2'b11) ? 2'b11 : old_counter + 2'd1;
   wire [1:0]  counter_down = (old_counter == 2'b00) ? 2'b00 : old_counter - 2'd1;
+  // a branch seen not taken is conditional, so a call, return or jump word becomes weakly not taken
+  wire [1:0]  counter_not_taken = old_unconditional ? 2'b01 : counter_down;
   wire [63:0] btb_step_word = step_up ? {1'b1, head_tag12, head_slot[0], head_kind, btb_match ? counter_up : 2'b10, head_target} :
-                                        {btb_raw[63:48], counter_down, btb_raw[45:0]};
-  wire        btb_step_write = head_btb_read && (step_up || (btb_match && (old_counter != 2'b00)));
+                                        {btb_raw[63:50], KIND_COND, counter_not_taken, btb_raw[45:0]};
+  wire        btb_step_write = head_btb_read && (step_up || (btb_match && (old_unconditional || (old_counter != 2'b00))));
+  wire        btb_step_retarget = head_btb_read && step_up && (!btb_match || (btb_raw[45:0] != head_target));
 
   wire        tage_match = (tage_raw[32:24] == head_rmw_tag);
   wire [23:0] tage_stepped;
@@ -839,12 +889,15 @@ module bpu_update #(
   always @(posedge clk) begin
     if (!core_rst_n) begin
       btb_write <= 1'b0;
+      btb_retarget <= 1'b0;
       tage_write <= 1'b0;
     end else if ((engine_state == ENGINE_WAIT) && (wait_count == 2'd2)) begin
       btb_write <= btb_step_write;
+      btb_retarget <= btb_step_retarget;
       tage_write <= head_rmw_valid && tage_match;
     end else if (pop) begin
       btb_write <= 1'b0;
+      btb_retarget <= 1'b0;
       tage_write <= 1'b0;
     end
   end
