@@ -180,8 +180,10 @@ registers*. The last column names what covers each case, not a result.
      - The kind encoding does not separate indirect jumps, so DR-8's "no pair after an indirect branch" cannot be
        built. A jump alternating between two targets paired its new target with the old target's block.
      - moderate
-     - Every rewrite of a jump's BTB target invalidates both TAT ways at that index in the same grant.
-     - ``+test=two_ahead_alias``
+     - Every BTB write that can change a word's target (a new entry, or a read-modify-write that finds another
+       branch or target, for every kind) invalidates both TAT ways at that index in the same grant.
+     - ``+test=two_ahead_alias``, and the retarget test of ``+test=training`` (indirect jump and call alternating
+       between targets)
    * - S-8
      - ``hresetn`` alone during a run left the ``clk`` side running. A start written after the reset then took the old
        run's acknowledge as its own and reported its results.

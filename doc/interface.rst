@@ -355,7 +355,9 @@ Retire
   branch, which is the block's last executed slot. ``kind`` and ``target`` describe the taken branch, or the last
   executed branch when none was taken, and ``target`` is its taken destination. They are ignored when
   ``branch_mask`` is zero. A redirected block retires with the masks of what executed.
-* The retire of entry q may be on the port in the same cycle as a redirect at q, or later, never earlier.
+* The retire of entry q may be on the port in the same cycle as a redirect at q, or later, never earlier. After a
+  taken redirect at q, the retire of q rewrites the BTB word that predicted its taken branch, unless that branch is
+  a return.
 * With ``CTRL[3]`` set, each retire forms the table updates. An update is dropped when the update buffer is full,
   and the entry is freed either way. Which lookups already see an update is free; a lookup that starts after the
   update's write sees it.
@@ -382,7 +384,8 @@ written while the predictor runs.
      - P1 emits one block per cycle.
    * - 2
      - tagged override
-     - P2 never overrides. The BTB counters alone decide direction.
+     - P2 never overrides. The BTB counters alone decide direction, and training steps them as the deciding
+       counters.
    * - 3
      - training
      - Retires form no updates. Entries are still freed. A retire in cycle r forms its update in cycle r+4 with the

@@ -35,7 +35,7 @@ Pipeline
        pointer, and are registered into the tagged-table macros at the end of P1.
    * - P2
      - t+1
-     - Tagged-table tag compare, provider and alternate select, direction of each slot. A block whose end slot or
+     - Tagged-table tag compare, provider select, direction of each slot. A block whose end slot or
        target differs from P1's raises an override.
    * - EQ
      - end of t+1
@@ -66,8 +66,15 @@ parallel with the first-taken select, so only a one-hot AND-OR is added to the l
 
 P2 checks B's slot range. When the recorded second slot is below B's start slot, P2 drops B and overrides to B's start
 address, which then gets an ordinary one-block lookup. Jumps are not told apart from indirect jumps in the kind
-encoding, so every rewrite of a jump's BTB target also invalidates both TAT ways at A's index in the same update
-grant. A TAT entry therefore always describes the block at A's current BTB target, apart from tag5 aliasing.
+encoding, so every BTB write that can change a word's target, of any kind, invalidates both TAT ways at that word's
+index in the same update grant: a new entry, in place of that retire's own TAT operation, and a read-modify-write
+that finds another branch or another target. A TAT entry therefore always describes the block at A's current BTB
+target, apart from tag5 aliasing.
+
+A new TAT entry is written with counter 2. When a formed pair retires with B ending at its recorded taken branch,
+the counter is set to 3, and when B ends elsewhere the entry is cleared. A valid entry therefore always holds 2 or 3. When B
+retires at its recorded slot with another target or kind, the entry is written again as a new one with B's new
+target and kind, or cleared when that kind cannot be B of a pair.
 
 Redirect latency
 ~~~~~~~~~~~~~~~~
@@ -113,7 +120,7 @@ through their wrappers. Cell counts are estimates for the first synthesis, befor
      - 16-entry linked return stack, checkpoint per FTQ entry
      - 3,500
    * - ``bpu_ftq``
-     - four FTQ macros, pointers, fetch output registers, bypass, retire-copy read
+     - four FTQ macros, pointers, fetch output registers, bypass, retire-copy read, redirect flags
      - 7,000
    * - ``bpu_update``
      - retire input registers, update buffer, read-modify-write, grants
@@ -219,29 +226,31 @@ the update path needs to step counters without a table read where it can.
    * - [32:25]
      - btb_hit, bank k held a valid entry with a matching tag for this line
    * - [24:17]
-     - strong, the counter that decided bank k's direction (provider, or the BTB counter when no table provided)
-       was saturated in the predicted direction
+     - strong, the counter that decided bank k's direction (the provider when it decided, otherwise the BTB
+       counter) was saturated in the predicted direction
    * - [16:14]
      - provider, 0 for the BTB counters, t+1 for tagged table t
    * - [13]
      - provider way
-   * - [12:10]
-     - alternate provider, same coding
-   * - [9]
-     - alternate way
+   * - [12:9]
+     - weak slot, the first conditional whose BTB counter decided not taken at 01
    * - [8]
      - pair_first, block A of a pair
    * - [7]
-     - pair_second, block B of a pair (btb_hit, strong and provider fields are zero)
+     - pair_second, block B of a pair (btb_hit, strong, provider and weak fields are zero)
    * - [6]
-     - tat_hit, a TAT way matched tag5 and source slot, confident or not
+     - tat_hit, a valid TAT way matched tag5 and source slot (its counter is then 2 or 3)
    * - [5]
      - tat_way
    * - [4]
-     - tat_strong, its counter was 3
+     - tat_strong, its counter was 3, set when a formed pair retired as predicted
    * - [3]
      - override, P2 changed this block's end
-   * - [2:0]
+   * - [2]
+     - weak valid, the weak slot field holds a slot
+   * - [1]
+     - provider decided, ``CTRL[2]`` set and a tagged table provided
+   * - [0]
      - zero
 
 History and recovery
@@ -283,8 +292,14 @@ Update path and grants
 ----------------------
 
 Retire transfers are registered, and the retire copies of the retired entries are read from the even and odd macros,
-two per cycle. The update unit compares the executed masks with the metadata and forms the updates. A correctly
-predicted block whose deciding counters were saturated queues nothing. A new BTB entry for a taken branch, and a new
+two per cycle. The update unit compares the executed masks and the retired kind with the metadata and with the
+entry's redirect flag, which a taken redirect naming the entry sets and the entry's write clears, and forms the
+updates. A block is correctly predicted when its end slot, direction and kind match and no taken redirect named it.
+A return is judged by slot and kind alone, because its target comes from the return stack. A correctly predicted
+block whose deciding counters were saturated queues nothing. A wrong target or kind is rewritten by a
+read-modify-write of the BTB word, and for B of a pair also in its TAT word. A not-taken step of a call, return or
+jump word leaves a conditional at 01. A conditional that the BTB counter predicted not taken at 01 and that executed
+not taken is stepped to 00, one word per retire and only when the retire queues no other BTB or TAT operation. A new BTB entry for a taken branch, and a new
 TAT entry for a pair of retired blocks, is a whole-word write formed from the retire port and needs no read. A counter
 step, a tagged-table allocation or a useful-bit change is a read-modify-write of the whole word. Updates wait in the
 update buffer. When the buffer is full a further update is dropped; the entry is still freed, because training only
@@ -342,8 +357,8 @@ Clocks and resets
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both are asserted and released
 synchronously to their own clock by the parent's reset controllers, and every register uses them as synchronous
 resets because no ASAP7 scan flop has an asynchronous clear. The prediction pipeline and the queue take
-``core_rst_n = rst_n & ~bist_busy``. Control state is reset. Data registers qualified by a valid bit are not, and no
-reset clears a macro.
+``core_rst_n = rst_n & ~bist_busy``. Control state is reset. Data registers qualified by a valid bit are not, nor
+are the FTQ redirect flags, which each entry's write clears before it can be retired, and no reset clears a macro.
 
 All crossings live in ``bpu_ahb``. The four enables cross to ``clk`` through one ``bpu_sync`` each (quasi-static).
 BIST start is a level request and acknowledge. The fail bits and the cycle count are cleared only when a run
