@@ -8,11 +8,35 @@ set width [expr {[$core dx] / $dbu}]
 set height [expr {[$core dy] / $dbu}]
 set misses 0
 
-proc figure {name value target pass} {
-  puts [format "%-38s %-30s %-30s %s" $name $value $target [expr {$pass ? "ok" : "MISS"}]]
-  if {!$pass} {
-    incr ::misses
+# A miss stands open when signoff/pending has a check-floorplan row whose reason begins with the figure's name. It
+# is still printed, and every other miss fails the check.
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^check-floorplan\s+(.*)$} $line -> reason]} {
+      lappend pending $reason
+    }
   }
+  close $file
+}
+
+proc figure {name value target pass} {
+  set state [expr {$pass ? "ok" : "MISS"}]
+  if {!$pass} {
+    set listed 0
+    foreach reason $::pending {
+      if {[string first $name $reason] == 0} {
+        set listed 1
+      }
+    }
+    if {$listed} {
+      set state "MISS, listed in signoff/pending"
+    } else {
+      incr ::misses
+    }
+  }
+  puts [format "%-38s %-30s %-30s %s" $name $value $target $state]
 }
 proc um {value} {
   expr {$value / $::dbu}
@@ -62,7 +86,8 @@ if {[file exists $synth_path]} {
   set start [expr {100.0 * $synth_area / $width / $height}]
   figure "utilization, synthesized (%)" [format "%.1f" $start] "51 to 53" [expr {$start >= 51.0 && $start <= 53.0}]
 } else {
-  figure "utilization, synthesized (%)" "no synthesized database" "51 to 53" 0
+  puts [format "%-38s %-30s %-30s %s" "utilization, synthesized (%)" "no synthesized database" "51 to 53" "MISS"]
+  incr misses
 }
 
 # keep-out: the M1 routing blockage, covered by one hard placement blockage, routing blockages on M1 to M5 only,

@@ -137,3 +137,39 @@ fails = "bench"
 name = "start_during_acknowledge_not_held"
 build = "sed -i \"s/bist_pending <= 1'b1;/bist_req <= 1'b1;/\" rtl/bpu_ahb.v"
 fails = "bench"
+
+# Each of these brings back a fault that the bench's training and BIST-reset tests must catch.
+[[fault]]
+name = "stale_word_kept"
+patch = "tests/faults/stale_word_kept.patch"
+fails = "bench"
+
+[[fault]]
+name = "not_taken_step_keeps_kind"
+patch = "tests/faults/not_taken_step_keeps_kind.patch"
+fails = "bench"
+
+[[fault]]
+name = "retarget_keeps_pair"
+patch = "tests/faults/retarget_keeps_pair.patch"
+fails = "bench"
+
+[[fault]]
+name = "provider_decides_without_override"
+patch = "tests/faults/provider_decides_without_override.patch"
+fails = "bench"
+
+[[fault]]
+name = "weak_counter_not_stepped"
+patch = "tests/faults/weak_counter_not_stepped.patch"
+fails = "bench"
+
+[[fault]]
+name = "results_cleared_by_core_reset"
+patch = "tests/faults/results_cleared_by_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "late_start_dropped"
+patch = "tests/faults/late_start_dropped.patch"
+fails = "bench"
