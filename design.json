@@ -46,11 +46,11 @@
       "+test=bist",
       "+test=bist_twice",
       "+test=resets",
-      "+test=ahb",
+      "+test=ahb_decode_window",
       "+test=ftq_full",
       "+test=midline",
       "+test=callsites",
-      "+test=decode_window",
+      "+test=training",
       "+test=two_ahead_alias",
       "+test=wrongpath"
     ]

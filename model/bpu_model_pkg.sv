@@ -118,6 +118,7 @@ package bpu_model_pkg;
     bit segment_used[SEGMENTS];
     int kind[SLOTS];
     int target[SLOTS];
+    int alternate[SLOTS];
     int pattern[SLOTS];
     int period[SLOTS];
     longint unsigned bits[SLOTS];
@@ -130,6 +131,14 @@ package bpu_model_pkg;
     int label_index[$];
     int fixup_index[$];
     int fixup_label[$];
+    int alternate_index[$];
+    int alternate_label[$];
+
+    // a program reloaded at the same addresses when execution next arrives at head_index
+    int head_index;
+    longint unsigned head_arrivals;
+    longint unsigned reload_arrival;
+    program_model pending_reload;
 
     int pc;
     int stack[$];
@@ -146,6 +155,7 @@ package bpu_model_pkg;
       for (int i = 0; i < SLOTS; i++) begin
         kind[i] = KIND_NONE;
         target[i] = -1;
+        alternate[i] = -1;
         pattern[i] = PATTERN_ALWAYS;
         period[i] = 1;
         bits[i] = 0;
@@ -158,6 +168,10 @@ package bpu_model_pkg;
       pc = 0;
       executed_blocks = 0;
       executed_branches = 0;
+      head_index = -1;
+      head_arrivals = 0;
+      reload_arrival = 0;
+      pending_reload = null;
     endfunction
 
     // addresses
@@ -246,6 +260,18 @@ package bpu_model_pkg;
       branch(KIND_CALL, label);
     endfunction
 
+    // an indirect jump or call: the pattern's taken outcomes go to other_label instead of label
+    function void indirect(int kind_value, int label, int other_label, int period_value, longint unsigned bits_value);
+      bank_free();
+      alternate_index.push_back(cursor);
+      alternate_label.push_back(other_label);
+      branch(kind_value, label, PATTERN_PERIOD, period_value, bits_value);
+    endfunction
+
+    function bit is_indirect(int index);
+      return kind[index] != KIND_COND && alternate[index] >= 0;
+    endfunction
+
     function void ret();
       bank_free();
       put(KIND_RETURN, -1);
@@ -256,11 +282,35 @@ package bpu_model_pkg;
         if (label_index[fixup_label[i]] < 0) $fatal(1, "unbound program label %0d", fixup_label[i]);
         target[fixup_index[i]] = label_index[fixup_label[i]];
       end
+      for (int i = 0; i < alternate_index.size(); i++) begin
+        if (label_index[alternate_label[i]] < 0) $fatal(1, "unbound program label %0d", alternate_label[i]);
+        alternate[alternate_index[i]] = label_index[alternate_label[i]];
+      end
       for (int i = 0; i < SLOTS; i++) begin
-        if (kind[i] == KIND_COND) next_taken[i] = draw(i);
+        if (kind[i] == KIND_COND || is_indirect(i)) next_taken[i] = draw(i);
       end
       pc = label_index[entry_label];
       stack.delete();
+    endfunction
+
+    // Another program at the same addresses replaces this one's branches, keeping the execution state.
+    // Outcome counts go on, and a branch that changed draws its next outcome afresh.
+    function void reload(program_model other);
+      for (int i = 0; i < SLOTS; i++) begin
+        bit changed;
+        changed = kind[i] != other.kind[i] || target[i] != other.target[i] || alternate[i] != other.alternate[i] ||
+                  pattern[i] != other.pattern[i] || period[i] != other.period[i] || bits[i] != other.bits[i];
+        kind[i] = other.kind[i];
+        target[i] = other.target[i];
+        alternate[i] = other.alternate[i];
+        pattern[i] = other.pattern[i];
+        period[i] = other.period[i];
+        bits[i] = other.bits[i];
+        percent[i] = other.percent[i];
+        written[i] = other.written[i];
+        if (changed && (kind[i] == KIND_COND || is_indirect(i))) next_taken[i] = draw(i);
+      end
+      for (int s = 0; s < SEGMENTS; s++) segment_used[s] = segment_used[s] | other.segment_used[s];
     endfunction
 
     // outcomes
@@ -282,6 +332,7 @@ package bpu_model_pkg;
       int line_base;
       int first;
       bit taken;
+      bit other;
       int index;
       line_base = pc - pc % 16;
       first = pc % 16;
@@ -301,6 +352,7 @@ package bpu_model_pkg;
         result.kind = 2'(kind[index]);
         result.resolve_slot = slot;
         result.resolve_kind = 2'(kind[index]);
+        other = is_indirect(index) && next_taken[index];
         if (kind[index] == KIND_COND) begin
           taken = next_taken[index];
           result.target = address(target[index]);
@@ -308,7 +360,7 @@ package bpu_model_pkg;
           taken = 1'b1;
         end
         if (commit) executed_branches++;
-        if (commit && kind[index] == KIND_COND) begin
+        if (commit && (kind[index] == KIND_COND || is_indirect(index))) begin
           count[index]++;
           next_taken[index] = draw(index);
         end
@@ -322,6 +374,7 @@ package bpu_model_pkg;
             if (commit) void'(stack.pop_back());
           end else begin
             result.next_index = target[index];
+            if (other) result.next_index = alternate[index];
             if (commit && kind[index] == KIND_CALL) stack.push_back(index + 1);
           end
           result.target = address(result.next_index);
@@ -336,6 +389,14 @@ package bpu_model_pkg;
       if (commit) begin
         pc = result.next_index;
         executed_blocks++;
+        if (pc == head_index) begin
+          head_arrivals++;
+          if (pending_reload != null) begin
+            reload(pending_reload);
+            pending_reload = null;
+            reload_arrival = head_arrivals;
+          end
+        end
       end
       return result;
     endfunction
@@ -343,6 +404,7 @@ package bpu_model_pkg;
     // the first slot in [first, last) of an unconditional direct branch that decode would see
     function int decode_slot(int line_base, int first, int last);
       for (int slot = first; slot < last; slot++) begin
+        if (is_indirect(line_base + slot)) continue;
         if (kind[line_base + slot] == KIND_JUMP || kind[line_base + slot] == KIND_CALL) return slot;
       end
       return -1;
@@ -360,7 +422,7 @@ package bpu_model_pkg;
       case (kind[index])
         KIND_NONE: return 1'b0;
         KIND_COND: return next == address(target[index]);
-        KIND_CALL, KIND_JUMP: return next == address(target[index]);
+        KIND_CALL, KIND_JUMP: return next == address(target[index]) || (alternate[index] >= 0 && next == address(alternate[index]));
         default: return 1'b1;
       endcase
     endfunction

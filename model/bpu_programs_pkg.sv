@@ -165,6 +165,62 @@ package bpu_programs_pkg;
     return code;
   endfunction
 
+  // A workload ring of 64 to 100 hops, one line each, where a hop calls one of four leaf functions with a chance of
+  // one in ten, from an earlier slot, and jumps on from a later one. Each call adds a block that ends in a return
+  // and one that starts at the return address.
+  function automatic program_model calls_workload_program(longint unsigned seed, logic [47:0] base, output int calls,
+                                                          output int blocks);
+    program_model code;
+    int hops;
+    int line_order[$];
+    int labels[$];
+    int leaves[4];
+    code = new(seed);
+    code.segment_base[0] = base;
+    hops = code.random.range(64, 100);
+    for (int i = 0; i < 100; i++) line_order.push_back(i);
+    for (int i = 99; i > 0; i--) begin
+      int j;
+      int swap;
+      j = code.random.below(i + 1);
+      swap = line_order[i];
+      line_order[i] = line_order[j];
+      line_order[j] = swap;
+    end
+    for (int h = 0; h < hops; h++) labels.push_back(code.new_label());
+    foreach (leaves[i]) leaves[i] = code.new_label();
+
+    calls = 0;
+    for (int h = 0; h < hops; h++) begin
+      code.place(line_order[h], code.random.below(8));
+      code.mark(labels[h]);
+      code.plain(code.random.below(3));
+      if (h == hops - 1) begin
+        code.branch(KIND_COND, labels[0], PATTERN_ALWAYS);
+      end else if (code.random.chance(10)) begin
+        code.call(leaves[calls % 4]);
+        code.plain(code.random.below(2));
+        code.jump(labels[h + 1]);
+        calls++;
+      end else if (code.random.chance(50)) begin
+        code.jump(labels[h + 1]);
+      end else begin
+        code.branch(KIND_COND, labels[h + 1], PATTERN_ALWAYS);
+      end
+    end
+
+    foreach (leaves[i]) begin
+      code.place(100 + 2 * i, code.random.below(8));
+      code.mark(leaves[i]);
+      code.plain(code.random.range(1, 3));
+      code.ret();
+    end
+
+    blocks = hops + 2 * calls;
+    code.finish(labels[0]);
+    return code;
+  endfunction
+
   // mid-line entries followed by sequential lines
   function automatic program_model midline_program(longint unsigned seed);
     program_model code;
@@ -408,6 +464,287 @@ package bpu_programs_pkg;
     code.finish(labels[0]);
     return code;
   endfunction
+
+  // A ring of 200 lines of straight code with one case per line. With changed set, each case's branch has
+  // another target or kind, as if another program had been loaded at the same addresses. Functions sit above
+  // the ring.
+  function automatic program_model retarget_program(longint unsigned seed, logic [47:0] base, bit changed,
+                                                    output int sites[string]);
+    program_model code;
+    int head;
+    int jump_old;
+    int jump_new;
+    int leaf_old;
+    int leaf_new;
+    int cond_old;
+    int cond_new;
+    int function_r;
+    int after_r;
+    int pair_b;
+    int pair_old;
+    int pair_new;
+    int stop_target;
+    int leaf_stop;
+    int function_g;
+    int skip_g;
+    code = new(seed);
+    code.segment_base[0] = base;
+    head = code.new_label();
+    jump_old = code.new_label();
+    jump_new = code.new_label();
+    leaf_old = code.new_label();
+    leaf_new = code.new_label();
+    cond_old = code.new_label();
+    cond_new = code.new_label();
+    function_r = code.new_label();
+    after_r = code.new_label();
+    pair_b = code.new_label();
+    pair_old = code.new_label();
+    pair_new = code.new_label();
+    stop_target = code.new_label();
+    leaf_stop = code.new_label();
+    function_g = code.new_label();
+    skip_g = code.new_label();
+
+    code.place(0, 0);
+    code.mark(head);
+
+    // jump to another target
+    code.place(20, 5);
+    sites["jump"] = code.cursor;
+    code.jump(changed ? jump_new : jump_old);
+    code.place(21, 0);
+    code.mark(jump_old);
+    code.place(21, 8);
+    code.mark(jump_new);
+
+    // call to another function
+    code.place(40, 5);
+    sites["call"] = code.cursor;
+    code.call(changed ? leaf_new : leaf_old);
+
+    // saturated taken conditional branch to another target
+    code.place(60, 5);
+    sites["taken conditional"] = code.cursor;
+    code.branch(KIND_COND, changed ? cond_new : cond_old, PATTERN_ALWAYS);
+    code.place(61, 0);
+    code.mark(cond_old);
+    code.place(62, 4);
+    code.mark(cond_new);
+
+    // a return whose slot then holds a jump elsewhere, its function reached by a jump
+    code.place(80, 3);
+    if (changed) code.jump(function_r);
+    else code.call(function_r);
+    code.place(81, 0);
+    code.mark(after_r);
+    code.place(230, 0);
+    code.mark(function_r);
+    code.place(230, 5);
+    sites["return to jump"] = code.cursor;
+    if (changed) code.jump(after_r);
+    else code.ret();
+
+    // the second block of a two-ahead pair, whose jump takes another target
+    code.place(100, 5);
+    code.jump(pair_b);
+    code.place(110, 2);
+    code.mark(pair_b);
+    code.place(110, 9);
+    sites["pair second"] = code.cursor;
+    code.jump(changed ? pair_new : pair_old);
+    code.place(111, 0);
+    code.mark(pair_old);
+    code.place(112, 3);
+    code.mark(pair_new);
+
+    // a jump, a call and a return that become conditional branches never taken
+    code.place(130, 5);
+    sites["jump to not taken"] = code.cursor;
+    if (changed) code.branch(KIND_COND, stop_target, PATTERN_NEVER);
+    else code.jump(stop_target);
+    code.place(131, 0);
+    code.mark(stop_target);
+
+    code.place(150, 5);
+    sites["call to not taken"] = code.cursor;
+    if (changed) code.branch(KIND_COND, leaf_stop, PATTERN_NEVER);
+    else code.call(leaf_stop);
+
+    code.place(170, 3);
+    code.call(function_g);
+    code.place(232, 0);
+    code.mark(function_g);
+    code.place(232, 5);
+    sites["return to not taken"] = code.cursor;
+    if (changed) begin
+      code.branch(KIND_COND, skip_g, PATTERN_NEVER);
+      code.place(232, 9);
+      code.ret();
+    end else begin
+      code.ret();
+    end
+    code.place(232, 12);
+    code.mark(skip_g);
+
+    code.place(199, 15);
+    code.jump(head);
+
+    // leaves
+    code.place(220, 2);
+    code.mark(leaf_old);
+    code.plain(2);
+    code.ret();
+    code.place(222, 6);
+    code.mark(leaf_new);
+    code.plain(1);
+    code.ret();
+    code.place(224, 9);
+    code.mark(leaf_stop);
+    code.plain(1);
+    code.ret();
+
+    code.finish(head);
+    code.head_index = code.pc;
+    return code;
+  endfunction
+
+  // outcomes of a conditional branch, first at bit 0: a lead of one direction, then rounds that each start
+  // with one execution of the other direction
+  function automatic longint unsigned round_bits(bit taken, int lead, int rounds[$]);
+    longint unsigned bits;
+    int n;
+    bits = taken ? '1 : '0;
+    n = lead;
+    foreach (rounds[r]) begin
+      bits[n] = !taken;
+      n += 1 + rounds[r];
+    end
+    if (n > 64) $fatal(1, "round pattern longer than 64 outcomes");
+    return bits;
+  endfunction
+
+  // A ring of 150 lines of straight code with two blocks that end in a conditional branch at slot 3 or a jump at
+  // slot 9. The first branch is taken 8 times and then runs rounds of one not-taken execution followed by taken
+  // ones, the second the mirror image.
+  function automatic program_model hysteresis_program(longint unsigned seed, logic [47:0] base, output int taken_site,
+                                                      output int not_taken_site);
+    program_model code;
+    int head;
+    int labels[4];
+    int rounds[$] = '{3, 3, 12, 3, 20, 3};
+    code = new(seed);
+    code.segment_base[0] = base;
+    head = code.new_label();
+    foreach (labels[i]) labels[i] = code.new_label();
+
+    code.place(0, 0);
+    code.mark(head);
+
+    code.place(30, 3);
+    taken_site = code.cursor;
+    code.branch(KIND_COND, labels[0], PATTERN_PERIOD, 64, round_bits(1'b1, 8, rounds));
+    code.place(30, 9);
+    code.jump(labels[1]);
+    code.place(31, 0);
+    code.mark(labels[1]);
+    code.place(31, 5);
+    code.mark(labels[0]);
+
+    // a single taken execution comes first, so that the branch has a btb entry
+    code.place(90, 3);
+    not_taken_site = code.cursor;
+    code.branch(KIND_COND, labels[2], PATTERN_PERIOD, 64, round_bits(1'b0, 9, rounds) | 64'h1);
+    code.place(90, 9);
+    code.jump(labels[3]);
+    code.place(91, 0);
+    code.mark(labels[3]);
+    code.place(91, 5);
+    code.mark(labels[2]);
+
+    code.place(149, 15);
+    code.jump(head);
+    code.finish(head);
+    code.head_index = code.pc;
+    return code;
+  endfunction
+
+  // An indirect jump and an indirect call at slot 3, each going two to four times to one target and then as often
+  // to the other. Each target block ends in a jump of its own, at slot 9 or 12. Returns the start address and
+  // end slot of every target block.
+  function automatic program_model indirect_program(longint unsigned seed, logic [47:0] base, output int jump_site,
+                                                    output int call_site, output int own_end[logic [47:0]]);
+    program_model code;
+    int head;
+    int first[2];
+    int second[2];
+    int first_next[2];
+    int second_next[2];
+    longint unsigned switches;
+    code = new(seed);
+    code.segment_base[0] = base;
+    head = code.new_label();
+    for (int i = 0; i < 2; i++) begin
+      first[i] = code.new_label();
+      second[i] = code.new_label();
+      first_next[i] = code.new_label();
+      second_next[i] = code.new_label();
+    end
+
+    // runs of 2, 3 and 4 on each target, 18 outcomes
+    switches = 64'b111100001110001100;
+
+    code.place(0, 0);
+    code.mark(head);
+
+    code.place(1, 3);
+    jump_site = code.cursor;
+    code.indirect(KIND_JUMP, first[0], second[0], 18, switches);
+    code.place(8, 2);
+    code.mark(first[0]);
+    code.place(8, 9);
+    code.jump(first_next[0]);
+    code.place(12, 1);
+    code.mark(second[0]);
+    code.place(12, 12);
+    code.jump(second_next[0]);
+    code.place(13, 0);
+    code.mark(second_next[0]);
+    code.place(30, 4);
+    code.mark(first_next[0]);
+
+    // the called functions return from a second block
+    code.place(100, 3);
+    call_site = code.cursor;
+    code.indirect(KIND_CALL, first[1], second[1], 18, switches);
+    code.place(208, 2);
+    code.mark(first[1]);
+    code.place(208, 9);
+    code.jump(first_next[1]);
+    code.place(209, 4);
+    code.mark(first_next[1]);
+    code.plain(2);
+    code.ret();
+    code.place(212, 1);
+    code.mark(second[1]);
+    code.place(212, 12);
+    code.jump(second_next[1]);
+    code.place(213, 0);
+    code.mark(second_next[1]);
+    code.plain(2);
+    code.ret();
+
+    code.place(199, 15);
+    code.jump(head);
+    code.finish(head);
+    code.head_index = code.pc;
+    for (int i = 0; i < 2; i++) begin
+      own_end[code.address(code.label_index[first[i]])] = 9;
+      own_end[code.address(code.label_index[second[i]])] = 12;
+    end
+    return code;
+  endfunction
+
 
   // a line whose btb index and tag equal those of a rarely executed line with a jump at slot 6,
   // so the jump shows up as a branch that is not there until training clears it

@@ -6,6 +6,7 @@ module bpu_tb;
 
   // clocks
   real period_ns = 1.25;
+  real hclk_stretch = 0;
   logic clk = 1'b0;
   logic hclk = 1'b0;
 
@@ -16,7 +17,12 @@ module bpu_tb;
       begin
         // fabric clock at half the core rate with an odd phase offset
         #(period_ns * 0.37);
-        forever #(period_ns) hclk = ~hclk;
+        forever begin
+          real stretch;
+          stretch = hclk_stretch;
+          hclk_stretch = 0;
+          #(period_ns + stretch) hclk = ~hclk;
+        end
       end
     join_none
   end
@@ -278,6 +284,18 @@ module bpu_tb;
   longint burst_blocks = 0;
   bit burst_counting = 1'b0;
 
+  // mispredictions of watched branches, with the ring pass and the branch's own execution count
+  bit watched[int];
+  int miss_site[$];
+  longint unsigned miss_pass[$];
+  int miss_run[$];
+  bit miss_taken[$];
+
+  // start addresses of blocks that must end at their own branch slot or run to slot 15
+  int target_end[logic [47:0]];
+  int stale_blocks = 0;
+  int stale_at[logic [47:0]];
+
   function automatic int wrap(int value);
     return value & (QUEUE_ENTRIES - 1);
   endfunction
@@ -351,6 +369,12 @@ module bpu_tb;
     logic [47:0] sequential;
     transfers++;
     last_transfer = cycle;
+    if (target_end.exists(addr) && last_slot(slots) != target_end[addr] && last_slot(slots) != 15) begin
+      stale_blocks++;
+      stale_at[addr]++;
+      if (stale_blocks <= 3) note($sformatf("%s block %h ends at slot %0d, its own branch is at slot %0d", port, addr,
+                                            last_slot(slots), target_end[addr]));
+    end
     if (cold_expected && !in_window(0, 1) && last_slot(slots) != 15) begin
       fail($sformatf("%s block %h ends at slot %0d before any retire after BIST cleared the tables", port, addr, last_slot(slots)));
     end
@@ -572,6 +596,12 @@ module bpu_tb;
           end
         end
         if (index == coin_index) coin_misses++;
+        if (watched.exists(index)) begin
+          miss_site.push_back(index);
+          miss_pass.push_back(code.head_arrivals);
+          miss_run.push_back(code.count[index] - 1);
+          miss_taken.push_back(result.taken_slot >= 0 && result.taken_slot == result.resolve_slot);
+        end
       end
       if (miss) begin
         if (pair_decode > 0 && fetch_queue.size() > 1) begin
@@ -1030,6 +1060,215 @@ module bpu_tb;
     wait_cycles(40);
   endtask
 
+  // hclk edges moved later against clk by a fraction of a clk period, with the bus held and idle
+  task automatic shift_hclk(real fraction);
+    @(negedge hclk);
+    hclk_stretch = fraction * period_ns;
+    repeat (2) @(posedge hclk);
+    note($sformatf("hclk edges moved %0.2f clk periods later", fraction));
+  endtask
+
+  task automatic shift_hclk_idle(real fraction);
+    wait (!ahb_busy);
+    ahb_busy = 1'b1;
+    shift_hclk(fraction);
+    ahb_busy = 1'b0;
+  endtask
+
+  // results of the last completed run, as the registers must show them
+  logic [31:0] last_fail = '0;
+  logic [31:0] last_cycles = '0;
+
+  task automatic read_results(output logic [31:0] status, output logic [31:0] fail_bits, output logic [31:0] cycles_read);
+    // the core reset state must have crossed back first
+    for (int i = 0; i < 20; i++) begin
+      ahb_read(REG_BIST_STATUS, status);
+      if (!status[STATUS_CORE_RESET]) break;
+    end
+    if (status[STATUS_CORE_RESET]) fail("BIST_STATUS core reset bit still set 20 reads after the release");
+    ahb_read(REG_BIST_FAIL, fail_bits);
+    ahb_read(REG_BIST_CYCLES, cycles_read);
+  endtask
+
+  task automatic complete_run(bit faulty);
+    logic [31:0] status;
+    logic [31:0] fail_bits;
+    logic [31:0] cycles_read;
+    longint start;
+    fault_64x64 = faulty;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    start = cycle;
+    do begin
+      wait_cycles(12);
+      ahb_read(REG_BIST_STATUS, status);
+      if (cycle - start > BIST_MAX_CYCLES + 400) begin
+        fail("BIST run did not complete");
+        return;
+      end
+    end while (!status[STATUS_DONE]);
+    fault_64x64 = 1'b0;
+    read_results(status, fail_bits, cycles_read);
+    if (fail_bits != (faulty ? FAIL_FTQ : 32'h0)) fail($sformatf("BIST_FAIL %h after a completed run", fail_bits));
+    if (cycles_read < BIST_MIN_CYCLES || cycles_read > BIST_MAX_CYCLES) fail($sformatf("BIST_CYCLES %0d after a completed run", cycles_read));
+    last_fail = fail_bits;
+    last_cycles = cycles_read;
+  endtask
+
+  // The registers after a core reset: done with the results of the run just made, or no done with those of the
+  // last completed run. Either way no run follows.
+  task automatic check_results_after_reset(string label, bit done_allowed, logic [31:0] run_fail, logic [31:0] run_cycles,
+                                           output bit done);
+    logic [31:0] status;
+    logic [31:0] fail_bits;
+    logic [31:0] cycles_read;
+    logic [31:0] expected_fail;
+    logic [31:0] expected_cycles;
+    read_results(status, fail_bits, cycles_read);
+    done = status[STATUS_DONE];
+    expected_fail = done ? run_fail : last_fail;
+    expected_cycles = done ? run_cycles : last_cycles;
+    if (done && !done_allowed) fail($sformatf("%s: done set, BIST_STATUS %h", label, status));
+    if (status != {29'd0, expected_fail != 0, done, 1'b0}) begin
+      fail($sformatf("%s: BIST_STATUS %h, BIST_FAIL %h, BIST_CYCLES %0d", label, status, fail_bits, cycles_read));
+    end
+    if (fail_bits != expected_fail || cycles_read != expected_cycles) begin
+      fail($sformatf("%s: done %0d with BIST_FAIL %h and BIST_CYCLES %0d, expected %h and %0d", label, done, fail_bits,
+                     cycles_read, expected_fail, expected_cycles));
+    end
+    wait_cycles(200);
+    ahb_expect(REG_BIST_STATUS, status);
+    if (done) begin
+      last_fail = run_fail;
+      last_cycles = run_cycles;
+    end
+  endtask
+
+  // A core reset whose first low cycle is the after-th cycle after the last cycle of a run. A block held on fetch0
+  // marks the run's second cycle, the first with the fetch valids low, and the run lasts BIST_CYCLES of the last
+  // completed one.
+  task automatic reset_after_run(int after, int low_cycles, bit faulty);
+    string label;
+    longint run_first;
+    longint run_last;
+    logic [31:0] run_cycles;
+    bit done;
+    label = $sformatf("rst_n low for %0d cycles, starting %0d after the last cycle of a run", low_cycles, after);
+    run_cycles = last_cycles;
+    fetch_hold = 1'b1;
+    restart();
+    wait_cycles(20);
+    @(negedge clk);
+    engine_on = 1'b0;
+    clear_core_state();
+    if (!fetch0_valid) fail("bench: no block held on fetch0 before the BIST start");
+    fault_64x64 = faulty;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    run_first = cycle;
+    while (fetch0_valid) begin
+      @(negedge clk);
+      if (cycle > run_first + 100) begin
+        fail("fetch0_valid did not fall after a BIST start");
+        return;
+      end
+    end
+    run_first = cycle;
+    run_last = run_first + longint'(run_cycles) - 1;
+    if (cycle > run_last + after - 2) fail("bench: core reset scheduled in the past");
+    while (cycle < run_last + after - 2) @(negedge clk);
+    core_reset_cycles = low_cycles;
+    wait (rst_n == 1'b0);
+    wait (rst_n == 1'b1);
+    fault_64x64 = 1'b0;
+    fetch_hold = 1'b0;
+    wait_cycles(8);
+    check_results_after_reset(label, after >= 0, faulty ? FAIL_FTQ : 32'h0, run_cycles, done);
+    if (done) note($sformatf("%s: done with the run's results", label));
+    else note($sformatf("%s: no done, the results of the run before", label));
+  endtask
+
+  // core resets from just before to just after the last cycle of a run, the run with and without a fault
+  task automatic reset_after_run_sweep();
+    for (int after = -1; after <= 4; after++) reset_after_run(after, CORE_RESET_MIN + (after + 1) % 5, after % 2 != 0);
+  endtask
+
+  // BIST_STATUS read back to back while rst_n falls, with a start written at position, or none when position is
+  // negative. rst_n falls at the same point of every train.
+  task automatic train_across_reset(int position, int reads, output int start_index);
+    wait (!ahb_busy);
+    ahb_busy = 1'b1;
+    train_length = 0;
+    start_index = -1;
+    for (int i = 0; i < reads; i++) begin
+      if (i == position) begin
+        start_index = train_length;
+        train_add(1'b1, REG_BIST_CTRL, 32'h1);
+      end
+      train_add(1'b0, REG_BIST_STATUS, 32'h0);
+    end
+    @(negedge hclk);
+    fork
+      ahb_train();
+      begin
+        repeat (2) @(posedge hclk);
+        @(negedge clk);
+        core_reset_cycles = CORE_RESET_MIN + 4;
+      end
+    join
+    ahb_busy = 1'b0;
+  endtask
+
+  // A start written after done was set, as BIST_STATUS[3] rises after rst_n falls. A refused start leaves done and
+  // the results. An accepted one is aborted by the reset, so done and busy read clear afterwards, and no run follows.
+  task automatic start_as_reset_rises(int position, output bit refused);
+    string label;
+    int start_index;
+    logic [31:0] status;
+    bit done;
+    ahb_read(REG_BIST_STATUS, status);
+    if (!status[STATUS_DONE]) complete_run(1'b0);
+    train_across_reset(position, 12, start_index);
+    refused = train_error[start_index];
+    label = $sformatf("BIST start with its address phase %0d hclk cycles into a train across the fall of rst_n", position);
+    if (refused) label = {label, " (ERROR)"};
+    else label = {label, " (OKAY)"};
+    if (train_read[start_index - 1][STATUS_CORE_RESET] != refused) begin
+      fail($sformatf("%s, but BIST_STATUS read %h in its address phase", label, train_read[start_index - 1]));
+    end
+    wait (rst_n == 1'b1);
+    wait_cycles(8);
+    check_results_after_reset(label, refused, last_fail, last_cycles, done);
+    if (refused && !done) fail($sformatf("%s: done clear afterwards", label));
+    note($sformatf("%s: BIST_STATUS read %h, %h and %h around it, done %0d afterwards", label, train_read[start_index - 1],
+                   train_read[start_index + 1], train_read[start_index + 2], done));
+  endtask
+
+  // starts from the cycle before the edge at which the core reset state is first read set, up to the first one
+  // refused
+  task automatic start_as_reset_rises_sweep();
+    int start_index;
+    int rise;
+    bit refused;
+    train_across_reset(-1, 12, start_index);
+    rise = -1;
+    for (int i = 0; i < train_length; i++) begin
+      if (rise < 0 && train_read[i][STATUS_CORE_RESET]) rise = i;
+    end
+    wait (rst_n == 1'b1);
+    wait_cycles(40);
+    if (rise < 3) begin
+      fail($sformatf("bench: BIST_STATUS core reset bit read set at read %0d of a train across the fall of rst_n", rise));
+      return;
+    end
+    for (int position = rise - 1; position <= rise + 2; position++) begin
+      start_as_reset_rises(position, refused);
+      if (refused) begin
+        if (position < rise) fail($sformatf("BIST start refused at position %0d, the core reset bit first read set at %0d", position, rise));
+        return;
+      end
+    end
+    fail("BIST start never refused across the rise of the core reset bit");
+  endtask
+
   // runs
   task automatic test_workload();
     start_program(workload_program(seed));
@@ -1129,6 +1368,19 @@ module bpu_tb;
     bist_in_traffic(FAIL_BTB | FAIL_TAT | FAIL_TAGE, third_cycles);
     tables_cleared();
     wait_cycles(400);
+
+    // core resets around the end of a run, at two hclk phases
+    @(negedge clk);
+    engine_on = 1'b0;
+    clear_core_state();
+    core_reset_cycles = CORE_RESET_MIN;
+    wait (rst_n == 1'b0);
+    wait (rst_n == 1'b1);
+    ahb_read(REG_BIST_FAIL, last_fail);
+    ahb_read(REG_BIST_CYCLES, last_cycles);
+    reset_after_run_sweep();
+    shift_hclk_idle(0.5);
+    reset_after_run_sweep();
     $display("FIGURE bist_cycles %0d", second_cycles);
   endtask
 
@@ -1683,6 +1935,13 @@ module bpu_tb;
     start_after_reset_sweep(1'b1, 1'b1);
     start_after_reset_sweep(1'b0, 1'b0);
     start_after_reset_sweep(1'b0, 1'b1);
+
+    // a start as the core reset state rises, at two hclk phases
+    ahb_read(REG_BIST_FAIL, last_fail);
+    ahb_read(REG_BIST_CYCLES, last_cycles);
+    start_as_reset_rises_sweep();
+    shift_hclk_idle(0.5);
+    start_as_reset_rises_sweep();
     restart();
     wait_cycles(400);
   endtask
@@ -1888,13 +2147,42 @@ module bpu_tb;
     foreach (return_miss_by_target[address]) note($sformatf("%0d returns to %h mispredicted", return_miss_by_target[address], address));
     if (coin_misses < 20) fail("too few wrong paths through the shared function");
     if (return_misses != 0) fail($sformatf("%0d returns mispredicted after warm-up", return_misses));
+    calls_workload();
   endtask
 
-  task automatic test_decode_window();
-    start_program(random_program(seed));
+  // enqueue rate on a taken-branch ring with leaf calls, printed and not judged
+  task automatic calls_workload();
+    int calls;
+    int blocks;
+    coin_index = -1;
+    ahb_write(REG_CTRL, CTRL_RESET);
+    switch_program(calls_workload_program(seed, 48'h3C71_8E50_0000, calls, blocks));
+    wait_cycles(2500);
+    set_window(cycle + 1, 3000);
+    wait_cycles(3000);
+    $display("calls workload: blocks per cycle %0.3f, %0d calls and %0d returns in every %0d blocks (%0.1f%% each), %0d blocks in 3000 cycles, %0d redirects",
+             real'(window_blocks) / 3000.0, calls, calls, blocks, 100.0 * calls / blocks, window_blocks, window_redirects);
+  endtask
+
+  task automatic test_decode_window(bit running);
     execute_delay_low = 12;
     execute_delay_high = 12;
-    restart();
+    if (running) begin
+      // The predictor holds entries of the run before, so a core reset starts this one, and the program moves to
+      // addresses that it has not trained.
+      program_model program_code;
+      program_code = random_program(seed);
+      program_code.segment_base[0] = 48'h1F4B_7C90_0000;
+      switch_program(program_code);
+      dec_redirects = 0;
+      dec_dropped = 0;
+      dec_injected = 0;
+      inject_skipped = 0;
+      inject_accepted = 0;
+    end else begin
+      start_program(random_program(seed));
+      restart();
+    end
     wait_cycles(600);
     ahb_write(REG_CTRL, 32'h7);
     wait_cycles(40);
@@ -2201,11 +2489,147 @@ module bpu_tb;
     if (coin_misses > 2) fail($sformatf("branch correlated %0d blocks back mispredicted %0d times after warm-up", first_age, coin_misses));
   endtask
 
+  // training after a branch changed
+  function automatic void clear_misses();
+    watched.delete();
+    miss_site.delete();
+    miss_pass.delete();
+    miss_run.delete();
+    miss_taken.delete();
+  endfunction
+
+  // misses at a site from a ring pass and an execution on, of one direction or (taken < 0) of both
+  function automatic int misses_at(int site, longint unsigned from_pass, int from_run, int taken);
+    int total;
+    total = 0;
+    foreach (miss_site[i]) begin
+      if (miss_site[i] == site && miss_pass[i] >= from_pass && miss_run[i] >= from_run && (taken < 0 || miss_taken[i] == taken)) total++;
+    end
+    return total;
+  endfunction
+
+  task automatic wait_passes(longint unsigned passes);
+    longint unsigned goal;
+    longint start;
+    goal = code.head_arrivals + passes;
+    start = cycle;
+    while (code.head_arrivals < goal) begin
+      @(negedge clk);
+      if (cycle - start > passes * 1000) begin
+        fail($sformatf("ring passes %0d of %0d in %0d cycles", code.head_arrivals, goal, cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  // With CTRL[2] clear the BTB counter alone decides, so a two-bit counter saturated by a run keeps its prediction
+  // across one execution the other way.
+  task automatic hysteresis_phase(logic [31:0] control, logic [47:0] base, bit first);
+    int taken_site;
+    int not_taken_site;
+    int taken_misses;
+    int not_taken_misses;
+    program_model program_code;
+    longint start;
+    clear_misses();
+    program_code = hysteresis_program(seed, base, taken_site, not_taken_site);
+    watched[taken_site] = 1'b1;
+    watched[not_taken_site] = 1'b1;
+    ahb_write(REG_CTRL, control);
+    if (first) begin
+      start_program(program_code);
+      restart();
+    end else begin
+      switch_program(program_code);
+    end
+    start = cycle;
+    while (code.count[taken_site] < 58 || code.count[not_taken_site] < 59) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("hysteresis ring did not run 59 passes in 20000 cycles");
+        return;
+      end
+    end
+    taken_misses = misses_at(taken_site, 0, 8, 1);
+    not_taken_misses = misses_at(not_taken_site, 0, 9, 0);
+    note($sformatf("CTRL %h: %0d of the 44 taken executions in the rounds mispredicted (and %0d of the 6 not taken), %0d of the 44 not taken in the mirror case (and %0d of the 6 taken)",
+                   control, taken_misses, misses_at(taken_site, 0, 8, 0), not_taken_misses, misses_at(not_taken_site, 0, 9, 1)));
+    if (taken_misses != 0) begin
+      fail($sformatf("CTRL %h: %0d taken executions of a saturated taken branch mispredicted after single not-taken ones", control, taken_misses));
+    end
+    if (not_taken_misses != 0) begin
+      fail($sformatf("CTRL %h: %0d not-taken executions of a saturated not-taken branch mispredicted after single taken ones", control, not_taken_misses));
+    end
+  endtask
+
+  // Six passes train the ring, then the program at the same addresses changes. Once the retire that shows a case's
+  // new target or kind has been written, the case is predicted right.
+  task automatic retarget_phase(logic [31:0] control, logic [47:0] base);
+    int sites[string];
+    int changed_sites[string];
+    program_model changed;
+    longint unsigned from_pass;
+    clear_misses();
+    changed = retarget_program(seed, base, 1'b1, changed_sites);
+    ahb_write(REG_CTRL, control);
+    switch_program(retarget_program(seed, base, 1'b0, sites));
+    foreach (sites[name]) watched[sites[name]] = 1'b1;
+    wait_passes(6);
+    code.pending_reload = changed;
+    wait_passes(1);
+    from_pass = code.reload_arrival;
+    wait_passes(10);
+    foreach (sites[name]) begin
+      int misses;
+      misses = misses_at(sites[name], from_pass, -1, -1);
+      note($sformatf("CTRL %h, %s at %h: %0d mispredicted in the first %0d passes after the change", control, name,
+                     code.address(sites[name]), misses, code.head_arrivals - from_pass));
+      if (misses > 2) fail($sformatf("CTRL %h, %s at %h changed: %0d of the next %0d passes mispredicted", control, name,
+                                     code.address(sites[name]), misses, code.head_arrivals - from_pass));
+    end
+  endtask
+
+  // An indirect jump and an indirect call whose target moves every two to four executions. A two-ahead pair
+  // formed for one target must never show the other target's block ending at the first one's branch slot.
+  task automatic indirect_phase(logic [47:0] base);
+    int jump_site;
+    int call_site;
+    program_model program_code;
+    program_code = indirect_program(seed, base, jump_site, call_site, target_end);
+    stale_blocks = 0;
+    stale_at.delete();
+    ahb_write(REG_CTRL, CTRL_RESET);
+    switch_program(program_code);
+    wait_passes(36);
+    foreach (target_end[address]) begin
+      note($sformatf("target block %h (branch at slot %0d) shown ending at another slot %0d times, over %0d indirect jumps and %0d indirect calls",
+                     address, target_end[address], stale_at.exists(address) ? stale_at[address] : 0, code.count[jump_site],
+                     code.count[call_site]));
+    end
+    if (stale_blocks != 0) fail($sformatf("%0d target blocks of an indirect jump or call shown ending at the other target's branch slot", stale_blocks));
+    target_end.delete();
+  endtask
+
+  task automatic test_training();
+    int register_cycles;
+    // programs change under the predictor here, so stale predictions are counted per branch instead
+    phantom_limit = 100000;
+    implausible_limit = 100000;
+    run_bist(32'h0, register_cycles);
+    hysteresis_phase(32'h9, 48'h6D2E_4A10_0000, 1'b1);
+    hysteresis_phase(32'hB, 48'h6D2E_4A20_0000, 1'b0);
+    retarget_phase(32'h9, 48'h6D2E_4A30_0000);
+    retarget_phase(32'hF, 48'h6D2E_4A40_0000);
+    indirect_phase(48'h6D2E_4A50_0000);
+  endtask
+
   // watchdog
   initial begin
     longint limit;
     limit = 60000;
-    if ($test$plusargs("test=bist_twice")) limit = 120000;
+    if ($test$plusargs("test=bist_twice")) limit = 200000;
+    if ($test$plusargs("test=resets")) limit = 150000;
+    if ($test$plusargs("test=training")) limit = 150000;
     #(period_ns * limit);
     fail("watchdog");
   end
@@ -2231,12 +2655,17 @@ module bpu_tb;
       "bist_twice": test_bist_twice();
       "resets": test_resets();
       "ahb": test_ahb();
+      "ahb_decode_window": begin
+        test_ahb();
+        test_decode_window(1'b1);
+      end
       "ftq_full": test_ftq_full();
       "midline": test_midline();
       "callsites": test_callsites();
-      "decode_window": test_decode_window();
+      "decode_window": test_decode_window(1'b0);
       "two_ahead_alias": test_two_ahead_alias();
       "wrongpath": test_wrongpath();
+      "training": test_training();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle();
