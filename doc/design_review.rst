@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Rows DR are
 the first review, rows R2 the second, which added cases to design in, rows S the faults found while the
 specification was written, rows T the faults that the testbench and the first layout runs found in the design, rows
-H the faults found in release 1.0's hand-off, which release 1.1 mends, and rows R12 the findings on release 1.1,
-which release 1.2 answers. Every fix is in *Mercedario-BPU design specification* and *Mercedario-BPU ports and
+H the faults found in release 1.0's hand-off, which release 1.1 mends, rows R12 the findings on release 1.1,
+which release 1.2 answers, rows R13 the findings of the 900 MHz grade's first stages, and rows R20 the defects of
+release 1.2 that release 2.0 mends. Every fix is in *Mercedario-BPU design specification* and *Mercedario-BPU ports and
 registers*. The last column names what covers each case, not a result.
 
 .. list-table::
@@ -57,7 +58,7 @@ registers*. The last column names what covers each case, not a result.
      - serious
      - Both resets are synchronous, from the parent. A transfer in the first cycle after release is accepted.
        Writes behind ``clk`` get ERROR while the core reset is seen.
-     - ``+test=resets``, ``+test=ahb``
+     - ``+test=resets``, ``+test=ahb_decode_window``
    * - DR-7
      - The loop budget assumed 100 um of wire, no OCV, and a bank write select in the loop. Recomputed, 837 ps was
        left against 875 ps needed at LVT.
@@ -90,7 +91,7 @@ registers*. The last column names what covers each case, not a result.
      - A wrong-path decode redirect naming a flushed and reused index flushed the correct path.
      - moderate
      - Decode redirects are dropped for 8 cycles after an execute redirect.
-     - ``+test=decode_window``
+     - ``+test=ahb_decode_window``
    * - DR-13
      - The west BTB group had 103 um for 83.6 um of macros, about 2.5 um per pin channel.
      - moderate
@@ -314,3 +315,50 @@ registers*. The last column names what covers each case, not a result.
      - minor
      - The documents say that spare flops were not tried and that a metal-only fix needing new state cannot be made.
      - README, plan and integration notes (run 15)
+   * - R20-1
+     - A retire whose taken branch had another target or kind than the BTB word that predicted it queued no write
+       when its end slot matched. An indirect jump or call whose target changed, a program loaded at the same VA and
+       a return slot that now holds a jump were mispredicted in nearly every pass until the word was evicted.
+     - serious
+     - A taken redirect sets a flag on the entry it names, and the retired kind is compared with the predicted one.
+       A block is correctly predicted only when slot, direction, kind and (except for a return) target were right,
+       and a wrong target or kind is rewritten in the BTB word and, for B of a pair, in the TAT word.
+     - ``+test=training`` (stale target and kind), sign-off ``faults`` (stale_word_kept)
+   * - R20-2
+     - A not-taken step of a jump, call or return word kept its kind, so a slot that now holds a never-taken
+       conditional branch was predicted taken in every pass.
+     - moderate
+     - The step writes a conditional branch at counter 01.
+     - ``+test=training``, sign-off ``faults`` (not_taken_step_keeps_kind)
+   * - R20-3
+     - A BTB write that replaced a call's or a jump's target left the TAT ways at that index, so the block at the new
+       target was shown ending at the old target's branch (S-7 was built for no write).
+     - moderate
+     - S-7's invalidation on every BTB write that can change a target.
+     - ``+test=training`` (indirect jump and call), sign-off ``faults`` (retarget_keeps_pair)
+   * - R20-4
+     - With ``CTRL[2]`` clear a tagged provider still counted as deciding, and a correctly predicted not-taken
+       conditional at 01 was never stepped, so the BTB counters lost their hysteresis.
+     - moderate
+     - A provider decides only with ``CTRL[2]`` set, and such a conditional is stepped to 00.
+     - ``+test=training`` (both directions at ``CTRL`` 0x9 and 0xB), sign-off ``faults``
+       (provider_decides_without_override, weak_counter_not_stepped)
+   * - R20-5
+     - A core reset just after a run ended cleared the cycle count and the fail bits while the acknowledge was still
+       crossing, so done came with 0 cycles and a run that had found a faulty macro read as passed.
+     - serious
+     - Only a start clears the result words.
+     - ``+test=bist_twice`` (resets from one cycle before to four after the run's end, two phases), sign-off
+       ``faults`` (results_cleared_by_core_reset)
+   * - R20-6
+     - A start whose address phase came before the core reset was seen and whose data phase ended after it got
+       OKAY and was dropped, and done of the earlier run stayed set.
+     - moderate
+     - Such a start is taken, clears done and is aborted by the reset at once.
+     - ``+test=resets`` (starts across the fall of ``rst_n``, two phases), sign-off ``faults`` (late_start_dropped)
+   * - R20-7
+     - The enqueue rate was claimed from a workload with one call in 48 hops. Where about one line in ten calls a
+       leaf function, P1 cycles after a return, before a call block and before a return block cannot pair.
+     - moderate
+     - None in the RTL. The rate on such code is listed as missed.
+     - ``+test=callsites`` (calls workload line)
