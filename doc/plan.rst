@@ -723,7 +723,10 @@ full-queue stall).
 
 Near the peak the loss is about (1-p) + 5o + 2g blocks per cycle, so the target holds while
 (1-p) + 5o + 2g <= 0.3. Code in which more than 30% of P1 cycles cannot pair, for example call and return pairs in
-every other block, falls below 1.7 even with no override or grant.
+every other block, falls below 1.7 even with no override or grant. The block before a call block, the call block
+and the leaf function's block can never be A of a pair, so code in which about one line in ten calls a leaf function
+also falls below 1.7: the bench's ``+test=callsites`` run measures 1.689 blocks per cycle there (seed 1, 6.4% of the
+blocks end in a call and 6.4% in a return), and 1.588 to 1.771 over seeds 1 to 8.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
