@@ -380,6 +380,9 @@ RELEASE_DIR := build/spare
 RELEASE_CONFIG := bpu
 RELEASE_CHECKS := $(OWN_CHECKS) scan-capture spares
 RELEASE_SIGNOFF_DIR = build/signoff/$(RELEASE_CONFIG)
+
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
+SIGNOFF_ARGS ?=
 RELEASE_CHECK_VARS = CHECK_DB=$(RELEASE_DIR)/final.odb VIEWS_DIR=$(RELEASE_DIR)/views CHECK_SYNTH=$(FLOW_DIR)/synth.v \
                      LOOP_SPEF=$(RELEASE_SIGNOFF_DIR)/parasitics/SS.spef INTEGRATION_SPEF_DIR=$(RELEASE_SIGNOFF_DIR)/parasitics
 
@@ -389,7 +392,7 @@ signoff:
 	$(MAKE) --no-print-directory $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final.png
 	$(MAKE) --no-print-directory release-views
 	@status=0; \
-	signoff run signoff/$(RELEASE_CONFIG).toml --out $(RELEASE_SIGNOFF_DIR) -j 8 || status=$$?; \
+	signoff run signoff/$(RELEASE_CONFIG).toml --out $(RELEASE_SIGNOFF_DIR) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
 	$(MAKE) --no-print-directory ir-corners || status=1; \
 	exit $$status
