@@ -396,6 +396,12 @@ proc place_group {index x y reach_x reach_y} {
       dict set blocked $j [lset bits $k 1]
     }
   }
+
+  # a placed group's sites are taken for the groups after it, whose searches can overlap this one
+  foreach cell $cells {
+    set box [[lindex $cell 1] getBBox]
+    dict lappend taken [row_of [$box yMin]] [list [site_of [$box xMin]] [expr {([$box xMax] - $x0 + $site - 1) / $site}]]
+  }
   return 1
 }
 
