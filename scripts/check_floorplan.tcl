@@ -7,6 +7,7 @@ set core_y [expr {[$core yMin] / $dbu}]
 set width [expr {[$core dx] / $dbu}]
 set height [expr {[$core dy] / $dbu}]
 set misses 0
+set listed_misses 0
 
 # A miss stands open when signoff/pending has a check-floorplan row whose reason begins with the figure's name. It
 # is still printed, and every other miss fails the check.
@@ -32,6 +33,7 @@ proc figure {name value target pass} {
     }
     if {$listed} {
       set state "MISS, listed in signoff/pending"
+      incr ::listed_misses
     } else {
       incr ::misses
     }
@@ -364,4 +366,8 @@ if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
 if {$misses} {
   error "check_floorplan: $misses misses"
 }
-puts "check_floorplan: every figure on target"
+if {$listed_misses} {
+  puts "check_floorplan: every other figure on target, $listed_misses listed in signoff/pending"
+} else {
+  puts "check_floorplan: every figure on target"
+}
