@@ -183,8 +183,19 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0
      - not run
      - release 1.2's; the swaps keep every footprint
+   * - 16-release-2-0
+     - dec4599 (flow), ab133d9 and 58773b2 (spare stages, sign-off)
+     - clean checkout to release 2.0's GDS: the flow from mended RTL and the spare stages, views, sign-off, own
+       checks and IR at three corners; SIGNOFF PASS in four modes
+     - +12.5
+     - 0
+     - +6.5
+     - 0
+     - 0 after detailed route, 838 in the ECO stage's router report, 0 checker markers on the spare stage's 95 nets,
+       0 deck
+     - 7,209.3 um2 cells (658 spare and tie cells), 10,959 um2 macros, core 31,390 um2
 
-The layout picture is run 14's (layout.png, release 1.2's final database drawn by flow/image.py without the supply
-layers, spare cells in green) and the placement picture run 12's (placed.png, release 1.0). signoff.csv holds run
-12's figures of release 1.0 (bpu), run 13's of release 1.1 (bpu_eco) and those of release 1.2 (bpu_spare), written by
-``signoff run --record`` on run 14's development build, whose release 1.2 database the clean run rebuilt.
+The layout picture is run 16's (layout.png, release 2.0's final database drawn by flow/image.py without the supply
+layers, spare cells in green), and so is the placement picture (placed.png, the flow's detailed placement).
+signoff.csv holds run 16's figures of release 2.0 (bpu), written by ``make signoff SIGNOFF_ARGS=--record`` on the
+clean build, run 13's of release 1.1 (bpu_eco) and run 14's of release 1.2 (bpu_spare).
