@@ -2,21 +2,18 @@ Mercedario-BPU integration notes
 ================================
 
 The block is delivered as one flat hard macro, ``bpu``, with the same views for every one of the twelve cores. The
-release is 1.2, which keeps release 1.1's layout and adds spare cells (section Spare cells). The figures in these
-notes come from run 14, the closing run of release 1.2, where a table or the text names it, from run 13, the closing
-run of release 1.1, where a table names that, and otherwise from run 12 (commit 2bb9a7b), the closing run of release
-1.0, whose layout releases 1.1 and 1.2 keep but for their ECO cells. The timing tables are made by ``make
-integration-figures``. Run 14 made them again on release 1.2's database, and every figure lay within 1.5 ps of
-run 13's, so the tables keep run 13's figures.
+release is 2.0, built by run 16. It is a new run of the whole flow from the mended RTL on release 1.2's floorplan,
+pins, macros and power grid, with spare cells placed and tied on the flow's final database (section Spare cells). The
+figures in these notes come from run 16 on release 2.0's final database, except where a table or the text names
+another run. The timing tables are made by ``make integration-figures`` with sign-off's SPEF.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database and its stream in build/flow to build/views. It never
 rebuilds a flow stage, so the flow must have run first. ``make release-views`` writes the same views of release
-1.2 from its final database in build/spare to build/spare/views, with the patched constraints and their four modes
-(``RELEASE=1.1`` for release 1.1's, in build/eco/views). Release 1.2's netlist holds the 630 spare and tie cells,
-and its stream and abstract are written from the same database.
+2.0 from its final database in build/spare to build/spare/views, with constraints/bpu.sdc and its four modes. The
+netlist holds the 658 spare and tie cells, and the stream and abstract are written from the same database.
 ``make views-check`` reads the views back against the database, and the check includes the keep-out below.
 
 .. list-table::
@@ -30,8 +27,8 @@ and its stream and abstract are written from the same database.
        chip's stream merges the macro layouts by cell name.
    * - bpu.lef
      - Abstract for placing and routing the parent. Signal pins lie on M4 and M5, and the ``VDD`` and ``VSS`` M9
-       straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.37 um strip along the
-       north edge (run 12), so the parent does not route over the block. Over the keep-out M1 to M5 and the
+       straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.57 um strip along the
+       north edge (run 16), so the parent does not route over the block. Over the keep-out M1 to M5 and the
        threshold-voltage implants are left open, and an ``OVERLAP`` outline lets the supply-droop detector overlap
        the block there.
    * - bpu_SS.lib, bpu_FF.lib
@@ -49,7 +46,7 @@ and its stream and abstract are written from the same database.
      - Constraints of each mode as the timer holds them, with the port budgets resolved against the block's reference
        registers. They time the block alone from bpu.v and the SPEF.
    * - bpu.sdc
-     - The source constraints (constraints/bpu.sdc, with release 1.1's patches). The mode is chosen by
+     - The source constraints (constraints/bpu.sdc). The mode is chosen by
        ``SIGNOFF_MODE`` (func, bist, shift or capture).
        The port budgets need the sign-off's helper (/opt/signoff/sdc.tcl) for the mean clock arrival and
        ``::clock_tree_built`` set.
@@ -127,17 +124,18 @@ make these vias, and they are drawn in the detector's layout or added to the chi
      - 94.201 (0.515 um of it inside the keep-out), 99.601, 105.001, 110.401
 
 The abstract gives the detector's signals no way out of the keep-out. M1 to M5 are obstructed on every side of it and
-M6 and above over it, and the block has no ports for the detector. Release 1.1 leaves this open, so a route for those
-signals through or over the block has to be agreed before the chip's floorplan is closed.
+M6 and above over it, and the block has no ports for the detector. A route for those signals through or over the
+block has to be agreed before the chip's floorplan is closed.
 
 Clocks
 ------
 
 ``clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous in operation and run in phase at 10 ns in scan shift. Every
 crossing between the two clocks is inside the block. The block's clock tree starts at each clock pin, so the parent
-balances to the pin and counts the insertion delay below it, which the timing models carry. In run 12's SPEF the
-wire from the ``clk`` pin to its first buffers has 9.5 fF and that from the ``hclk`` pin 1.8 fF, to which the
-buffers' input pins add. The worst clock slew at a register pin is 48.2 ps at TT, against the 60 ps limit.
+balances to the pin and counts the insertion delay below it, which the timing models carry. In run 16's SPEF the
+wire from the ``clk`` pin to its first buffers has 9.9 fF and that from the ``hclk`` pin 1.9 fF, to which the
+buffers' input pins add. The worst clock slew at a register pin is 50.3 ps at TT in run 16's sign-off, against the
+60 ps limit.
 
 The insertion delays below are without OCV derate and start from an ideal edge at the clock pin, with no driver at
 the pin. Every port budget counts from a reference edge, the clock's arrival at one reference register of the block.
@@ -155,12 +153,10 @@ register clocked later takes the difference from the input budgets, and one cloc
 output budgets.
 
 The constraints drive ``clk`` and ``hclk`` through the BUFx2 port driver like every other input, so in the block's
-own timing the reference edge lies one driver delay after the clock's edge. Release 1.0 gave the reference with that
-driver (316.5 ps for ``clk`` at SS, 54.1 ps later than the register mean from the pin), and a parent register
-clocked there lost 54 ps of every ``clk`` input budget. A budget counts from the reference register either way, so
-the locked budgets stay as they were.
+own timing the reference edge lies one driver delay after the clock's edge. A budget counts from the reference
+register either way, and the table gives that register's arrival from the pin, without the driver.
 
-.. list-table:: Clock insertion delay, run 13 (ps)
+.. list-table:: Clock insertion delay, run 16 (ps)
    :header-rows: 1
    :widths: 10 10 20 16 22 22
 
@@ -172,30 +168,30 @@ the locked budgets stay as they were.
      - Port reference from the pin
    * - ``clk``
      - SS
-     - 225.9 to 285.7
-     - 262.4
-     - 275.1 to 320.5
-     - 261.9
+     - 225.0 to 300.0
+     - 264.0
+     - 275.0 to 324.6
+     - 263.5
    * - ``clk``
      - FF
-     - 141.7 to 180.6
-     - 162.7
-     - 168.9 to 199.8
-     - 162.9
+     - 141.7 to 196.6
+     - 164.2
+     - 168.2 to 202.9
+     - 163.9
    * - ``hclk``
      - SS
-     - 113.3 to 134.9
-     - 118.5
+     - 113.4 to 135.0
+     - 118.8
      - none
-     - 120.6
+     - 121.0
    * - ``hclk``
      - FF
-     - 68.8 to 71.9
-     - 70.1
+     - 68.9 to 71.8
+     - 70.2
      - none
-     - 70.1
+     - 70.3
 
-The insertion delays were measured with OpenSTA on run 13's final database and sign-off SPEF, one corner per
+The insertion delays were measured with OpenSTA on run 16's final database and sign-off SPEF, one corner per
 session (``make integration-figures``). The port reference is measured in the same session, as the midpoint of the
 reference register's early and late arrival. The register is the one that the constraints choose with the port
 driver, as in the sign-off.
@@ -205,12 +201,13 @@ Timing margins
 
 Setup is kept at 0 ps or better in every mode at both corners. Hold on internal paths is kept at +5 ps or better
 at sign-off at both corners, because the twelve instances are timed flat in the parent, where hold inside a block
-reads several ps worse than in the block alone. In run 13 the worst internal hold path is at +7.5 ps at FF in every
-mode and at +16.6 ps or more at SS. The block's worst hold, +6.3 ps at FF in every mode, is on an input path from
-``fetch*_ready`` or ``dec_redirect_*`` with the minimum input delay of 0 ps. The worst setup is +14.9 ps at SS in
-func and bist.
+reads several ps worse than in the block alone. In run 16 the worst internal hold path is at +6.5 ps at FF in func,
+bist and capture, +8.2 ps in shift and +20.5 ps or more at SS. It is also the block's worst hold, a scan connection
+from ``u_ftq.retire_even_wdata[48]`` to the scan input of a return-stack flop. The worst hold on an input path is
++9.8 ps at FF, from ``exe_redirect_*``, ``ret*`` or ``rst_n`` with the minimum input delay of 0 ps. The worst setup
+is +12.5 ps at SS in func and bist.
 
-.. list-table:: Worst slack by path class, run 13 (ps)
+.. list-table:: Worst slack by path class, run 16 (ps)
    :header-rows: 1
    :widths: 10 10 13 13 13 13 14 14
 
@@ -224,101 +221,101 @@ func and bist.
      - Hold, to outputs
    * - func
      - SS
-     - +14.9
-     - +32.7
-     - +465.8
-     - +16.6
-     - +24.3
-     - +83.9
+     - +12.5
+     - +16.1
+     - +500.0
+     - +20.5
+     - +29.8
+     - +79.3
    * - func
      - FF
-     - +393.3
-     - +234.2
-     - +581.7
-     - +7.5
-     - +6.3
-     - +42.2
+     - +369.1
+     - +225.6
+     - +605.4
+     - +6.5
+     - +9.8
+     - +36.1
    * - bist
      - SS
-     - +14.9
-     - +32.7
-     - +465.8
-     - +16.6
-     - +24.3
-     - +83.9
-   * - bist
-     - FF
-     - +393.3
-     - +234.2
-     - +581.7
-     - +7.5
-     - +6.3
-     - +42.2
-   * - shift
-     - SS
-     - +933.0
-     - +6,277.6
-     - +6,523.5
-     - +29.7
-     - +27.5
-     - +88.2
-   * - shift
-     - FF
-     - +1,087.0
-     - +6,610.7
-     - +6,736.3
-     - +7.5
-     - +9.9
-     - +42.3
-   * - capture
-     - SS
-     - +933.0
-     - +6,283.0
-     - +6,532.0
-     - +16.6
-     - +24.3
-     - +83.9
-   * - capture
-     - FF
-     - +1,087.0
-     - +6,612.6
-     - +6,737.9
-     - +7.5
-     - +6.3
-     - +42.2
-   * - bist, BIST select
-     - SS
-     - +500.4
-     - none
-     - none
-     - +53.6
-     - none
-     - none
-   * - bist, BIST select
-     - FF
-     - +781.3
-     - none
-     - none
+     - +12.5
      - +16.1
+     - +500.0
+     - +20.5
+     - +29.8
+     - +79.3
+   * - bist
+     - FF
+     - +369.1
+     - +225.6
+     - +605.4
+     - +6.5
+     - +9.8
+     - +36.1
+   * - shift
+     - SS
+     - +966.8
+     - +6,378.3
+     - +6,576.7
+     - +30.1
+     - +35.0
+     - +89.3
+   * - shift
+     - FF
+     - +1,103.4
+     - +6,651.3
+     - +6,762.0
+     - +8.2
+     - +11.1
+     - +42.8
+   * - capture
+     - SS
+     - +966.8
+     - +6,384.3
+     - +6,585.7
+     - +20.5
+     - +29.8
+     - +79.3
+   * - capture
+     - FF
+     - +1,103.4
+     - +6,655.6
+     - +6,763.8
+     - +6.5
+     - +9.8
+     - +36.1
+   * - bist, BIST select
+     - SS
+     - +408.4
+     - none
+     - none
+     - +39.5
+     - none
+     - none
+   * - bist, BIST select
+     - FF
+     - +743.9
+     - none
+     - none
+     - +10.7
      - none
      - none
 
-The rows are from run 13 on release 1.1's database. Internal paths start at register or macro
-clock pins and end at register, clock-gate or macro inputs. The worst internal setup path in func runs from the
-address register ``u_nba.p1_pc[40]`` to the enable of a return-stack clock gate and passes no macro. Paths under the
-crossings' one-period bound are counted and are far from the worst.
+The rows are from run 16 on release 2.0's database. Internal paths start at register or macro clock pins and end at
+register, clock-gate or macro inputs. The worst internal setup path in func runs from the address register
+``u_nba.p1_pc[45]`` to the enable of a return-stack clock gate and passes no macro. Paths under the crossings'
+one-period bound are counted and are far from the worst.
 
 The BIST select rows hold the paths through the output of the select register ``u_bist.bist_busy``. They end at the
 select of every macro input mux, at the registers that the core reset clears and in the BIST controllers. The func
-mode holds the register by case analysis, so these paths are timed in bist, where release 1.1 leaves the register
-free. Release 1.0 held it in bist too and timed them only in the flow's own mode. No such path starts at an input.
+mode holds the register by case analysis, so these paths are timed in bist, where the register is free. No such path
+starts at an input.
 Capture is timed at the tester's 10 ns period with every port at 30% of it.
 
 The port budgets are given in *Mercedario-BPU ports and registers* and in constraints/bpu.sdc. The table gives how
 each group of ports meets its budget in func. A positive setup slack is time that the parent may add to the budget.
 Hold assumes a minimum input delay and output delay of 0 ps.
 
-.. list-table:: Port timing against the budgets, run 13, func (ps)
+.. list-table:: Port timing against the budgets, run 16, func (ps)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -329,41 +326,41 @@ Hold assumes a minimum input delay and output delay of 0 ps.
      - Hold, FF
    * - ``fetch*_ready``, ``dec_redirect_*``
      - input 450
-     - +83.0
-     - +24.3
-     - +6.3
+     - +16.1
+     - +32.3
+     - +10.8
    * - ``exe_redirect_*``, ``ret*``, ``rst_n``
      - input 680
-     - +32.7
-     - +31.2
-     - +8.4
+     - +25.0
+     - +30.0
+     - +9.8
    * - AHB-Lite inputs, ``hresetn``
      - input 1,100
-     - +1,055.0
-     - +37.8
+     - +1,066.1
+     - +29.8
      - +9.9
    * - ``scan_in``
      - input 375
-     - +578.7
-     - +76.6
-     - +32.4
+     - +576.0
+     - +52.8
+     - +32.3
    * - ``fetch*_valid``, ``fetch*_addr``, ``fetch*_slots``, ``fetch*_qidx``
      - output 500
-     - +465.8
-     - +112.6
-     - +59.6
+     - +500.0
+     - +105.1
+     - +51.8
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - output 1,100
-     - +932.0
-     - +83.9
-     - +42.2
+     - +985.7
+     - +84.8
+     - +42.6
    * - ``scan_out``
      - output 375
-     - +563.6
-     - +120.5
-     - +63.3
+     - +579.8
+     - +79.3
+     - +36.1
 
-The port figures were measured with OpenSTA on run 13's final database and sign-off SPEF, with the constraints as
+The port figures were measured with OpenSTA on run 16's final database and sign-off SPEF, with the constraints as
 the sign-off reads them, and agree with the sign-off's worst port slacks in func. ``test_mode`` and ``scan_en`` are
 held constant in every mode and have no timed path.
 
@@ -394,8 +391,8 @@ Test
 ----
 
 Memory BIST is started and read over the AHB-Lite slave (register map in *Mercedario-BPU ports and registers*). A
-run takes 5,123 ``clk`` cycles in run 12 and holds the predictor and queue in reset meanwhile, so fetching restarts
-with an execute redirect. Scan has twelve chains, described in *Scan chains*, with the order of every chain in
+run takes 5,123 ``clk`` cycles (run 16's sign-off) and holds the predictor and queue in reset meanwhile, so fetching
+restarts with an execute redirect. Scan has twelve chains, described in *Scan chains*, with the order of every chain in
 doc/scan_chain_order.txt. In shift and capture ``test_mode`` is high. The macros then take their inputs from the
 scan-loaded BIST registers, and their writes are blocked while ``scan_en`` is high.
 
@@ -437,8 +434,8 @@ scan-loaded BIST registers, and their writes are blocked while ``scan_en`` is hi
 A pattern keeps ``test_mode`` at 1 through load, capture and unload, at the tester's 10 ns period. ``scan_en`` is 1
 for the shift cycles and 0 for the capture cycle. Shift pulses ``clk`` and ``hclk`` together, in phase, and the
 capture cycle pulses exactly one of them, so each capture is a ``clk`` capture or an ``hclk`` capture. The two
-domains are asynchronous in function, and their trees differ by about 140 ps at SS (register means of 262.4 ps and
-118.5 ps above), so a capture that pulsed both in phase would make every crossing a hold-critical synchronous path.
+domains are asynchronous in function, and their trees differ by about 145 ps at SS (register means of 264.0 ps and
+118.8 ps above), so a capture that pulsed both in phase would make every crossing a hold-critical synchronous path.
 With one clock per capture a crossing is launched only by the last shift edge, and no edge of the launching clock
 falls at the capture edge, so the crossings keep their max-delay bound and have no hold relation in capture, as in
 the other modes. The functional inputs, ``rst_n`` and ``hresetn`` among them, are set before the last shift edge and
@@ -453,11 +450,11 @@ shift and capture every other port also has 30% of the 10 ns period.
 Spare cells
 -----------
 
-Release 1.2 carries 45 groups of spare gates over the logic, so that a fix found after the base layers are fixed
-can be made in metal and vias alone. Each group holds 12 spares and a tie cell of each value, 630 cells in all. The
+Release 2.0 carries 47 groups of spare gates over the logic, so that a fix found after the base layers are fixed
+can be made in metal and vias alone. Each group holds 12 spares and a tie cell of each value, 658 cells in all. The
 groups, their centres and the derivation are in the specification's Floorplan section, and doc/spare_groups.txt
 lists every group's location, written by ``make spare-doc`` (scripts/check_spares.tcl) from the final database.
-No metal-only change has been made on them yet.
+No metal-only change has been made on them.
 
 .. list-table:: Spare types
    :header-rows: 1
@@ -469,47 +466,48 @@ No metal-only change has been made on them yet.
      - Typical use in a fix
    * - INVx1, INVx2
      - 1 each
-     - 45 each
+     - 47 each
      - an inverted term or enable
    * - BUFx2, BUFx4
      - 1 each
-     - 45 each
+     - 47 each
      - a delayed or buffered signal, a hold fix
    * - NAND2x1, NOR2x1
      - 1 each
-     - 45 each
+     - 47 each
      - an added term in a next-state equation, a gated enable
    * - AOI21x1, AOI22x1, OAI21x1, OAI22x1
      - 1 each
-     - 45 each
+     - 47 each
      - an added product or sum term, a two-way select
    * - XOR2x2, XNOR2x2
      - 1 each
-     - 45 each
+     - 47 each
      - a comparison or a polarity change
    * - TIELOx1, TIEHIx1
      - 1 each
-     - 45 each
+     - 47 each
      - the constant inputs of the group's spares
 
-Against release 1.1 the spares add 630 cells and 62.3 um2 of cell area (0.9%), 0.9 uW of leakage at TT and 1.6
-uW of total power in sign-off's power analysis (run 14). They change no port, pin, clock tree or existing cell.
+On the flow's final database the spares and ties add 658 cells and 65.1 um2 of cell area (0.9%) and 0.94 uW of
+leakage at TT, which is all the power that sign-off's power analysis gives them (run 16). They change no port, pin,
+clock tree or existing cell.
 
-The spares' inputs are tied, alternately to the low and the high tie of their group, and their outputs are open.
-The spares and ties are placed where no existing wire crosses their pins on M2, they are ``dont_touch`` so that no
-repair uses or removes them, and they are fixed in place. There are no spare flip-flops, so a fix that needs new
-state cannot be made in metal alone.
+The spares' inputs are tied, alternately to the low and the high tie of their group, and their outputs are open. The
+spares and ties are placed where no existing wire crosses their pins on M2, they are ``dont_touch`` so that no repair
+uses or removes them, and they are fixed in place. The tie nets are routed with every other wire held. In run 16 the
+router released one signal net (``_35870_``) after a short with a tie net and routed it again, and no other existing
+wire changed. There are no spare flip-flops, so a fix that needs new state cannot be made in metal alone.
 
 A fix is mapped onto spares as follows. The changed RTL is synthesized and its changed register cones are compared
-with the netlist, as eco/cones.py does for release 1.1. Each new gate is given a spare of its type, or of a type
-that does its function with a tied input (NAND2 with one input high as an inverter, AOI21 with one input low as a
-NOR2), from the group nearest the gate's loads. The spare's inputs are taken off the tie nets and connected to the
-fix's nets, its output drives the new net, and unused inputs stay on their tie. The spare's ``dont_touch`` is
-cleared for the edit and set again after it. No cell is added, moved or removed, so the base layers (active, gate,
-contacts and M1 inside the cells) stay as they are, and only the changed nets are routed again, by eco/route.tcl,
-with every other wire held. Such a change touches the routing layers M2 to M7 with the vias V1 to V6, and M1 only
-where a V1 lands on a cell pin; M8, M9 and the supply grid stay. Its sign-off keeps ``base_layers`` in its
-[frozen] table.
+with the netlist, as eco/cones.py does. Each new gate is given a spare of its type, or of a type that does its
+function with a tied input (NAND2 with one input high as an inverter, AOI21 with one input low as a NOR2), from the
+group nearest the gate's loads. The spare's inputs are taken off the tie nets and connected to the fix's nets, its
+output drives the new net, and unused inputs stay on their tie. The spare's ``dont_touch`` is cleared for the edit and
+set again after it. No cell is added, moved or removed, so the base layers (active, gate, contacts and M1 inside the
+cells) stay as they are, and only the changed nets are routed again, by eco/route.tcl, with every other wire held.
+Such a change touches the routing layers M2 to M7 with the vias V1 to V6, and M1 only where a V1 lands on a cell pin;
+M8, M9 and the supply grid stay. Its sign-off keeps ``base_layers`` in its [frozen] table.
 
 Power
 -----
@@ -550,22 +548,22 @@ activity, and ``make ir-corners`` repeats it with the power corner at SS and at 
    * - TT
      - 18.7
      - 11.2
-     - 89.0% (``VDD``), 53.3% (``VSS``)
-     - 13
+     - 89.2% (``VDD``), 53.4% (``VSS``)
+     - 16
    * - SS
      - 20.7
      - 12.4
-     - 98.6% (``VDD``), 59.0% (``VSS``)
-     - 13
+     - 98.7% (``VDD``), 59.1% (``VSS``)
+     - 16
    * - FF
      - 17.2
      - 10.3
-     - 81.9% (``VDD``), 49.0% (``VSS``)
-     - 13
+     - 81.9% (``VDD``), 49.2% (``VSS``)
+     - 16
 
-At TT the drop is 2.67% of 0.7 V on ``VDD`` and 1.60% on ``VSS``. In runs 12 and 13 the worst ``VDD`` drop lies at
-the east end of the south macro row, at ``u_ftq.u_fetch_odd.u_mem``, 32 um east of the last ``VDD`` bump column, at
-every corner. The block leaves the parent 2.3 mV of ``VDD`` at TT and 0.3 mV at SS. The analysis counts
+At TT the drop is 2.68% of 0.7 V on ``VDD`` and 1.60% on ``VSS``. In run 16 the worst ``VDD`` drop lies at the east
+end of the south macro row, at ``u_ftq.u_fetch_odd.u_mem``, 32 um east of the last ``VDD`` bump column, at every
+corner. The block leaves the parent 2.3 mV of ``VDD`` at TT and 0.3 mV at SS. The analysis counts
 the macros at their Liberty power plus the assumption (next section). With the assumption alone the macro current
 would be about half, but that analysis was not run.
 
@@ -579,7 +577,7 @@ tagged tables) and four 64x64 register files (the queue), so the assumption come
 The sign-off locks these figures per macro type (``macro_mw``) and adds each one on top of the power that the
 macro's own Liberty view gives at TT for the workload's activity. The IR analysis uses that sum for each macro.
 
-.. list-table:: Macro power in the IR analysis, run 12 (mW)
+.. list-table:: Macro power in the IR analysis, run 16 (mW)
    :header-rows: 1
    :widths: 22 10 22 22 24
 
@@ -590,9 +588,9 @@ macro's own Liberty view gives at TT for the workload's activity. The IR analysi
      - In the IR analysis
    * - 256x64
      - 10
-     - 22.96
+     - 23.00
      - 30.00
-     - 52.96
+     - 53.00
    * - 256x34
      - 8
      - 18.26
@@ -600,24 +598,24 @@ macro's own Liberty view gives at TT for the workload's activity. The IR analysi
      - 34.26
    * - 64x64
      - 4
-     - 17.80
+     - 17.81
      - 6.00
-     - 23.80
+     - 23.81
    * - all macros
      - 22
-     - 59.02
+     - 59.07
      - 52.00
-     - 111.02
+     - 111.07
    * - standard cells
      - 
      - 
      - 
-     - 9.92
+     - 10.46
    * - block
      - 
      - 
      - 
-     - 120.94
+     - 121.53
 
 The macros thus draw about twice the assumption in the IR analysis. The drop under Power results from that sum, so
 it counts the Liberty power of the macros on top of the assumption. No analysis with the assumption alone was run.

@@ -540,17 +540,17 @@ of the group's 26 inputs on each, far below the fanout limit of 32, and no two p
 Outputs are left open. There are no spare flip-flops, and none was tried. A spare flop needs its clock pin on the
 built tree, which the spare stages leave as it is, so a metal-only fix that needs new state cannot be made.
 
-The amount is one spare per hundred logic cells. The 54,323 logic cells of release 1.1 give 543, which is 45 groups
-of 12 spares (540 spares and 90 ties, 630 cells).
+The amount is one spare per hundred logic cells. The 56,888 logic cells of release 2.0 (run 16) give 569, which is 47
+groups of 12 spares (564 spares and 94 ties, 658 cells).
 
 Every logic cell must lie within 25 um of a spare of each type. The group centres are laid within 20 um of every
 logic cell, and the remaining 5 um is left for a group's own spread. A square grid at that radius has a pitch of
 20 x sqrt(2) = 28.3 um and 9 x 5 = 45 points over the core, but several of them would fall on macros while the
 channels between the north-row macros and the core's corners would be left out. The centres are therefore laid over
-the placed cells. A cover of the logic at 20 um takes 41 groups, six of them in the north-row channels and beside
-the keep-out, and the other 4 go where the logic is densest, which is the selection and queue logic between the BTB
-rows and the FTQ macros (a weighted k-means over 2 um bins). Each centre is moved to the least wired place within
-4 um that has twice the group's area free, and no spare lies in the keep-out or within a macro's 2 um halo.
+the placed cells. A cover of the logic at 20 um takes 39 groups in run 16, six of them in the north-row channels and
+beside the keep-out, and the other 8 go where the logic is densest, which is the selection and queue logic between
+the BTB rows and the FTQ macros (a weighted k-means over 2 um bins). Each centre is moved to the least wired place
+within 4 um that has twice the group's area free, and no spare lies in the keep-out or within a macro's 2 um halo.
 eco/spare/groups.py lays the centres.
 
 The tie nets are routed with every other wire held, and the router reaches an M1 pin from M2 and goes up on M3. A
@@ -558,8 +558,9 @@ held M2 wire across a pin, or a held M3 wire over it, leaves it no access or for
 end-of-line rules. Each cell therefore takes the free sites nearest its group's centre, with one free site on each
 side, where no held M2 wire comes within two sites of any of its wired pins and no held M3 wire runs within 0.1 um
 of a narrow pin (a pin under three M3 tracks or more keeps two of them clear). Where the wiring is crowded a group
-searches 8, then 14, then 20 um from its centre. In release 1.2 the largest distance of a spare from its group's
-centre is 9.9 um and the farthest logic cell from a spare of any one type 21.7 um (BUFx2).
+searches 8, then 14, then 20 um from its centre. In release 2.0 (run 16) the largest distance of a spare from its
+group's centre is 9.05 um, and the farthest logic cell from a spare of one type lies 20.14 um (AOI22x1) to 21.94 um
+(OAI22x1) away. For ten of the twelve types that cell is the same one, at (252.48, 71.69) by the east edge.
 
 Power grid
 ----------
