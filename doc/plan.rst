@@ -460,8 +460,8 @@ the BIST controllers by ``test_mode``, and the BIST write enables are blocked by
 A pattern keeps ``test_mode`` high through load, capture and unload, at the tester's 10 ns period. The shift cycles
 have ``scan_en`` high and pulse ``clk`` and ``hclk`` together, in phase. The capture cycle has ``scan_en`` low and
 pulses exactly one of the two clocks, so each pattern is either a ``clk`` capture or an ``hclk`` capture. The two
-domains are asynchronous in function, and their trees differ by about 140 ps at SS (register means of 262.4 ps for
-``clk`` and 118.5 ps for ``hclk`` in run 12). A capture that pulsed both in phase would turn every crossing into a
+domains are asynchronous in function, and their trees differ by about 145 ps at SS (register means of 264.0 ps for
+``clk`` and 118.8 ps for ``hclk`` in run 16). A capture that pulsed both in phase would turn every crossing into a
 synchronous path across that skew, critical for hold. With one clock per capture a crossing is launched only by the
 last shift edge, and no edge of the launching clock falls at the capture edge, so the ``capture`` mode keeps the
 crossings' max-delay bound and leaves them without a hold relation, as the other modes do. The pattern sets the
