@@ -547,7 +547,7 @@ Every logic cell must lie within 25 um of a spare of each type. The group centre
 logic cell, and the remaining 5 um is left for a group's own spread. A square grid at that radius has a pitch of
 20 x sqrt(2) = 28.3 um and 9 x 5 = 45 points over the core, but several of them would fall on macros while the
 channels between the north-row macros and the core's corners would be left out. The centres are therefore laid over
-the placed cells. A cover of the logic at 20 um takes 39 groups in run 16, six of them in the north-row channels and
+the placed cells. A cover of the logic at 20 um takes 39 groups in run 16, some of them in the north-row channels and
 beside the keep-out, and the other 8 go where the logic is densest, which is the selection and queue logic between
 the BTB rows and the FTQ macros (a weighted k-means over 2 um bins). Each centre is moved to the least wired place
 within 4 um that has twice the group's area free, and no spare lies in the keep-out or within a macro's 2 um halo.
