@@ -60,7 +60,10 @@ taken for later groups), and the spare stages ran again on the same build: 47 gr
 tie net, 0 checker markers and 0 held wires changed. `make signoff SIGNOFF_ARGS=--record` then carried on at
 58773b2 with every stage kept and gave SIGNOFF PASS in func, bist, shift and capture at SS and FF, and wrote
 runs/signoff.csv. Every own check passed on its database, the scan capture, the spare check and the view check
-with its keep-out hole included, and the IR drop stayed within 21 mV at TT, SS and FF.
+with its keep-out hole included, and the IR drop stayed within 21 mV at TT, SS and FF. A second `signoff run
+signoff/bpu.toml` on the same build at 20755fd gave SIGNOFF PASS again (31 passed), its `record` item against the
+committed figures included. CI (`bash .ci/run` with an empty HOME) passed in a fresh clone of 20755fd in 13 min
+7 s, beside that run.
 
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
@@ -121,7 +124,7 @@ Open, not run, or a weakness:
 - The IR runs with the power corner at SS judge 3% of their own 0.63 V; the specification reads 3% of the nominal
   0.7 V at every corner.
 - The bench runs `hclk` at half the core period, so only a 2 to 1 clock ratio is simulated.
-- `make signoff` recorded the figures in the same run that judged them; no later run compared against them.
+- `signoff run signoff/bpu.toml --release` was not run on release 2.0.
 
 ## Building and testing
 
