@@ -155,5 +155,6 @@ The whole ``make signoff`` took 37.2 minutes. The IR figures equal release 1.2's
      - 658 in 47 groups
 
 The loop's worst path now runs from BTB bank 1 to bank 7's address, 24 cells and 467.1 um of wire (run 14: bank 3 to
-bank 0, 21 cells, 535.5 um). ``signoff run signoff/bpu.toml --out build/signoff/bpu_check`` on the same build at 20755fd then gave ``SIGNOFF
-PASS bpu: 31 passed``, with ``record`` (20 of 20 items) against the committed figures. Not run: ``--release``.
+bank 0, 21 cells, 535.5 um). ``signoff run signoff/bpu.toml --out build/signoff/bpu_check`` on the same build, still at 58773b2 with the
+recorded runs/signoff.csv that 20755fd commits, then gave ``SIGNOFF PASS bpu: 31 passed``, with ``record`` (20 of 20
+items) against those figures. Not run: ``--release``.

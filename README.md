@@ -61,8 +61,8 @@ tie net, 0 checker markers and 0 held wires changed. `make signoff SIGNOFF_ARGS=
 58773b2 with every stage kept and gave SIGNOFF PASS in func, bist, shift and capture at SS and FF, and wrote
 runs/signoff.csv. Every own check passed on its database, the scan capture, the spare check and the view check
 with its keep-out hole included, and the IR drop stayed within 21 mV at TT, SS and FF. A second `signoff run
-signoff/bpu.toml` on the same build at 20755fd gave SIGNOFF PASS again (31 passed), its `record` item against the
-committed figures included. CI (`bash .ci/run` with an empty HOME) passed in a fresh clone of 20755fd in 13 min
+signoff/bpu.toml` on the same build, still at 58773b2 with the recorded runs/signoff.csv that 20755fd commits, gave
+SIGNOFF PASS again (31 passed), its `record` item against those figures included. CI (`bash .ci/run` with an empty HOME) passed in a fresh clone of 20755fd in 13 min
 7 s, beside that run.
 
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
