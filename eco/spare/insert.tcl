@@ -180,14 +180,18 @@ foreach row [$block getRows] {
   dict lappend segments [row_of [$box yMin]] [list [site_of [$box xMin]] [site_of [$box xMax]]]
   dict set orients [row_of [$box yMin]] [$row getOrient]
 }
-set taken {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" || [$master isBlock] || [dict exists $spare_names [$inst getName]]} continue
+proc take {inst} {
+  global taken x0 site
   set box [$inst getBBox]
   for {set j [row_of [$box yMin]]} {$j < [row_of [$box yMax]]} {incr j} {
     dict lappend taken $j [list [site_of [$box xMin]] [expr {([$box xMax] - $x0 + $site - 1) / $site}]]
   }
+}
+set taken {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [$master isBlock] || [dict exists $spare_names [$inst getName]]} continue
+  take $inst
 }
 foreach area $excluded {
   lassign $area x1 y1 x2 y2
@@ -399,8 +403,7 @@ proc place_group {index x y reach_x reach_y} {
 
   # a placed group's sites are taken for the groups after it, whose searches can overlap this one
   foreach cell $cells {
-    set box [[lindex $cell 1] getBBox]
-    dict lappend taken [row_of [$box yMin]] [list [site_of [$box xMin]] [expr {([$box xMax] - $x0 + $site - 1) / $site}]]
+    take [lindex $cell 1]
   }
   return 1
 }
