@@ -300,7 +300,7 @@ registers*. The last column names what covers each case, not a result.
        is never simulated, and sign-off's power item refuses every workload of that grade.
      - moderate
      - None in the RTL. The crossings are bounded by sign-off ``crossings`` and simulated at 2 to 1. The power and
-       IR items of the 900 MHz grade stand in signoff/pending.
+       IR items of the 900 MHz grade stand in signoff/pending at d0ac1ad, where its stages run.
      - not run (run 15)
    * - R13-2
      - At 1,111 ps a ``clk`` edge falls 1 ps before an ``hclk`` edge, so ``scan_in[2]``, timed on ``clk`` but
