@@ -63,7 +63,7 @@ module bpu_update #(
   localparam N = NUM_TAGGED_TABLES;
   localparam [2:0] TABLES = NUM_TAGGED_TABLES;
   localparam DEPTH = 8;
-  localparam RECORD_BITS = 124;
+  localparam RECORD_BITS = 150;
   localparam HASH_BITS = 17 * NUM_TAGGED_TABLES;
 
   localparam [1:0] KIND_COND = 2'b00;
@@ -82,6 +82,7 @@ module bpu_update #(
   localparam [1:0] ENGINE_IDLE = 2'd0;
   localparam [1:0] ENGINE_WAIT = 2'd1;
   localparam [1:0] ENGINE_READY = 2'd2;
+  localparam [1:0] ENGINE_CHECK = 2'd3;
 
   // retire input registers
   reg         in_valid0;
@@ -173,6 +174,7 @@ module bpu_update #(
   reg  [1:0]  dec_kind [0:1];
   reg  [45:0] dec_target [0:1];
   reg  [49:0] dec_word [0:1];
+  reg  [3:0]  dec_start_slot [0:1];
   reg  [1:0]  dec_pred_kind [0:1];
   reg  [3:0]  dec_weak_slot [0:1];
   reg         dec_weak [0:1];
@@ -203,6 +205,8 @@ module bpu_update #(
     // index, tag and the metadata fields that training reads
     dec_word[0] <= {retire0_word[63:44], retire0_word[39:35], retire0_word[32:13], retire0_word[8:4]};
     dec_word[1] <= {retire1_word[63:44], retire1_word[39:35], retire1_word[32:13], retire1_word[8:4]};
+    dec_start_slot[0] <= retire0_word[43:40];
+    dec_start_slot[1] <= retire1_word[43:40];
     dec_pred_kind[0] <= retire0_word[34:33];
     dec_pred_kind[1] <= retire1_word[34:33];
     dec_weak_slot[0] <= retire0_word[12:9];
@@ -222,6 +226,7 @@ module bpu_update #(
   reg  [1:0]  prev_kind;
   reg  [7:0]  prev_index;
   reg  [11:0] prev_tag12;
+  reg  [21:0] prev_target_high;
   reg         prev_pair_first;
   reg         prev_pair_second;
   reg         prev_tat_hit;
@@ -258,6 +263,7 @@ module bpu_update #(
   wire [1:0]  a_kind [0:1];
   wire [7:0]  a_index [0:1];
   wire [11:0] a_tag12 [0:1];
+  wire [21:0] a_target_high [0:1];
   wire        a_pair_first [0:1];
   wire        a_pair_second [0:1];
   wire        a_tat_hit [0:1];
@@ -278,6 +284,7 @@ module bpu_update #(
   assign a_kind[0] = prev_kind;
   assign a_index[0] = prev_index;
   assign a_tag12[0] = prev_tag12;
+  assign a_target_high[0] = prev_target_high;
   assign a_pair_first[0] = prev_pair_first;
   assign a_pair_second[0] = prev_pair_second;
   assign a_tat_hit[0] = prev_tat_hit;
@@ -291,6 +298,7 @@ module bpu_update #(
   assign a_kind[1] = dec_kind[0];
   assign a_index[1] = dec_word[0][49:42];
   assign a_tag12[1] = dec_word[0][41:30];
+  assign a_target_high[1] = dec_target[0][45:24];
   assign a_pair_first[1] = pair_first[0];
   assign a_pair_second[1] = pair_second[0];
   assign a_tat_hit[1] = tat_hit[0];
@@ -424,6 +432,7 @@ module bpu_update #(
       prev_kind <= dec_valid[1] ? dec_kind[1] : dec_kind[0];
       prev_index <= dec_valid[1] ? dec_word[1][49:42] : dec_word[0][49:42];
       prev_tag12 <= dec_valid[1] ? dec_word[1][41:30] : dec_word[0][41:30];
+      prev_target_high <= dec_valid[1] ? dec_target[1][45:24] : dec_target[0][45:24];
       prev_pair_first <= dec_valid[1] ? pair_first[1] : pair_first[0];
       prev_pair_second <= dec_valid[1] ? pair_second[1] : pair_second[0];
       prev_tat_hit <= dec_valid[1] ? tat_hit[1] : tat_hit[0];
@@ -469,6 +478,8 @@ module bpu_update #(
   reg  [7:0]  form_tat_index [0:1];
   reg  [4:0]  form_tat_tag5 [0:1];
   reg  [3:0]  form_tat_source [0:1];
+  reg  [21:0] form_tat_start_high [0:1];
+  reg  [3:0]  form_tat_start_slot [0:1];
   reg         form_rmw_valid [0:1];
   reg         form_alloc_valid [0:1];
   reg  [2:0]  form_rmw_table;
@@ -508,6 +519,8 @@ module bpu_update #(
       form_tat_index[k] <= a_index[k];
       form_tat_tag5[k] <= a_tag5[k];
       form_tat_source[k] <= a_slot[k];
+      form_tat_start_high[k] <= a_target_high[k];
+      form_tat_start_slot[k] <= dec_start_slot[k];
     end
     form_rmw_valid[0] <= needs_hash[0] && rmw_valid[0];
     form_rmw_valid[1] <= !needs_hash[0] && needs_hash[1] && rmw_valid[1];
@@ -534,7 +547,7 @@ module bpu_update #(
       assign record[b] = {form_target[b], form_kind[b], form_tag12[b], form_index[b], form_slot[b],
                           form_btb_valid[b], form_btb_mode[b],
                           form_tat_valid[b], form_tat_mode[b], form_tat_way[b], form_tat_index[b],
-                          form_tat_tag5[b], form_tat_source[b],
+                          form_tat_tag5[b], form_tat_source[b], form_tat_start_high[b], form_tat_start_slot[b],
                           rmw_here, form_rmw_table, form_rmw_way,
                           form_step_enable, form_step_taken, form_useful,
                           alloc_here, form_alloc_table, form_alloc_way,
@@ -630,6 +643,8 @@ module bpu_update #(
   wire [7:0]  head_tat_index;
   wire [4:0]  head_tat_tag5;
   wire [3:0]  head_tat_source;
+  wire [21:0] head_tat_start_high;
+  wire [3:0]  head_tat_start_slot;
   wire        head_rmw_valid;
   wire [2:0]  head_rmw_table;
   wire        head_rmw_way;
@@ -644,6 +659,7 @@ module bpu_update #(
   assign {head_target, head_kind, head_tag12, head_index, head_slot,
           head_btb_valid, head_btb_mode,
           head_tat_valid, head_tat_mode, head_tat_way, head_tat_index, head_tat_tag5, head_tat_source,
+          head_tat_start_high, head_tat_start_slot,
           head_rmw_valid, head_rmw_table, head_rmw_way,
           head_step_enable, head_step_taken, head_useful,
           head_alloc_valid, head_alloc_table, head_alloc_way,
@@ -680,6 +696,8 @@ module bpu_update #(
   wire        head_btb_read = head_btb_valid && head_btb_mode[1];
   wire        head_btb_new = head_btb_valid && (head_btb_mode == BTB_WRITE_NEW);
   wire        head_needs_read = head_btb_read || head_rmw_valid;
+  wire        head_tat_write = head_tat_valid && (head_tat_mode != TAT_CLEAR);
+  wire [2:0]  head_tat_bank = head_tat_source[3:1];
 
   wire [63:0] new_btb_word = {1'b1, head_tag12, head_slot[0], head_kind, 2'b10, head_target};
   wire [1:0]  new_tat_counter = (head_tat_mode == TAT_STRONG) ? 2'b11 : 2'b10;
@@ -701,6 +719,9 @@ module bpu_update #(
   reg  [1:0]  wait_count;
   reg         grant;
   reg         grant_write;
+  reg         grant_check;
+  reg         checked;
+  reg         pair_current;
   reg  [63:0] btb_raw;
   reg  [32:0] tage_raw;
   reg  [63:0] btb_new;
@@ -722,12 +743,17 @@ module bpu_update #(
   reg  [5:0]  oldest_age;
   wire        forced = (buffer_count > BUFFER_HIGH_WATER) || (oldest_age == OLDEST_WAIT);
   wire        opportunity = !flush_valid && (stall_next || forced);
-  wire        issue_first = (engine_state == ENGINE_IDLE) && (buffer_count != 4'd0) && !grant;
+  // A two-ahead write first takes a grant of its own that reads A's BTB word, because a rewrite of A's target
+  // granted after A's lookup has already invalidated the ways and the write must not bring back the old target.
+  wire        check_needed = head_tat_write && !checked;
+  wire        engine_free = (engine_state == ENGINE_IDLE) && (buffer_count != 4'd0) && !grant;
+  wire        issue_check = engine_free && check_needed;
+  wire        issue_first = engine_free && !check_needed;
   wire        write_needed = btb_write || tage_write;
   wire        issue_write = (engine_state == ENGINE_READY) && write_needed && !grant;
-  wire        issue = (issue_first || issue_write) && opportunity;
+  wire        issue = (issue_check || issue_first || issue_write) && opportunity;
 
-  assign pop = (go && !grant_write && !head_needs_read) ||
+  assign pop = (go && !grant_write && !grant_check && !head_needs_read) ||
                (go && grant_write) ||
                ((engine_state == ENGINE_READY) && !write_needed);
 
@@ -735,6 +761,7 @@ module bpu_update #(
     if (!core_rst_n) begin
       grant <= 1'b0;
       grant_write <= 1'b0;
+      grant_check <= 1'b0;
       oldest_age <= 6'd0;
       engine_state <= ENGINE_IDLE;
       wait_count <= 2'd0;
@@ -747,12 +774,22 @@ module bpu_update #(
       end
       if (issue) begin
         grant_write <= issue_write;
+        grant_check <= issue_check;
       end
       case (engine_state)
         ENGINE_IDLE: begin
-          if (go && !grant_write && head_needs_read) begin
+          if (go && grant_check) begin
+            engine_state <= ENGINE_CHECK;
+            wait_count <= 2'd0;
+          end else if (go && !grant_write && head_needs_read) begin
             engine_state <= ENGINE_WAIT;
             wait_count <= 2'd0;
+          end
+        end
+        ENGINE_CHECK: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd1) begin
+            engine_state <= ENGINE_IDLE;
           end
         end
         ENGINE_WAIT: begin
@@ -771,17 +808,24 @@ module bpu_update #(
   end
 
   // macro operations with the grant
+  wire        tat_allowed = head_tat_valid && (!head_tat_write || pair_current);
+
   always @(posedge clk) begin
     if (!core_rst_n) begin
       upd_btb_ce <= 8'd0;
       upd_btb_we <= 8'd0;
       upd_tat_ce <= 2'd0;
       upd_tat_we <= 2'd0;
+    end else if (issue && issue_check) begin
+      upd_btb_ce <= 8'd1 << head_tat_bank;
+      upd_btb_we <= 8'd0;
+      upd_tat_ce <= 2'd0;
+      upd_tat_we <= 2'd0;
     end else if (issue && issue_first) begin
       upd_btb_ce <= head_btb_valid ? head_bank_select : 8'd0;
       upd_btb_we <= head_btb_write ? head_bank_select : 8'd0;
-      upd_tat_ce <= head_btb_new ? 2'b11 : head_tat_valid ? {head_tat_way, !head_tat_way} : 2'd0;
-      upd_tat_we <= head_btb_new ? 2'b11 : head_tat_valid ? {head_tat_way, !head_tat_way} : 2'd0;
+      upd_tat_ce <= head_btb_new ? 2'b11 : tat_allowed ? {head_tat_way, !head_tat_way} : 2'd0;
+      upd_tat_we <= head_btb_new ? 2'b11 : tat_allowed ? {head_tat_way, !head_tat_way} : 2'd0;
     end else if (issue) begin
       upd_btb_ce <= btb_write ? head_bank_select : 8'd0;
       upd_btb_we <= btb_write ? head_bank_select : 8'd0;
@@ -799,7 +843,7 @@ module bpu_update #(
   wire        tat_invalidate = (engine_state == ENGINE_READY) ? btb_retarget : head_btb_new;
 
   always @(posedge clk) begin
-    upd_btb_addr <= head_index;
+    upd_btb_addr <= issue_check ? head_tat_index : head_index;
     upd_btb_wdata <= issue_first ? ((head_btb_mode == BTB_WRITE_CLEAR) ? 64'd0 : new_btb_word) : btb_new;
     upd_tat_addr <= tat_invalidate ? head_index : head_tat_index;
     upd_tat_wdata <= (tat_invalidate || (head_tat_mode == TAT_CLEAR)) ? 64'd0 : new_tat_word;
@@ -813,7 +857,7 @@ module bpu_update #(
       localparam [2:0] TABLE = b;
       wire rmw_here = head_rmw_valid && (head_rmw_table == TABLE);
       wire alloc_here = head_alloc_valid && (head_alloc_table == TABLE);
-      wire first_grant = go && !grant_write;
+      wire first_grant = go && !grant_write && !grant_check;
       wire write_grant = go && grant_write && tage_write;
 
       for (j = 0; j < 2; j = j + 1) begin : way
@@ -871,11 +915,35 @@ module bpu_update #(
     end
   endgenerate
 
-  wire [3:0]  tage_select = {head_rmw_table, head_rmw_way};
+  // B's start address, from A's target above the tag fold and B's own index, tag and start slot
+  wire [11:0] start_middle = head_tag12 ^ head_tat_start_high[11:0] ^ {head_tat_start_high[21:12], 2'b00};
+  wire [45:0] pair_start = {head_tat_start_high, start_middle, head_index, head_tat_start_slot};
+  wire [4:0]  raw_tag5 = btb_raw[55:51] ^ btb_raw[60:56] ^ {btb_raw[62:61], 3'b000};
+  wire        pair_match = btb_raw[63] && (raw_tag5 == head_tat_tag5) && (btb_raw[50] == head_tat_source[0]) && (btb_raw[45:0] == pair_start);
 
   always @(posedge clk) begin
-    if ((engine_state == ENGINE_WAIT) && (wait_count == 2'd0)) begin
-      btb_raw <= btb_rdata[64*head_bank +: 64];
+    if (!core_rst_n) begin
+      checked <= 1'b0;
+    end else if (pop) begin
+      checked <= 1'b0;
+    end else if ((engine_state == ENGINE_CHECK) && (wait_count == 2'd1)) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if ((engine_state == ENGINE_CHECK) && (wait_count == 2'd1)) begin
+      pair_current <= pair_match;
+    end
+  end
+
+  wire [3:0]  tage_select = {head_rmw_table, head_rmw_way};
+  wire [2:0]  read_bank = (engine_state == ENGINE_CHECK) ? head_tat_bank : head_bank;
+  wire        read_capture = ((engine_state == ENGINE_WAIT) || (engine_state == ENGINE_CHECK)) && (wait_count == 2'd0);
+
+  always @(posedge clk) begin
+    if (read_capture) begin
+      btb_raw <= btb_rdata[64*read_bank +: 64];
     end
     if ((engine_state == ENGINE_WAIT) && (wait_count == 2'd1)) begin
       tage_raw <= {tage_rdata[34*tage_select+25 +: 9], tage_rdata[34*tage_select +: 24]};
