@@ -745,6 +745,62 @@ package bpu_programs_pkg;
     return code;
   endfunction
 
+  // A tight loop: a straight line falls through to A, which ends in an indirect jump or call (kind_value) at slot 3
+  // that goes two to four times to one target and then as often to the other. The block at the first target ends in
+  // a jump at slot 9, the one at the second in a jump at slot 12, and the blocks after them jump back to the straight
+  // line, or for a call return to A's next slot, which jumps back. Returns A's address and the end slot of each target
+  // block.
+  function automatic program_model indirect_loop_program(longint unsigned seed, logic [47:0] base, int kind_value,
+                                                         output logic [47:0] source, output int own_end[logic [47:0]]);
+    program_model code;
+    int head;
+    int first;
+    int second;
+    int first_next;
+    int second_next;
+    code = new(seed);
+    code.segment_base[0] = base;
+    head = code.new_label();
+    first = code.new_label();
+    second = code.new_label();
+    first_next = code.new_label();
+    second_next = code.new_label();
+
+    code.place(0, 0);
+    code.mark(head);
+    code.place(1, 3);
+    code.indirect(kind_value, first, second, 18, 64'b111100001110001100);
+    if (kind_value == KIND_CALL) begin
+      code.plain(2);
+      code.jump(head);
+    end
+    code.place(8, 2);
+    code.mark(first);
+    code.place(8, 9);
+    code.jump(first_next);
+    code.place(9, 4);
+    code.mark(first_next);
+    code.plain(2);
+    if (kind_value == KIND_CALL) code.ret();
+    else code.jump(head);
+    code.place(12, 1);
+    code.mark(second);
+    code.place(12, 12);
+    code.jump(second_next);
+    code.place(13, 0);
+    code.mark(second_next);
+    code.plain(2);
+    if (kind_value == KIND_CALL) code.ret();
+    else code.jump(head);
+
+    code.finish(head);
+    code.head_index = code.pc;
+    source = code.address(16);
+    own_end[code.address(code.label_index[first])] = 9;
+    own_end[code.address(code.label_index[second])] = 12;
+    return code;
+  endfunction
+
 
   // a line whose btb index and tag equal those of a rarely executed line with a jump at slot 6,
   // so the jump shows up as a branch that is not there until training clears it

@@ -296,6 +296,11 @@ module bpu_tb;
   int stale_blocks = 0;
   int stale_at[logic [47:0]];
 
+  // pairs shown with block A on fetch0, each counted once, and those whose second block ends at another slot
+  logic [47:0] pair_source = '0;
+  int source_pairs = 0;
+  int stale_pairs = 0;
+
   function automatic int wrap(int value);
     return value & (QUEUE_ENTRIES - 1);
   endfunction
@@ -487,6 +492,18 @@ module bpu_tb;
       if (test_name == "redirect" && latency > REDIRECT_LIMIT) fail($sformatf("redirect to fetch request took %0d cycles", latency));
     end
     if (latency_pending && cycle > latency_from + 24) fail("no fetch request within 24 cycles of a redirect");
+
+    // a pair shown after A joins A's current target with that target's own block
+    if (pair_source != '0 && fetch0_valid && fetch1_valid && fetch0_addr == pair_source && target_end.exists(fetch1_addr) &&
+        !(shown1 && !shown0_moved && {fetch1_addr, fetch1_slots, fetch1_qidx} == shown1_block)) begin
+      source_pairs++;
+      if (last_slot(fetch1_slots) != target_end[fetch1_addr]) begin
+        stale_pairs++;
+        if (stale_pairs <= 3) note($sformatf("fetch1 block %h (qidx %0d) after A %h (qidx %0d) ends at slot %0d, its own branch is at slot %0d",
+                                             fetch1_addr, fetch1_qidx, fetch0_addr, fetch0_qidx, last_slot(fetch1_slots),
+                                             target_end[fetch1_addr]));
+      end
+    end
 
     take0 = fetch0_valid && fetch0_ready;
     take1 = take0 && fetch1_valid && fetch1_ready;
@@ -2610,6 +2627,44 @@ module bpu_tb;
     target_end.delete();
   endtask
 
+  // A short loop: a straight line falls through to A, an indirect jump (then an indirect call) at slot 3 whose target
+  // moves every two to four executions, at a core's port timing (redirects 6 to 12 cycles after the transfer, retires
+  // 10 to 20 cycles later). A comes back within a few cycles, while a rewrite of its target still waits in the update
+  // buffer, so it is looked up with its old word and the pair that this lookup trains is written after the rewrite.
+  // No pair shown after A may join A's current target with the other target's block.
+  task automatic indirect_loop_phase(int cycles);
+    ahb_write(REG_CTRL, CTRL_RESET);
+    for (int k = 0; k < 2; k++) begin
+      int kind_value;
+      string name;
+      kind_value = k == 0 ? KIND_JUMP : KIND_CALL;
+      name = k == 0 ? "jump" : "call";
+      target_end.delete();
+      stale_blocks = 0;
+      stale_at.delete();
+      source_pairs = 0;
+      stale_pairs = 0;
+      execute_delay_low = 6;
+      execute_delay_high = 12;
+      retire_delay = 10;
+      retire_delay_high = 20;
+      switch_program(indirect_loop_program(seed, 48'hC4EC_D934_4000 + 48'(k) * 48'h4000, kind_value, pair_source, target_end));
+      wait_cycles(cycles);
+      note($sformatf("indirect %s at %h: %0d of %0d pairs shown after it end the target block at another slot, over %0d executions",
+                     name, pair_source, stale_pairs, source_pairs, code.count[code.index_of(pair_source) + 3]));
+      if (stale_pairs != 0 || stale_blocks != 0 || source_pairs == 0) begin
+        fail($sformatf("%0d of %0d pairs after the indirect %s at %h shown with the target block ending at the other target's branch slot (%0d target blocks at another slot)",
+                       stale_pairs, source_pairs, name, pair_source, stale_blocks));
+      end
+    end
+    execute_delay_low = 8;
+    execute_delay_high = 8;
+    retire_delay = 2;
+    retire_delay_high = 2;
+    pair_source = '0;
+    target_end.delete();
+  endtask
+
   task automatic test_training();
     int register_cycles;
     // programs change under the predictor here, so stale predictions are counted per branch instead
@@ -2621,6 +2676,7 @@ module bpu_tb;
     retarget_phase(32'h9, 48'h6D2E_4A30_0000);
     retarget_phase(32'hF, 48'h6D2E_4A40_0000);
     indirect_phase(48'h6D2E_4A50_0000);
+    indirect_loop_phase(4000);
   endtask
 
   // watchdog
