@@ -173,3 +173,8 @@ fails = "bench"
 name = "late_start_dropped"
 patch = "tests/faults/late_start_dropped.patch"
 fails = "bench"
+
+[[fault]]
+name = "tat_write_unchecked"
+patch = "tests/faults/tat_write_unchecked.patch"
+fails = "bench"
