@@ -182,7 +182,8 @@ registers*. The last column names what covers each case, not a result.
        built. A jump alternating between two targets paired its new target with the old target's block.
      - moderate
      - Every BTB write that can change a word's target (a new entry, or a read-modify-write that finds another
-       branch or target, for every kind) invalidates both TAT ways at that index in the same grant.
+       branch or target, for every kind) invalidates both TAT ways at that index in the same grant. Every TAT write
+       is made only after a check grant finds A's BTB word holding B's start address as its target.
      - ``+test=two_ahead_alias``, and the retarget test of ``+test=training`` (indirect jump and call alternating
        between targets)
    * - S-8
@@ -362,3 +363,13 @@ registers*. The last column names what covers each case, not a result.
      - moderate
      - None in the RTL. The rate on such code is listed as missed.
      - ``+test=callsites`` (calls workload line)
+   * - R21-1
+     - A rewrite of A's target, queued by an older retire and granted after A's lookup, cleared the TAT ways, and the
+       pair that A's retire then formed was written behind it with the old target's block. The block at A's new
+       target was shown ending at the old target's branch (260 of 619 pairs after an indirect jump in a short loop),
+       because S-7's invalidation reached only the rewrite's own grant.
+     - moderate
+     - A TAT write first takes a check grant that reads A's BTB word, and is made only when the word is valid,
+       matches A's tag5 and slot and holds B's start address. The extra grants lower the calls workload's rate.
+     - ``+test=training`` (short loop through an indirect jump and an indirect call), sign-off ``faults``
+       (tat_write_unchecked)

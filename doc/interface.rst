@@ -358,6 +358,10 @@ Retire
 * The retire of entry q may be on the port in the same cycle as a redirect at q, or later, never earlier. After a
   taken redirect at q, the retire of q rewrites the BTB word that predicted its taken branch, unless that branch is
   a return.
+* A retire records a two-ahead pair only while the BTB word of the first block's taken branch holds the second
+  block's start address as its target, and a rewrite of that target removes the pairs recorded at its index. The
+  second block of a pair is therefore shown ending at the slot that the retires recorded for the block at the
+  branch's present target, apart from aliasing of the branch in five tag bits.
 * With ``CTRL[3]`` set, each retire forms the table updates. An update is dropped when the update buffer is full,
   and the entry is freed either way. Which lookups already see an update is free; a lookup that starts after the
   update's write sees it.

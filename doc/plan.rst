@@ -68,7 +68,10 @@ P2 checks B's slot range. When the recorded second slot is below B's start slot,
 address, which then gets an ordinary one-block lookup. Jumps are not told apart from indirect jumps in the kind
 encoding, so every BTB write that can change a word's target, of any kind, invalidates both TAT ways at that word's
 index in the same update grant: a new entry, in place of that retire's own TAT operation, and a read-modify-write
-that finds another branch or another target. A TAT entry therefore always describes the block at A's current BTB
+that finds another branch or another target. Such a rewrite can be granted after A's lookup and before the TAT write
+of a pair that A's retire then forms, so every TAT write (a new pair, a confirmed pair or a moved B) first takes a
+check grant that reads A's BTB word. The write is made only when that word is valid, matches A's tag5 and source
+slot and holds B's start address as its target. A TAT entry therefore always describes the block at A's current BTB
 target, apart from tag5 aliasing.
 
 A new TAT entry is written with counter 2. When a formed pair retires with B ending at its recorded taken branch,
@@ -299,9 +302,11 @@ A return is judged by slot and kind alone, because its target comes from the ret
 block whose deciding counters were saturated queues nothing. A wrong target or kind is rewritten by a
 read-modify-write of the BTB word, and for B of a pair also in its TAT word. A not-taken step of a call, return or
 jump word leaves a conditional at 01. A conditional that the BTB counter predicted not taken at 01 and that executed
-not taken is stepped to 00, one word per retire and only when the retire queues no other BTB or TAT operation. A new BTB entry for a taken branch, and a new
-TAT entry for a pair of retired blocks, is a whole-word write formed from the retire port and needs no read. A counter
-step, a tagged-table allocation or a useful-bit change is a read-modify-write of the whole word. Updates wait in the
+not taken is stepped to 00, one word per retire and only when the retire queues no other BTB or TAT operation. A new
+BTB entry for a taken branch is a whole-word write formed from the retire port and needs no read. A TAT word is also
+written whole from the retire port, after its check grant. For that check an update carries A's target bits 45:24 and
+B's start slot, which with B's own index and tag give B's start address exactly. A counter step, a tagged-table
+allocation or a useful-bit change is a read-modify-write of the whole word. Updates wait in the
 update buffer. When the buffer is full a further update is dropped; the entry is still freed, because training only
 affects prediction quality and the retire port has no ready.
 
@@ -328,8 +333,11 @@ A grant in cycle c has this timing:
    * - c+2
      - P1 is valid again with the re-read data. Tagged read data of the update appear.
 
-Each grant therefore costs exactly one P1 cycle, and a read-modify-write costs two grants. No bank write depends on
-the NB address of its cycle, which keeps the write select out of the loop.
+Each grant therefore costs exactly one P1 cycle, and a read-modify-write costs two grants. An update with a TAT
+write takes one grant more, its check grant, which reads only the BTB bank of A's slot and comes before the update's
+other grants. The update unit is the only writer of the BTB outside a BIST run and takes updates in order, so A's
+word cannot change between the check and the write. No bank write depends on the NB address of its cycle, which
+keeps the write select out of the loop.
 
 Clocks and resets
 -----------------
@@ -726,8 +734,9 @@ Near the peak the loss is about (1-p) + 5o + 2g blocks per cycle, so the target 
 (1-p) + 5o + 2g <= 0.3. Code in which more than 30% of P1 cycles cannot pair, for example call and return pairs in
 every other block, falls below 1.7 even with no override or grant. The block before a call block, the call block
 and the leaf function's block can never be A of a pair, so code in which about one line in ten calls a leaf function
-also falls below 1.7: the bench's ``+test=callsites`` run measures 1.689 blocks per cycle there (seed 1, 6.4% of the
-blocks end in a call and 6.4% in a return), and 1.588 to 1.771 over seeds 1 to 8.
+also falls below 1.7: the bench's ``+test=callsites`` run measures 1.614 blocks per cycle there (seed 1, 6.4% of the
+blocks end in a call and 6.4% in a return), and 1.584 to 1.762 over seeds 1 to 8. Its pairs are formed and
+confirmed again after BTB evictions, and each of those TAT writes takes a check grant, which adds to g.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
