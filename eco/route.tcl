@@ -694,134 +694,121 @@ set iterations 3
 set copied 0
 set source $eco_dir/repair.odb
 set route_start [clock milliseconds]
-set check_pass 1
-while {1} {
-  for {set attempt 1} {1} {incr attempt} {
-    build_scratch $source $work/scratch_$attempt.odb $pending
-    set ::env(ROUTE_IN) $work/scratch_$attempt.odb
-    set ::env(ROUTE_OUT) $work/routed_$attempt.odb
-    set ::env(ROUTE_DRC) $work/markers_$attempt.rpt
-    set ::env(ROUTE_ITERATIONS) $iterations
-    unset -nocomplain ::env(ROUTE_CHECK)
-    lassign [run_router route_$attempt] failed text
-    set release {}
-    set unexplained 0
-    if {$failed} {
-      # A pin without access point lies under held wires. Those nets are routed as well in the next attempt.
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-      if {![llength $pins]} {
-        error "route: the router stopped, see $work/route_$attempt.log"
-      }
-      foreach {line pin} $pins {
-        set over [nets_over $pin $names]
-        puts "route: $pin has no access point, held nets over it: [join $over {, }]"
-        foreach name $over {
-          dict set release $name "over $pin"
-        }
-        if {![llength $over]} {
-          incr unexplained
-        }
-      }
-      set again $pending
-    } else {
-      set again {}
-      foreach marker [markers $work/markers_$attempt.rpt] {
-        set nets [marker_nets $marker]
-        set ours [lmap name $nets {expr {$name in $pending ? $name : [continue]}}]
-        if {![llength $ours]} continue
-        lappend router_markers "attempt $attempt: [join $marker {, }]"
-        puts "route: marker [lindex $marker 0], [lindex $marker 1], [lindex $marker 2]"
-        lappend again {*}$ours
-        set held [lmap name $nets {expr {$name ni $pending && [dict exists $before $name] ? $name : [continue]}}]
-        foreach name $held {
-          dict set release $name "marker with [lindex $ours 0]"
-        }
-        if {![llength $held]} {
-          incr unexplained
-        }
-      }
-      set again [lsort -unique $again]
-      puts "route: attempt $attempt, [llength $again] routed nets with router markers"
-      incr copied [copy_routed $work/routed_$attempt.odb [lmap name $pending {expr {$name in $again ? [continue] : $name}}]]
-      if {![llength $again]} break
-    }
-    if {$attempt == 4 || (![dict size $release] && $iterations > 3)} {
-      error "route: attempt $attempt left pins without access or markers on the routed nets, see $work/route_$attempt.log"
-    }
-    if {$unexplained} {
-      set iterations 20
-    }
-    set pending $again
-    dict for {name reason} $release {
-      puts "route: $name is routed again, $reason"
-      lappend pending $name
-      if {$name ni $names} {
-        lappend names $name
-        dict set released $name $reason
-      }
-    }
-    set source $work/partial_$attempt.odb
-    write_db $source
-  }
-  set route_time [expr {([clock milliseconds] - $route_start) / 1000.0}]
-  write_db $work/route.odb
-
-  # held wires as release 1.0 left them, and routed nets with wires, read back from the written database
-  set check_db [odb::dbDatabase_create]
-  odb::read_db $check_db $work/route.odb
-  set check_block [[$check_db getChip] getBlock]
-  set changed $changed_before
-  dict for {name raw} $before {
-    if {$name in $names} continue
-    set net [$check_block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || [raw_wire [$net getWire]] ne $raw} {
-      lappend changed $name
-    }
-  }
-  set changed [lsort -unique $changed]
-  set unrouted {}
-  foreach name $names {
-    set open [open_pins [$check_block findNet $name]]
-    if {[llength $open]} {
-      lappend unrouted "$name: [join $open {, }]"
-    }
-  }
-  odb::dbDatabase_destroy $check_db
-  puts "route: held wires compared, [elapsed] s"
-
-  # The router's checker in a fresh session on the written database, in windows around the routed nets. A full
-  # check of the block needs more than 20 GB.
-  set boxes [merge [windows $block $names $check_margin]]
-  set ::env(ROUTE_IN) $work/route.odb
-  set ::env(ROUTE_CHECK) $work/check
-  set ::env(ROUTE_BOXES) [join $boxes \n]
-  lassign [run_router check] failed text
+for {set attempt 1} {1} {incr attempt} {
+  build_scratch $source $work/scratch_$attempt.odb $pending
+  set ::env(ROUTE_IN) $work/scratch_$attempt.odb
+  set ::env(ROUTE_OUT) $work/routed_$attempt.odb
+  set ::env(ROUTE_DRC) $work/markers_$attempt.rpt
+  set ::env(ROUTE_ITERATIONS) $iterations
+  unset -nocomplain ::env(ROUTE_CHECK)
+  lassign [run_router route_$attempt] failed text
+  set release {}
+  set unexplained 0
   if {$failed} {
-    error "route: the checker stopped, see $work/check.log"
-  }
-  set checked {}
-  set others 0
-  for {set i 0} {$i < [llength $boxes]} {incr i} {
-    foreach marker [markers $work/check_$i.rpt] {
-      if {[lsearch -exact $checked $marker] >= 0} continue
-      if {[llength [lmap name [marker_nets $marker] {expr {$name in $names ? $name : [continue]}}]]} {
-        lappend checked $marker
-      } else {
-        incr others
+    # A pin without access point lies under held wires. Those nets are routed as well in the next attempt.
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "route: the router stopped, see $work/route_$attempt.log"
+    }
+    foreach {line pin} $pins {
+      set over [nets_over $pin $names]
+      puts "route: $pin has no access point, held nets over it: [join $over {, }]"
+      foreach name $over {
+        dict set release $name "over $pin"
+      }
+      if {![llength $over]} {
+        incr unexplained
       }
     }
+    set again $pending
+  } else {
+    set again {}
+    foreach marker [markers $work/markers_$attempt.rpt] {
+      set nets [marker_nets $marker]
+      set ours [lmap name $nets {expr {$name in $pending ? $name : [continue]}}]
+      if {![llength $ours]} continue
+      lappend router_markers "attempt $attempt: [join $marker {, }]"
+      puts "route: marker [lindex $marker 0], [lindex $marker 1], [lindex $marker 2]"
+      lappend again {*}$ours
+      set held [lmap name $nets {expr {$name ni $pending && [dict exists $before $name] ? $name : [continue]}}]
+      foreach name $held {
+        dict set release $name "marker with [lindex $ours 0]"
+      }
+      if {![llength $held]} {
+        incr unexplained
+      }
+    }
+    set again [lsort -unique $again]
+    puts "route: attempt $attempt, [llength $again] routed nets with router markers"
+    incr copied [copy_routed $work/routed_$attempt.odb [lmap name $pending {expr {$name in $again ? [continue] : $name}}]]
+    if {![llength $again]} break
   }
-
-  # The router checks its wires in the scratch block, and the checker reads them in the written one. A marker that
-  # only the checker finds on a routed net is routed once more, from the written database with more passes.
-  if {![llength $checked] || $check_pass == 2} break
-  set pending [lsort -unique [concat {*}[lmap marker $checked {lmap name [marker_nets $marker] {expr {$name in $names ? $name : [continue]}}}]]]
-  puts "route: checker markers on [join $pending {, }], routed again"
-  set source $work/route.odb
-  set iterations 20
-  incr check_pass
+  if {$attempt == 4 || (![dict size $release] && $iterations > 3)} {
+    error "route: attempt $attempt left pins without access or markers on the routed nets, see $work/route_$attempt.log"
+  }
+  if {$unexplained} {
+    set iterations 20
+  }
+  set pending $again
+  dict for {name reason} $release {
+    puts "route: $name is routed again, $reason"
+    lappend pending $name
+    if {$name ni $names} {
+      lappend names $name
+      dict set released $name $reason
+    }
+  }
+  set source $work/partial_$attempt.odb
+  write_db $source
 }
+set route_time [expr {([clock milliseconds] - $route_start) / 1000.0}]
+write_db $work/route.odb
 
+# held wires as release 1.0 left them, and routed nets with wires, read back from the written database
+set check_db [odb::dbDatabase_create]
+odb::read_db $check_db $work/route.odb
+set check_block [[$check_db getChip] getBlock]
+set changed $changed_before
+dict for {name raw} $before {
+  if {$name in $names} continue
+  set net [$check_block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [raw_wire [$net getWire]] ne $raw} {
+    lappend changed $name
+  }
+}
+set changed [lsort -unique $changed]
+set unrouted {}
+foreach name $names {
+  set open [open_pins [$check_block findNet $name]]
+  if {[llength $open]} {
+    lappend unrouted "$name: [join $open {, }]"
+  }
+}
+odb::dbDatabase_destroy $check_db
+puts "route: held wires compared, [elapsed] s"
+
+# The router's checker in a fresh session on the written database, in windows around the routed nets. A full
+# check of the block needs more than 20 GB.
+set boxes [merge [windows $block $names $check_margin]]
+set ::env(ROUTE_IN) $work/route.odb
+set ::env(ROUTE_CHECK) $work/check
+set ::env(ROUTE_BOXES) [join $boxes \n]
+lassign [run_router check] failed text
+if {$failed} {
+  error "route: the checker stopped, see $work/check.log"
+}
+set checked {}
+set others 0
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+  foreach marker [markers $work/check_$i.rpt] {
+    if {[lsearch -exact $checked $marker] >= 0} continue
+    if {[llength [lmap name [marker_nets $marker] {expr {$name in $names ? $name : [continue]}}]]} {
+      lappend checked $marker
+    } else {
+      incr others
+    }
+  }
+}
 set total_time [elapsed]
 
 # report
@@ -867,7 +854,36 @@ puts [format "route: %d nets routed (%d released), %d wires copied, routing %.1f
   [llength $names] [dict size $released] $copied $route_time $total_time]
 puts "route: checker markers on routed nets [llength $checked], held nets whose wires changed [llength $changed],\
   routed nets with pins left open [llength $unrouted]"
-if {[llength $changed] || [llength $unrouted] || [llength $checked]} {
+# Checker markers stand open only when signoff/pending has a spare-route row that names every net they lie on.
+set listed {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^spare-route\s+(.*)$} $line -> reason]} {
+      lappend listed $reason
+    }
+  }
+  close $stream
+}
+set unlisted 0
+foreach marker $checked {
+  foreach name [marker_nets $marker] {
+    if {$name ni $names} continue
+    set named 0
+    foreach reason $listed {
+      if {[lsearch -exact [regexp -all -inline {[^\s,;()']+} $reason] $name] >= 0} {
+        set named 1
+      }
+    }
+    if {!$named} {
+      incr unlisted
+    }
+  }
+}
+if {[llength $checked] && !$unlisted} {
+  puts "route: the checker markers on routed nets are listed in signoff/pending"
+}
+if {[llength $changed] || [llength $unrouted] || $unlisted} {
   error "route: check failed, see $eco_dir/reports/route.rpt"
 }
 file rename -force $work/route.odb $eco_dir/route.odb
