@@ -2,18 +2,20 @@ Mercedario-BPU integration notes
 ================================
 
 The block is delivered as one flat hard macro, ``bpu``, with the same views for every one of the twelve cores. The
-release is 2.0, built by run 16. It is a new run of the whole flow from the mended RTL on release 1.2's floorplan,
-pins, macros and power grid, with spare cells placed and tied on the flow's final database (section Spare cells). The
-figures in these notes come from run 16 on release 2.0's final database, except where a table or the text names
-another run. The timing tables are made by ``make integration-figures`` with sign-off's SPEF.
+release is 2.1, built by run 17. It is a new run of the whole flow from the mended RTL on release 1.2's floorplan,
+pins, macros and power grid, with spare cells placed and tied on the flow's final database (section Spare cells).
+Against release 2.0 the RTL has one more mend, in which every two-ahead write in the update path first takes a check
+grant that reads A's BTB word. Release 2.0 is rebuilt by ``make signoff`` at commit 729cdcd. The figures in these
+notes come from run 17 on release 2.1's final database, except where a table or the text names another run. The
+timing tables are made by ``make integration-figures`` with sign-off's SPEF.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database and its stream in build/flow to build/views. It never
 rebuilds a flow stage, so the flow must have run first. ``make release-views`` writes the same views of release
-2.0 from its final database in build/spare to build/spare/views, with constraints/bpu.sdc and its four modes. The
-netlist holds the 658 spare and tie cells, and the stream and abstract are written from the same database.
+2.1 from its final database in build/spare to build/spare/views, with constraints/bpu.sdc and its four modes. The
+netlist holds the 700 spare and tie cells, and the stream and abstract are written from the same database.
 ``make views-check`` reads the views back against the database, and the check includes the keep-out below.
 
 .. list-table::
@@ -27,8 +29,8 @@ netlist holds the 658 spare and tie cells, and the stream and abstract are writt
        chip's stream merges the macro layouts by cell name.
    * - bpu.lef
      - Abstract for placing and routing the parent. Signal pins lie on M4 and M5, and the ``VDD`` and ``VSS`` M9
-       straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.57 um strip along the
-       north edge (run 16), so the parent does not route over the block. Over the keep-out M1 to M5 and the
+       straps are the supply pins. Obstructions cover M1 to M9 over the outline except a 0.75 um strip along the
+       north edge (run 17), so the parent does not route over the block. Over the keep-out M1 to M5 and the
        threshold-voltage implants are left open, and an ``OVERLAP`` outline lets the supply-droop detector overlap
        the block there.
    * - bpu_SS.lib, bpu_FF.lib
@@ -132,9 +134,9 @@ Clocks
 
 ``clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous in operation and run in phase at 10 ns in scan shift. Every
 crossing between the two clocks is inside the block. The block's clock tree starts at each clock pin, so the parent
-balances to the pin and counts the insertion delay below it, which the timing models carry. In run 16's SPEF the
-wire from the ``clk`` pin to its first buffers has 9.9 fF and that from the ``hclk`` pin 1.9 fF, to which the
-buffers' input pins add. The worst clock slew at a register pin is 50.3 ps at TT in run 16's sign-off, against the
+balances to the pin and counts the insertion delay below it, which the timing models carry. In run 17's SPEF the
+wire from the ``clk`` pin to its first buffers has 11.1 fF and that from the ``hclk`` pin 1.5 fF, to which the
+buffers' input pins add. The worst clock slew at a register pin is 55.5 ps at TT in run 17's sign-off, against the
 60 ps limit.
 
 The insertion delays below are without OCV derate and start from an ideal edge at the clock pin, with no driver at
@@ -156,7 +158,7 @@ The constraints drive ``clk`` and ``hclk`` through the BUFx2 port driver like ev
 own timing the reference edge lies one driver delay after the clock's edge. A budget counts from the reference
 register either way, and the table gives that register's arrival from the pin, without the driver.
 
-.. list-table:: Clock insertion delay, run 16 (ps)
+.. list-table:: Clock insertion delay, run 17 (ps)
    :header-rows: 1
    :widths: 10 10 20 16 22 22
 
@@ -168,30 +170,30 @@ register either way, and the table gives that register's arrival from the pin, w
      - Port reference from the pin
    * - ``clk``
      - SS
-     - 225.0 to 300.0
-     - 264.0
-     - 275.0 to 324.6
-     - 263.5
+     - 239.3 to 315.8
+     - 282.4
+     - 295.8 to 342.4
+     - 283.4
    * - ``clk``
      - FF
-     - 141.7 to 196.6
-     - 164.2
-     - 168.2 to 202.9
-     - 163.9
+     - 150.0 to 204.0
+     - 174.6
+     - 180.4 to 220.6
+     - 175.1
    * - ``hclk``
      - SS
-     - 113.4 to 135.0
-     - 118.8
+     - 113.1 to 134.7
+     - 119.4
      - none
-     - 121.0
+     - 122.1
    * - ``hclk``
      - FF
-     - 68.9 to 71.8
-     - 70.2
+     - 68.6 to 72.2
+     - 70.4
      - none
-     - 70.3
+     - 70.7
 
-The insertion delays were measured with OpenSTA on run 16's final database and sign-off SPEF, one corner per
+The insertion delays were measured with OpenSTA on run 17's final database and sign-off SPEF, one corner per
 session (``make integration-figures``). The port reference is measured in the same session, as the midpoint of the
 reference register's early and late arrival. The register is the one that the constraints choose with the port
 driver, as in the sign-off.
@@ -201,13 +203,14 @@ Timing margins
 
 Setup is kept at 0 ps or better in every mode at both corners. Hold on internal paths is kept at +5 ps or better
 at sign-off at both corners, because the twelve instances are timed flat in the parent, where hold inside a block
-reads several ps worse than in the block alone. In run 16 the worst internal hold path is at +6.5 ps at FF in func,
-bist and capture, +8.2 ps in shift and +20.5 ps or more at SS. It is also the block's worst hold, a scan connection
-from ``u_ftq.retire_even_wdata[48]`` to the scan input of a return-stack flop. The worst hold on an input path is
-+9.8 ps at FF, from ``exe_redirect_*``, ``ret*`` or ``rst_n`` with the minimum input delay of 0 ps. The worst setup
-is +12.5 ps at SS in func and bist.
+reads several ps worse than in the block alone. In run 17 the worst internal hold path is at +4.3 ps at FF in func,
+bist and capture, which misses that margin, +7.3 ps in shift and +23.6 ps or more at SS. It is also the block's worst
+hold, a scan connection from ``u_bist.bist_cycles[12]`` to the scan input of ``u_bist.armed``. The worst hold on an
+input path is +6.5 ps at FF, from ``fetch*_ready`` or ``dec_redirect_*`` with the minimum input delay of 0 ps. The
+worst setup is +9.5 ps at SS in func and bist, on an input path from ``rst_n``, and the worst internal setup is
++10.8 ps.
 
-.. list-table:: Worst slack by path class, run 16 (ps)
+.. list-table:: Worst slack by path class, run 17 (ps)
    :header-rows: 1
    :widths: 10 10 13 13 13 13 14 14
 
@@ -221,89 +224,89 @@ is +12.5 ps at SS in func and bist.
      - Hold, to outputs
    * - func
      - SS
-     - +12.5
-     - +16.1
-     - +500.0
-     - +20.5
-     - +29.8
-     - +79.3
+     - +10.8
+     - +9.5
+     - +463.0
+     - +23.6
+     - +31.8
+     - +81.9
    * - func
      - FF
-     - +369.1
-     - +225.6
-     - +605.4
+     - +348.1
+     - +204.7
+     - +584.4
+     - +4.3
      - +6.5
-     - +9.8
-     - +36.1
+     - +41.3
    * - bist
      - SS
-     - +12.5
-     - +16.1
-     - +500.0
-     - +20.5
-     - +29.8
-     - +79.3
+     - +10.8
+     - +9.5
+     - +463.0
+     - +23.6
+     - +31.8
+     - +81.9
    * - bist
      - FF
-     - +369.1
-     - +225.6
-     - +605.4
+     - +348.1
+     - +204.7
+     - +584.4
+     - +4.3
      - +6.5
-     - +9.8
-     - +36.1
+     - +41.3
    * - shift
      - SS
-     - +966.8
-     - +6,378.3
-     - +6,576.7
-     - +30.1
-     - +35.0
-     - +89.3
+     - +946.4
+     - +6,346.3
+     - +6,557.9
+     - +30.4
+     - +31.0
+     - +87.8
    * - shift
      - FF
-     - +1,103.4
-     - +6,651.3
-     - +6,762.0
-     - +8.2
-     - +11.1
-     - +42.8
+     - +1,094.5
+     - +6,629.8
+     - +6,751.0
+     - +7.3
+     - +8.4
+     - +42.1
    * - capture
      - SS
-     - +966.8
-     - +6,384.3
-     - +6,585.7
-     - +20.5
-     - +29.8
-     - +79.3
+     - +946.4
+     - +6,354.4
+     - +6,568.5
+     - +23.6
+     - +31.8
+     - +81.9
    * - capture
      - FF
-     - +1,103.4
-     - +6,655.6
-     - +6,763.8
+     - +1,094.5
+     - +6,633.9
+     - +6,753.5
+     - +4.3
      - +6.5
-     - +9.8
-     - +36.1
+     - +41.3
    * - bist, BIST select
      - SS
-     - +408.4
+     - +407.9
      - none
      - none
-     - +39.5
+     - +42.7
      - none
      - none
    * - bist, BIST select
      - FF
-     - +743.9
+     - +738.7
      - none
      - none
-     - +10.7
+     - +15.6
      - none
      - none
 
-The rows are from run 16 on release 2.0's database. Internal paths start at register or macro clock pins and end at
-register, clock-gate or macro inputs. The worst internal setup path in func runs from the address register
-``u_nba.p1_pc[45]`` to the enable of a return-stack clock gate and passes no macro. Paths under the crossings'
-one-period bound are counted and are far from the worst.
+The rows are from run 17 on release 2.1's database. Internal paths start at register or macro clock pins and end at
+register, clock-gate or macro inputs. In run 16 the worst internal setup path in func ran from the address register
+``u_nba.p1_pc[45]`` to the enable of a return-stack clock gate and passed no macro. Run 17's reports do not name
+their worst internal path. Paths under the crossings' one-period bound are counted and are far from the worst.
 
 The BIST select rows hold the paths through the output of the select register ``u_bist.bist_busy``. They end at the
 select of every macro input mux, at the registers that the core reset clears and in the BIST controllers. The func
@@ -315,7 +318,7 @@ The port budgets are given in *Mercedario-BPU ports and registers* and in constr
 each group of ports meets its budget in func. A positive setup slack is time that the parent may add to the budget.
 Hold assumes a minimum input delay and output delay of 0 ps.
 
-.. list-table:: Port timing against the budgets, run 16, func (ps)
+.. list-table:: Port timing against the budgets, run 17, func (ps)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -326,41 +329,41 @@ Hold assumes a minimum input delay and output delay of 0 ps.
      - Hold, FF
    * - ``fetch*_ready``, ``dec_redirect_*``
      - input 450
-     - +16.1
-     - +32.3
-     - +10.8
+     - +25.6
+     - +31.8
+     - +6.5
    * - ``exe_redirect_*``, ``ret*``, ``rst_n``
      - input 680
-     - +25.0
-     - +30.0
-     - +9.8
+     - +9.5
+     - +33.2
+     - +6.9
    * - AHB-Lite inputs, ``hresetn``
      - input 1,100
-     - +1,066.1
-     - +29.8
-     - +9.9
+     - +1,071.7
+     - +34.3
+     - +9.2
    * - ``scan_in``
      - input 375
-     - +576.0
-     - +52.8
-     - +32.3
+     - +547.5
+     - +49.3
+     - +31.2
    * - ``fetch*_valid``, ``fetch*_addr``, ``fetch*_slots``, ``fetch*_qidx``
      - output 500
-     - +500.0
-     - +105.1
-     - +51.8
+     - +463.0
+     - +110.5
+     - +56.0
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - output 1,100
-     - +985.7
-     - +84.8
-     - +42.6
+     - +968.5
+     - +81.9
+     - +41.3
    * - ``scan_out``
      - output 375
-     - +579.8
-     - +79.3
-     - +36.1
+     - +564.1
+     - +97.6
+     - +47.6
 
-The port figures were measured with OpenSTA on run 16's final database and sign-off SPEF, with the constraints as
+The port figures were measured with OpenSTA on run 17's final database and sign-off SPEF, with the constraints as
 the sign-off reads them, and agree with the sign-off's worst port slacks in func. ``test_mode`` and ``scan_en`` are
 held constant in every mode and have no timed path.
 
@@ -391,7 +394,7 @@ Test
 ----
 
 Memory BIST is started and read over the AHB-Lite slave (register map in *Mercedario-BPU ports and registers*). A
-run takes 5,123 ``clk`` cycles (run 16's sign-off) and holds the predictor and queue in reset meanwhile, so fetching
+run takes 5,123 ``clk`` cycles (run 17's sign-off) and holds the predictor and queue in reset meanwhile, so fetching
 restarts with an execute redirect. Scan has twelve chains, described in *Scan chains*, with the order of every chain in
 doc/scan_chain_order.txt. In shift and capture ``test_mode`` is high. The macros then take their inputs from the
 scan-loaded BIST registers, and their writes are blocked while ``scan_en`` is high.
@@ -434,8 +437,8 @@ scan-loaded BIST registers, and their writes are blocked while ``scan_en`` is hi
 A pattern keeps ``test_mode`` at 1 through load, capture and unload, at the tester's 10 ns period. ``scan_en`` is 1
 for the shift cycles and 0 for the capture cycle. Shift pulses ``clk`` and ``hclk`` together, in phase, and the
 capture cycle pulses exactly one of them, so each capture is a ``clk`` capture or an ``hclk`` capture. The two
-domains are asynchronous in function, and their trees differ by about 145 ps at SS (register means of 264.0 ps and
-118.8 ps above), so a capture that pulsed both in phase would make every crossing a hold-critical synchronous path.
+domains are asynchronous in function, and their trees differ by about 163 ps at SS (register means of 282.4 ps and
+119.4 ps above), so a capture that pulsed both in phase would make every crossing a hold-critical synchronous path.
 With one clock per capture a crossing is launched only by the last shift edge, and no edge of the launching clock
 falls at the capture edge, so the crossings keep their max-delay bound and have no hold relation in capture, as in
 the other modes. The functional inputs, ``rst_n`` and ``hresetn`` among them, are set before the last shift edge and
@@ -450,8 +453,8 @@ shift and capture every other port also has 30% of the 10 ns period.
 Spare cells
 -----------
 
-Release 2.0 carries 47 groups of spare gates over the logic, so that a fix found after the base layers are fixed
-can be made in metal and vias alone. Each group holds 12 spares and a tie cell of each value, 658 cells in all. The
+Release 2.1 carries 50 groups of spare gates over the logic, so that a fix found after the base layers are fixed
+can be made in metal and vias alone. Each group holds 12 spares and a tie cell of each value, 700 cells in all. The
 groups, their centres and the derivation are in the specification's Floorplan section, and doc/spare_groups.txt
 lists every group's location, written by ``make spare-doc`` (scripts/check_spares.tcl) from the final database.
 No metal-only change has been made on them.
@@ -466,38 +469,39 @@ No metal-only change has been made on them.
      - Typical use in a fix
    * - INVx1, INVx2
      - 1 each
-     - 47 each
+     - 50 each
      - an inverted term or enable
    * - BUFx2, BUFx4
      - 1 each
-     - 47 each
+     - 50 each
      - a delayed or buffered signal, a hold fix
    * - NAND2x1, NOR2x1
      - 1 each
-     - 47 each
+     - 50 each
      - an added term in a next-state equation, a gated enable
    * - AOI21x1, AOI22x1, OAI21x1, OAI22x1
      - 1 each
-     - 47 each
+     - 50 each
      - an added product or sum term, a two-way select
    * - XOR2x2, XNOR2x2
      - 1 each
-     - 47 each
+     - 50 each
      - a comparison or a polarity change
    * - TIELOx1, TIEHIx1
      - 1 each
-     - 47 each
+     - 50 each
      - the constant inputs of the group's spares
 
-On the flow's final database the spares and ties add 658 cells and 65.1 um2 of cell area (0.9%) and 0.94 uW of
-leakage at TT, which is all the power that sign-off's power analysis gives them (run 16). They change no port, pin,
+On the flow's final database the spares and ties add 700 cells and 69.3 um2 of cell area (0.9%) and 1.00 uW of
+leakage at TT, which is all the power that sign-off's power analysis gives them (run 17). They change no port, pin,
 clock tree or existing cell.
 
 The spares' inputs are tied, alternately to the low and the high tie of their group, and their outputs are open. The
 spares and ties are placed where no existing wire crosses their pins on M2, they are ``dont_touch`` so that no repair
-uses or removes them, and they are fixed in place. The tie nets are routed with every other wire held. In run 16 the
-router released one signal net (``_35870_``) after a short with a tie net and routed it again, and no other existing
-wire changed. There are no spare flip-flops, so a fix that needs new state cannot be made in metal alone.
+uses or removes them, and they are fixed in place. The tie nets are routed with every other wire held, and in run 17
+no existing wire changed. The router's final check left 5 markers at one place, the end of ``spare_32_tie_low``'s M3
+wire, which stand open in signoff/pending (spare-route). There are no spare flip-flops, so a fix that needs new state
+cannot be made in metal alone.
 
 A fix is mapped onto spares as follows. The changed RTL is synthesized and its changed register cones are compared
 with the netlist, as eco/cones.py does. Each new gate is given a spare of its type, or of a type that does its
@@ -547,9 +551,9 @@ activity, and ``make ir-corners`` repeats it with the power corner at SS and at 
      - Run
    * - TT
      - 18.7
-     - 11.2
-     - 89.2% (``VDD``), 53.4% (``VSS``)
-     - 16
+     - 11.3
+     - 89.3% (``VDD``), 53.6% (``VSS``)
+     - 17
    * - SS
      - 20.7
      - 12.4
@@ -561,11 +565,12 @@ activity, and ``make ir-corners`` repeats it with the power corner at SS and at 
      - 81.9% (``VDD``), 49.2% (``VSS``)
      - 16
 
-At TT the drop is 2.68% of 0.7 V on ``VDD`` and 1.60% on ``VSS``. In run 16 the worst ``VDD`` drop lies at the east
-end of the south macro row, at ``u_ftq.u_fetch_odd.u_mem``, 32 um east of the last ``VDD`` bump column, at every
-corner. The block leaves the parent 2.3 mV of ``VDD`` at TT and 0.3 mV at SS. The analysis counts
-the macros at their Liberty power plus the assumption (next section). With the assumption alone the macro current
-would be about half, but that analysis was not run.
+At TT the drop is 2.68% of 0.7 V on ``VDD`` and 1.61% on ``VSS``. The SS and FF rows are run 16's and have not
+been measured on release 2.1. In run 17 the worst ``VDD`` drop at TT lies at the east end of the south macro row, at
+``u_ftq.u_fetch_odd.u_mem``, 32 um east of the last ``VDD`` bump column, where run 16 had it at every corner. The
+block leaves the parent 2.3 mV of ``VDD`` at TT in run 17 and 0.3 mV at SS in run 16. The analysis counts the macros
+at their Liberty power plus the assumption (next section). With the assumption alone the macro current would be
+about half, but that analysis was not run.
 
 SRAM power assumptions
 ----------------------
@@ -577,7 +582,7 @@ tagged tables) and four 64x64 register files (the queue), so the assumption come
 The sign-off locks these figures per macro type (``macro_mw``) and adds each one on top of the power that the
 macro's own Liberty view gives at TT for the workload's activity. The IR analysis uses that sum for each macro.
 
-.. list-table:: Macro power in the IR analysis, run 16 (mW)
+.. list-table:: Macro power in the IR analysis, run 17 (mW)
    :header-rows: 1
    :widths: 22 10 22 22 24
 
@@ -593,9 +598,9 @@ macro's own Liberty view gives at TT for the workload's activity. The IR analysi
      - 53.00
    * - 256x34
      - 8
-     - 18.26
+     - 18.27
      - 16.00
-     - 34.26
+     - 34.27
    * - 64x64
      - 4
      - 17.81
@@ -610,12 +615,12 @@ macro's own Liberty view gives at TT for the workload's activity. The IR analysi
      - 
      - 
      - 
-     - 10.46
+     - 10.86
    * - block
      - 
      - 
      - 
-     - 121.53
+     - 121.94
 
 The macros thus draw about twice the assumption in the IR analysis. The drop under Power results from that sum, so
 it counts the Liberty power of the macros on top of the assumption. No analysis with the assumption alone was run.
