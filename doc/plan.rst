@@ -548,15 +548,15 @@ of the group's 26 inputs on each, far below the fanout limit of 32, and no two p
 Outputs are left open. There are no spare flip-flops, and none was tried. A spare flop needs its clock pin on the
 built tree, which the spare stages leave as it is, so a metal-only fix that needs new state cannot be made.
 
-The amount is one spare per hundred logic cells. The 56,888 logic cells of release 2.0 (run 16) give 569, which is 47
-groups of 12 spares (564 spares and 94 ties, 658 cells).
+The amount is one spare per hundred logic cells. The 59,502 logic cells of release 2.1 (run 17) give 595, which is 50
+groups of 12 spares (600 spares and 100 ties, 700 cells).
 
 Every logic cell must lie within 25 um of a spare of each type. The group centres are laid within 20 um of every
 logic cell, and the remaining 5 um is left for a group's own spread. A square grid at that radius has a pitch of
 20 x sqrt(2) = 28.3 um and 9 x 5 = 45 points over the core, but several of them would fall on macros while the
 channels between the north-row macros and the core's corners would be left out. The centres are therefore laid over
-the placed cells. A cover of the logic at 20 um takes 39 groups in run 16, some of them in the north-row channels and
-beside the keep-out, and the other 8 go where the logic is densest, which is the selection and queue logic between
+the placed cells. A cover of the logic at 20 um takes 41 groups in run 17, some of them in the north-row channels and
+beside the keep-out, and the other 9 go where the logic is densest, which is the selection and queue logic between
 the BTB rows and the FTQ macros (a weighted k-means over 2 um bins). Each centre is moved to the least wired place
 within 4 um that has twice the group's area free, and no spare lies in the keep-out or within a macro's 2 um halo.
 eco/spare/groups.py lays the centres.

@@ -194,8 +194,19 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0 after detailed route, 838 in the ECO stage's router report, 0 checker markers on the spare stage's 95 nets,
        0 deck
      - 7,209.3 um2 cells (658 spare and tie cells), 10,959 um2 macros, core 31,390 um2
+   * - 17-release-2-1
+     - cc967d9 (flow), dc4446e (spare stages, sign-off)
+     - clean checkout to release 2.1's GDS: the flow with the checked two-ahead write and the spare stages, views,
+       sign-off, own checks and IR at three corners; SIGNOFF FAIL on one routing violation (listed)
+     - +9.5
+     - 0
+     - +4.3
+     - 0
+     - 1 after detailed route, 881 in the ECO stage's router report, 5 checker markers on one tie net (listed), 1
+       sign-off routing violation
+     - 7,474.0 um2 cells (700 spare and tie cells), 10,959 um2 macros, core 31,390 um2
 
-The layout picture is run 16's (layout.png, release 2.0's final database drawn by flow/image.py without the supply
+The layout picture is run 17's (layout.png, release 2.1's final database drawn by flow/image.py without the supply
 layers, spare cells in green), and so is the placement picture (placed.png, the flow's detailed placement).
-signoff.csv holds run 16's figures of release 2.0 (bpu), written by ``make signoff SIGNOFF_ARGS=--record`` on the
+signoff.csv holds run 17's figures of release 2.1 (bpu), written by ``make signoff SIGNOFF_ARGS=--record`` on the
 clean build, run 13's of release 1.1 (bpu_eco) and run 14's of release 1.2 (bpu_spare).
