@@ -10,7 +10,7 @@ OPENROAD := openroad -no_init -exit
 # DFFLQx4 have no scan twin, and RVT is loaded for the clock gate and the port driver model alone.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+        WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=12 DONT_USE_CELLS="$(DONT_USE)"
 SYNTH_RESULTS := $(FLOW_DIR)/results/asap7/bpu/base
 
 RTL := $(sort $(wildcard rtl/*.v))

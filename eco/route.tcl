@@ -854,36 +854,7 @@ puts [format "route: %d nets routed (%d released), %d wires copied, routing %.1f
   [llength $names] [dict size $released] $copied $route_time $total_time]
 puts "route: checker markers on routed nets [llength $checked], held nets whose wires changed [llength $changed],\
   routed nets with pins left open [llength $unrouted]"
-# Checker markers stand open only when signoff/pending has a spare-route row that names every net they lie on.
-set listed {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^spare-route\s+(.*)$} $line -> reason]} {
-      lappend listed $reason
-    }
-  }
-  close $stream
-}
-set unlisted 0
-foreach marker $checked {
-  foreach name [marker_nets $marker] {
-    if {$name ni $names} continue
-    set named 0
-    foreach reason $listed {
-      if {[lsearch -exact [regexp -all -inline {[^\s,;()']+} $reason] $name] >= 0} {
-        set named 1
-      }
-    }
-    if {!$named} {
-      incr unlisted
-    }
-  }
-}
-if {[llength $checked] && !$unlisted} {
-  puts "route: the checker markers on routed nets are listed in signoff/pending"
-}
-if {[llength $changed] || [llength $unrouted] || $unlisted} {
+if {[llength $changed] || [llength $unrouted] || [llength $checked]} {
   error "route: check failed, see $eco_dir/reports/route.rpt"
 }
 file rename -force $work/route.odb $eco_dir/route.odb

@@ -1,6 +1,6 @@
 set flow_dir $::env(FLOW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 8
+set_thread_count 12
 
 # the flow times func and bist together unless a mode is named
 if {![info exists ::env(SIGNOFF_MODE)]} {

@@ -63,7 +63,10 @@ module bpu_update #(
   localparam N = NUM_TAGGED_TABLES;
   localparam [2:0] TABLES = NUM_TAGGED_TABLES;
   localparam DEPTH = 8;
-  localparam RECORD_BITS = 150;
+  localparam RECORD_BITS = 151;
+  localparam WATCH = 16;
+  // blocks that may have been looked up but not yet given a pointer when a grant writes
+  localparam [7:0] LOOKUP_MARGIN = 8'd8;
   localparam HASH_BITS = 17 * NUM_TAGGED_TABLES;
 
   localparam [1:0] KIND_COND = 2'b00;
@@ -480,6 +483,7 @@ module bpu_update #(
   reg  [3:0]  form_tat_source [0:1];
   reg  [21:0] form_tat_start_high [0:1];
   reg  [3:0]  form_tat_start_slot [0:1];
+  reg         form_a_correct [0:1];
   reg         form_rmw_valid [0:1];
   reg         form_alloc_valid [0:1];
   reg  [2:0]  form_rmw_table;
@@ -521,6 +525,7 @@ module bpu_update #(
       form_tat_source[k] <= a_slot[k];
       form_tat_start_high[k] <= a_target_high[k];
       form_tat_start_slot[k] <= dec_start_slot[k];
+      form_a_correct[k] <= a_correct[k];
     end
     form_rmw_valid[0] <= needs_hash[0] && rmw_valid[0];
     form_rmw_valid[1] <= !needs_hash[0] && needs_hash[1] && rmw_valid[1];
@@ -538,6 +543,7 @@ module bpu_update #(
 
   wire [RECORD_BITS-1:0] record [0:1];
   wire        has_update [0:1];
+  wire        a_pushed [0:1];
 
   generate
     for (b = 0; b < 2; b = b + 1) begin : pack
@@ -548,7 +554,7 @@ module bpu_update #(
                           form_btb_valid[b], form_btb_mode[b],
                           form_tat_valid[b], form_tat_mode[b], form_tat_way[b], form_tat_index[b],
                           form_tat_tag5[b], form_tat_source[b], form_tat_start_high[b], form_tat_start_slot[b],
-                          rmw_here, form_rmw_table, form_rmw_way,
+                          a_pushed[b], rmw_here, form_rmw_table, form_rmw_way,
                           form_step_enable, form_step_taken, form_useful,
                           alloc_here, form_alloc_table, form_alloc_way,
                           form_alloc_taken};
@@ -569,6 +575,38 @@ module bpu_update #(
   assign head_ptr = head;
 
 
+  // A two-ahead write is checked against A's BTB word only when that word may differ from what A's lookup read and
+  // A's own update did not write it just before. The grants that can change a word's target are seen one cycle later
+  // (changed), marked on every buffered record whose A has that word, and watched for the blocks that retire later:
+  // a watch entry holds the word for as many retired blocks as the queue held, plus those still in P1, when it was
+  // written, because a block looked up before the write retires within that many.
+  reg         changed;
+  reg  [2:0]  changed_bank;
+  reg  [7:0]  changed_index;
+  wire        watch_valid [0:WATCH-1];
+  reg  [2:0]  watch_bank [0:WATCH-1];
+  reg  [7:0]  watch_index [0:WATCH-1];
+  reg  [7:0]  watch_count [0:WATCH-1];
+  // every word is watched while the entries are all in use
+  reg  [7:0]  watch_all;
+  reg         prev_pushed;
+  wire        mark_new [0:1];
+
+  generate
+    for (b = 0; b < 2; b = b + 1) begin : mark
+      wire [2:0] a_bank = form_tat_source[b][3:1];
+      wire [WATCH-1:0] watched;
+
+      for (j = 0; j < WATCH; j = j + 1) begin : watch_hit
+        assign watched[j] = watch_valid[j] && (watch_bank[j] == a_bank) && (watch_index[j] == form_tat_index[b]);
+      end
+
+      // A predicted from its own BTB word with the retired target and kind read B's start address in that word
+      assign mark_new[b] = !form_a_correct[b] || (|watched) || (watch_all != 8'd0) ||
+                           (changed && (changed_bank == a_bank) && (changed_index == form_tat_index[b]));
+    end
+  endgenerate
+
   // update buffer
   reg  [2:0]  buffer_tail;
   reg  [2:0]  buffer_head;
@@ -583,6 +621,11 @@ module bpu_update #(
   wire [RECORD_BITS-1:0] first_record = push0 ? record[0] : record[1];
   wire [2:0]  buffer_tail_next = buffer_tail + 3'd1;
   wire        pop;
+  wire [DEPTH-1:0] buffer_mark;
+
+  // A's record, when it was queued, stands just before B's
+  assign a_pushed[0] = prev_pushed;
+  assign a_pushed[1] = push0 && accept_first;
 
   generate
     for (b = 0; b < DEPTH; b = b + 1) begin : entry
@@ -592,6 +635,10 @@ module bpu_update #(
       wire entry_clk;
       reg  [RECORD_BITS-1:0] data;
       reg  [HASH_BITS-1:0]   hash;
+      reg                    marked;
+      // record fields below the two-ahead source slot: B's start (26), a_pushed and the tagged-table fields (28)
+      wire [2:0]             entry_tat_bank = data[58:56];
+      wire [7:0]             entry_tat_index = data[71:64];
 
       bpu_clock_gate u_gate (
         .clk     (clk),
@@ -605,8 +652,19 @@ module bpu_update #(
         hash <= {rhash_tag, rhash_index};
       end
 
+      always @(posedge clk) begin
+        if (write_first) begin
+          marked <= push0 ? mark_new[0] : mark_new[1];
+        end else if (write_second) begin
+          marked <= mark_new[1];
+        end else if (changed && (changed_bank == entry_tat_bank) && (changed_index == entry_tat_index)) begin
+          marked <= 1'b1;
+        end
+      end
+
       assign buffer_data[b] = data;
       assign buffer_hash[b] = hash;
+      assign buffer_mark[b] = marked;
     end
   endgenerate
 
@@ -638,6 +696,7 @@ module bpu_update #(
   wire        head_btb_valid;
   wire [1:0]  head_btb_mode;
   wire        head_tat_valid;
+  wire        head_a_pushed;
   wire [1:0]  head_tat_mode;
   wire        head_tat_way;
   wire [7:0]  head_tat_index;
@@ -660,7 +719,7 @@ module bpu_update #(
           head_btb_valid, head_btb_mode,
           head_tat_valid, head_tat_mode, head_tat_way, head_tat_index, head_tat_tag5, head_tat_source,
           head_tat_start_high, head_tat_start_slot,
-          head_rmw_valid, head_rmw_table, head_rmw_way,
+          head_a_pushed, head_rmw_valid, head_rmw_table, head_rmw_way,
           head_step_enable, head_step_taken, head_useful,
           head_alloc_valid, head_alloc_table, head_alloc_way,
           head_alloc_taken} = head_record;
@@ -743,9 +802,17 @@ module bpu_update #(
   reg  [5:0]  oldest_age;
   wire        forced = (buffer_count > BUFFER_HIGH_WATER) || (oldest_age == OLDEST_WAIT);
   wire        opportunity = !flush_valid && (stall_next || forced);
-  // A two-ahead write first takes a grant of its own that reads A's BTB word, because a rewrite of A's target
+  // A marked two-ahead write first takes a grant of its own that reads A's BTB word, because a rewrite of A's target
   // granted after A's lookup has already invalidated the ways and the write must not bring back the old target.
-  wire        check_needed = head_tat_write && !checked;
+  // The update just before, when it is A's own and wrote A's word with A's target, leaves nothing to check.
+  reg         own_written;
+  reg  [2:0]  own_bank;
+  reg  [7:0]  own_index;
+  wire        head_marked = buffer_mark[buffer_head] ||
+                            (changed && (changed_bank == head_tat_bank) && (changed_index == head_tat_index));
+  wire        a_written = head_a_pushed && own_written && (own_bank == head_tat_bank) && (own_index == head_tat_index);
+  wire        check_wanted = head_tat_write && head_marked && !a_written;
+  wire        check_needed = check_wanted && !checked;
   wire        engine_free = (engine_state == ENGINE_IDLE) && (buffer_count != 4'd0) && !grant;
   wire        issue_check = engine_free && check_needed;
   wire        issue_first = engine_free && !check_needed;
@@ -808,7 +875,7 @@ module bpu_update #(
   end
 
   // macro operations with the grant
-  wire        tat_allowed = head_tat_valid && (!head_tat_write || pair_current);
+  wire        tat_allowed = head_tat_valid && (!check_wanted || pair_current);
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -849,6 +916,35 @@ module bpu_update #(
     upd_tat_wdata <= (tat_invalidate || (head_tat_mode == TAT_CLEAR)) ? 64'd0 : new_tat_word;
   end
 
+  // An allocation that repeats the last one (the same table, index and tag, from a misprediction that retired before
+  // the first allocation was seen) is not made again, and one for another tag at the same table and index takes the
+  // other way, so two histories of one branch that share an index cannot evict each other in turn.
+  reg         last_alloc_valid;
+  reg  [2:0]  last_alloc_table;
+  reg  [7:0]  last_alloc_addr;
+  reg  [8:0]  last_alloc_tag;
+  reg         last_alloc_way;
+  wire        alloc_same_index = last_alloc_valid && (last_alloc_table == head_alloc_table) && (last_alloc_addr == head_alloc_addr);
+  wire        alloc_made = head_alloc_valid && !(alloc_same_index && (last_alloc_tag == head_alloc_tag));
+  wire        alloc_way = alloc_same_index ? !last_alloc_way : head_alloc_way;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      last_alloc_valid <= 1'b0;
+    end else if (go && !grant_write && !grant_check && alloc_made) begin
+      last_alloc_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (go && !grant_write && !grant_check && alloc_made) begin
+      last_alloc_table <= head_alloc_table;
+      last_alloc_addr <= head_alloc_addr;
+      last_alloc_tag <= head_alloc_tag;
+      last_alloc_way <= alloc_way;
+    end
+  end
+
   // tagged table operations, one cycle after the grant
   reg  [33:0] tage_wdata;
 
@@ -856,14 +952,14 @@ module bpu_update #(
     for (b = 0; b < N; b = b + 1) begin : table_op
       localparam [2:0] TABLE = b;
       wire rmw_here = head_rmw_valid && (head_rmw_table == TABLE);
-      wire alloc_here = head_alloc_valid && (head_alloc_table == TABLE);
+      wire alloc_here = alloc_made && (head_alloc_table == TABLE);
       wire first_grant = go && !grant_write && !grant_check;
       wire write_grant = go && grant_write && tage_write;
 
       for (j = 0; j < 2; j = j + 1) begin : way
         localparam [0:0] WAY = j;
         wire rmw_way_here = rmw_here && (head_rmw_way == WAY);
-        wire alloc_way_here = alloc_here && (head_alloc_way == WAY);
+        wire alloc_way_here = alloc_here && (alloc_way == WAY);
 
         always @(posedge clk) begin
           if (!core_rst_n) begin
@@ -967,6 +1063,94 @@ module bpu_update #(
       btb_write <= 1'b0;
       btb_retarget <= 1'b0;
       tage_write <= 1'b0;
+    end
+  end
+
+  // grants that can change a BTB word's target: a new word or a clear, and a read-modify-write that found another
+  // branch or another target
+  wire        first_written = go && !grant_write && !grant_check;
+  wire        change_now = (first_written && head_btb_write) || (go && grant_write && btb_write && btb_retarget);
+  wire        own_now = (first_written && head_btb_new) || (go && grant_write && btb_write && step_up);
+  reg         head_wrote;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      changed <= 1'b0;
+      own_written <= 1'b0;
+      head_wrote <= 1'b0;
+    end else begin
+      changed <= change_now;
+      if (pop) begin
+        own_written <= head_wrote || own_now;
+        head_wrote <= 1'b0;
+      end else if (own_now) begin
+        head_wrote <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    changed_bank <= head_bank;
+    changed_index <= head_index;
+    if (pop) begin
+      own_bank <= head_bank;
+      own_index <= head_index;
+    end
+    if (form_valid[0]) begin
+      prev_pushed <= form_valid[1] ? (push1 && (push0 ? accept_second : accept_first)) : (push0 && accept_first);
+    end
+  end
+
+  // watch entries count down the blocks that retire after the write
+  wire [7:0]  formed = {7'd0, form_valid[0]} + {7'd0, form_valid[1]};
+  wire [7:0]  watch_span = used_now + LOOKUP_MARGIN;
+  wire [7:0]  watch_all_left = (watch_all > formed) ? watch_all - formed : 8'd0;
+  wire [WATCH-1:0] watch_same;
+  wire [WATCH-1:0] watch_free;
+  wire [WATCH-1:0] watch_take;
+  wire        watch_new = changed && !(|watch_same);
+  wire        watch_full = watch_new && !(|watch_free);
+
+  generate
+    for (j = 0; j < WATCH; j = j + 1) begin : watch
+      wire [7:0] left = (watch_count[j] > formed) ? watch_count[j] - formed : 8'd0;
+
+      assign watch_valid[j] = (watch_count[j] != 8'd0);
+      assign watch_same[j] = watch_valid[j] && (watch_bank[j] == changed_bank) && (watch_index[j] == changed_index);
+      assign watch_free[j] = !watch_valid[j];
+      // the first free entry takes a word that no entry holds
+      if (j == 0) begin : first
+        assign watch_take[j] = watch_new && watch_free[j];
+      end else begin : later
+        assign watch_take[j] = watch_new && watch_free[j] && !(|watch_free[j-1:0]);
+      end
+
+      always @(posedge clk) begin
+        if (!core_rst_n) begin
+          watch_count[j] <= 8'd0;
+        end else if (watch_take[j] || (changed && watch_same[j] && (watch_span > left))) begin
+          watch_count[j] <= watch_span;
+        end else begin
+          watch_count[j] <= left;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (watch_take[j]) begin
+          watch_bank[j] <= changed_bank;
+          watch_index[j] <= changed_index;
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      watch_all <= 8'd0;
+    end else if (watch_full && (watch_span > watch_all_left)) begin
+      watch_all <= watch_span;
+    end else begin
+      watch_all <= watch_all_left;
     end
   end
 
