@@ -182,8 +182,9 @@ registers*. The last column names what covers each case, not a result.
        built. A jump alternating between two targets paired its new target with the old target's block.
      - moderate
      - Every BTB write that can change a word's target (a new entry, or a read-modify-write that finds another
-       branch or target, for every kind) invalidates both TAT ways at that index in the same grant. Every TAT write
-       is made only after a check grant finds A's BTB word holding B's start address as its target.
+       branch or target, for every kind) invalidates both TAT ways at that index in the same grant. A TAT write that
+       may meet another word than A's lookup read is made only after a check grant finds A's BTB word holding B's
+       start address as its target (R22-1).
      - ``+test=two_ahead_alias``, and the retarget test of ``+test=training`` (indirect jump and call alternating
        between targets)
    * - S-8
@@ -373,3 +374,21 @@ registers*. The last column names what covers each case, not a result.
        matches A's tag5 and slot and holds B's start address. The extra grants lower the calls workload's rate.
      - ``+test=training`` (short loop through an indirect jump and an indirect call), sign-off ``faults``
        (tat_write_unchecked)
+   * - R22-1
+     - R21-1's check grant was taken before every TAT write, one P1 cycle each, and lowered the calls workload from
+       1.689 to 1.614 blocks per cycle (seed 1), below release 2.0's figure.
+     - moderate
+     - The check grant is taken only for a marked write: A not predicted exactly from its own word, or A's word
+       written after A's lookup by a grant that can change a target (buffered and forming updates at once, later
+       ones through 16 watch entries), unless A's own update just before wrote A's word with A's target.
+     - ``+test=callsites`` (calls workload judged against release 2.0's figure at seeds 1 to 8), ``+test=training``
+       (short indirect loop), sign-off ``faults`` (tat_write_unchecked, watch_entries_ignored,
+       own_write_any_record)
+   * - R22-2
+     - With R22-1's grant timing the alternating branch of ``+test=midline`` was mispredicted 43 times after
+       warm-up: allocations of one history, queued before the first took effect, took alternate ways and evicted
+       the branch's other history at the same index, and the two then evicted each other in turn.
+     - moderate
+     - An allocation that repeats the last one (table, index and tag) is not made, and one of another tag at the
+       last allocation's table and index takes the other way.
+     - ``+test=midline`` (history phase), sign-off ``faults`` (alloc_repeats)

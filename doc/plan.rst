@@ -69,10 +69,22 @@ address, which then gets an ordinary one-block lookup. Jumps are not told apart 
 encoding, so every BTB write that can change a word's target, of any kind, invalidates both TAT ways at that word's
 index in the same update grant: a new entry, in place of that retire's own TAT operation, and a read-modify-write
 that finds another branch or another target. Such a rewrite can be granted after A's lookup and before the TAT write
-of a pair that A's retire then forms, so every TAT write (a new pair, a confirmed pair or a moved B) first takes a
-check grant that reads A's BTB word. The write is made only when that word is valid, matches A's tag5 and source
-slot and holds B's start address as its target. A TAT entry therefore always describes the block at A's current BTB
-target, apart from tag5 aliasing.
+of a pair that A's retire then forms. A TAT write (a new pair, a confirmed pair or a moved B) therefore first takes a
+check grant that reads A's BTB word whenever that word may differ from B's start address, and is made only when the
+word is valid, matches A's tag5 and source slot and holds B's start address as its target. The word may differ
+unless A was predicted exactly from it (then it held A's retired target at the lookup) and no grant that can change
+a target has written it since, or unless A's own update, which stands just before B's in the buffer, wrote it with
+A's target. The update unit is the BTB's only writer, so it marks the writes itself:
+
+- a grant that can change a target marks, one cycle later, every buffered update whose A has that word, the
+  updates formed in that cycle and the update at the buffer head;
+- it also fills one of 16 watch entries with the word and a count of the blocks that the queue held plus 8, the
+  blocks still between P1 and the queue; every block retired after the write counts it down, and an update formed
+  while the count is above zero is marked when its A has that word. Every block looked up before the write retires
+  within that count. While all 16 entries are in use, every update formed within the new count is marked.
+
+A TAT entry therefore always describes the block at A's current BTB target, apart from tag5 aliasing. Trained code
+rewrites few targets, so its TAT writes take no check grant.
 
 A new TAT entry is written with counter 2. When a formed pair retires with B ending at its recorded taken branch,
 the counter is set to 3, and when B ends elsewhere the entry is cleared. A valid entry therefore always holds 2 or 3. When B
@@ -304,9 +316,13 @@ read-modify-write of the BTB word, and for B of a pair also in its TAT word. A n
 jump word leaves a conditional at 01. A conditional that the BTB counter predicted not taken at 01 and that executed
 not taken is stepped to 00, one word per retire and only when the retire queues no other BTB or TAT operation. A new
 BTB entry for a taken branch is a whole-word write formed from the retire port and needs no read. A TAT word is also
-written whole from the retire port, after its check grant. For that check an update carries A's target bits 45:24 and
-B's start slot, which with B's own index and tag give B's start address exactly. A counter step, a tagged-table
-allocation or a useful-bit change is a read-modify-write of the whole word. Updates wait in the
+written whole from the retire port, after its check grant where it is marked (Two-ahead pairing). For that check an
+update carries A's target bits 45:24 and B's start slot, which with B's own index and tag give B's start address
+exactly. A counter step or a useful-bit change is a read-modify-write of the whole word. A tagged-table allocation
+is a whole-word write into the way that the update names, apart from two cases: one that repeats the last allocation
+(the same table, index and tag, from a misprediction that retired before that allocation took effect) is not made,
+and one of another tag at the last allocation's table and index takes the other way, so that two histories of one
+branch at one index do not evict each other in turn. Updates wait in the
 update buffer. When the buffer is full a further update is dropped; the entry is still freed, because training only
 affects prediction quality and the retire port has no ready.
 
@@ -333,8 +349,8 @@ A grant in cycle c has this timing:
    * - c+2
      - P1 is valid again with the re-read data. Tagged read data of the update appear.
 
-Each grant therefore costs exactly one P1 cycle, and a read-modify-write costs two grants. An update with a TAT
-write takes one grant more, its check grant, which reads only the BTB bank of A's slot and comes before the update's
+Each grant therefore costs exactly one P1 cycle, and a read-modify-write costs two grants. An update with a marked
+TAT write (Two-ahead pairing) takes one grant more, its check grant, which reads only the BTB bank of A's slot and comes before the update's
 other grants. The update unit is the only writer of the BTB outside a BIST run and takes updates in order, so A's
 word cannot change between the check and the write. No bank write depends on the NB address of its cycle, which
 keeps the write select out of the loop.
@@ -734,9 +750,10 @@ Near the peak the loss is about (1-p) + 5o + 2g blocks per cycle, so the target 
 (1-p) + 5o + 2g <= 0.3. Code in which more than 30% of P1 cycles cannot pair, for example call and return pairs in
 every other block, falls below 1.7 even with no override or grant. The block before a call block, the call block
 and the leaf function's block can never be A of a pair, so code in which about one line in ten calls a leaf function
-also falls below 1.7: the bench's ``+test=callsites`` run measures 1.614 blocks per cycle there (seed 1, 6.4% of the
-blocks end in a call and 6.4% in a return), and 1.584 to 1.762 over seeds 1 to 8. Its pairs are formed and
-confirmed again after BTB evictions, and each of those TAT writes takes a check grant, which adds to g.
+also falls below 1.7: the bench's ``+test=callsites`` run measures 1.689 blocks per cycle there (seed 1, 6.4% of the
+blocks end in a call and 6.4% in a return), and 1.591 to 1.771 over seeds 1 to 8, the same figures as release 2.0's
+RTL on the same bench. In seed 1's 3,000-cycle window the update unit took no check grant (counted by a probe in a
+bench build). The bench fails the run when the rate falls below release 2.0's figure at seeds 1 to 8.
 
 Area and outline
 ~~~~~~~~~~~~~~~~

@@ -178,3 +178,20 @@ fails = "bench"
 name = "tat_write_unchecked"
 patch = "tests/faults/tat_write_unchecked.patch"
 fails = "bench"
+
+# The marks that decide which two-ahead writes are checked, and the allocation that does not repeat itself
+# (design review R22-1 and R22-2): each brought back must fail the bench's training or midline run.
+[[fault]]
+name = "watch_entries_ignored"
+patch = "tests/faults/watch_entries_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "own_write_any_record"
+patch = "tests/faults/own_write_any_record.patch"
+fails = "bench"
+
+[[fault]]
+name = "alloc_repeats"
+patch = "tests/faults/alloc_repeats.patch"
+fails = "bench"

@@ -2167,10 +2167,14 @@ module bpu_tb;
     calls_workload();
   endtask
 
-  // enqueue rate on a taken-branch ring with leaf calls, printed and not judged
+  // Enqueue rate on a taken-branch ring with leaf calls. It is below the specification's 1.7 (a listed miss), and is
+  // judged against the figure of release 2.0's RTL (729cdcd) at the same seed, which a mend must not lower.
+  real calls_floor [8] = '{1.689, 1.640, 1.763, 1.621, 1.660, 1.771, 1.591, 1.686};
+
   task automatic calls_workload();
     int calls;
     int blocks;
+    real rate;
     coin_index = -1;
     ahb_write(REG_CTRL, CTRL_RESET);
     switch_program(calls_workload_program(seed, 48'h3C71_8E50_0000, calls, blocks));
@@ -2179,6 +2183,14 @@ module bpu_tb;
     wait_cycles(3000);
     $display("calls workload: blocks per cycle %0.3f, %0d calls and %0d returns in every %0d blocks (%0.1f%% each), %0d blocks in 3000 cycles, %0d redirects",
              real'(window_blocks) / 3000.0, calls, calls, blocks, 100.0 * calls / blocks, window_blocks, window_redirects);
+    rate = real'(window_blocks) / 3000.0;
+    if (seed >= 1 && seed <= 8) begin
+      // the figures are printed to three places, so the rate is compared at that rounding
+      if ($rtoi(rate * 1000.0 + 0.5) < $rtoi(calls_floor[seed - 1] * 1000.0 + 0.5))
+        fail($sformatf("calls workload at %0.3f blocks per cycle, below release 2.0's %0.3f at seed %0d", rate, calls_floor[seed - 1], seed));
+    end else begin
+      note($sformatf("calls workload not judged: release 2.0's figure is known for seeds 1 to 8 only, not %0d", seed));
+    end
   endtask
 
   task automatic test_decode_window(bit running);
