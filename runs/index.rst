@@ -205,6 +205,16 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 1 after detailed route, 881 in the ECO stage's router report, 5 checker markers on one tie net (listed), 1
        sign-off routing violation
      - 7,474.0 um2 cells (700 spare and tie cells), 10,959 um2 macros, core 31,390 um2
+   * - 18-release-2-2
+     - 4eeeb93 (flow)
+     - release 2.2's flow at 12 threads, left running in the ECO stage's routing when this record was written; no
+       spare stages, sign-off or own checks
+     - -1.20 after global route (flow mode)
+     - -6.35 after global route (flow mode)
+     - +3.88 before the ECO stage's hold repair
+     - 0
+     - 0 after detailed route (72.9 minutes)
+     - 17,095 um2 in synthesis (52,789 cells and the 22 macros)
 
 The layout picture is run 17's (layout.png, release 2.1's final database drawn by flow/image.py without the supply
 layers, spare cells in green), and so is the placement picture (placed.png, the flow's detailed placement).

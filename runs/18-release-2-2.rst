@@ -1,0 +1,115 @@
+Run 18: release 2.2, the two-ahead write checked only where needed
+===================================================================
+
+Release 2.2 mends two faults of release 2.1 in the RTL and the bench, and starts a new run of the flow on the
+mended RTL. The run had not reached the spare stages or sign-off when this record was written, so release 2.2 is
+not signed off.
+
+The faults and their mends
+--------------------------
+
+Release 2.1 (cc967d9) took a check grant before every TAT write. Each costs one P1 cycle, and the calls workload of
+``+test=callsites`` fell below release 2.0's figures. 4eeeb93 takes the check grant only for a marked write (plan,
+Two-ahead pairing; review row R22-1). A write is marked when A was not predicted exactly from its own BTB word, or
+when a grant that can change a target wrote A's word after A may have been looked up. It is not marked when A's own
+update, just before B's, wrote A's word with A's target. A first version with 4 watch entries overflowed in the
+cold passes of each program (every formed update was then marked) and read 1.685 at seed 1. With 16 entries the
+calls workload reads release 2.0's figures at every seed (bench binaries of 729cdcd, cc967d9 and 4eeeb93, built
+from the same bench):
+
+.. list-table:: Calls workload, blocks per cycle
+   :header-rows: 1
+
+   * - Seed
+     - 729cdcd (2.0)
+     - cc967d9 (2.1)
+     - 4eeeb93 (2.2)
+   * - 1
+     - 1.689
+     - 1.614
+     - 1.689
+   * - 2
+     - 1.640
+     - 1.640
+     - 1.640
+   * - 3
+     - 1.763
+     - 1.733
+     - 1.763
+   * - 4
+     - 1.621
+     - 1.618
+     - 1.621
+   * - 5
+     - 1.660
+     - 1.658
+     - 1.660
+   * - 6
+     - 1.771
+     - 1.762
+     - 1.771
+   * - 7
+     - 1.591
+     - 1.584
+     - 1.591
+   * - 8
+     - 1.686
+     - 1.673
+     - 1.686
+
+A probe of the 4-entry build counted 13 check grants in seed 1's callsites run after 14,000 ns: 3 in the callsites
+program that found the other branch of the same word (slot 4 against slot 5), and 10 in the calls workload's first
+pass, all marked because the watch entries were full and all finding the word current. In the 16-entry build the
+same probe counted only the 3 checks of the callsites program, none in the calls workload.
+
+The new grant timing made ``+test=midline`` fail at every seed tried (2 to 7 as well as 1): its alternating branch
+was mispredicted 43 times after warm-up. A trace of the tagged-table operations showed allocations of one history
+(tag 147 at table 0, index e8) queued by mispredictions that retired before the first allocation took effect. They
+took alternate ways, so the branch's other history (tag 05e) was evicted, and the two then evicted each other in
+turn. The bench builds that check every write (release 2.1) and that check none (release 2.0's grants) passed by
+their timing alone. An allocation that repeats the last one is no longer made, and one of another tag at the last
+allocation's table and index takes the other way (review row R22-2).
+
+b7b55ae adds the bench's judgement of the calls workload against release 2.0's figure at seeds 1 to 8. On
+release 2.1's RTL it fails (1.614 against 1.689 at seed 1, 1.733 against 1.763 at seed 3). It adds three sign-off
+faults: watch_entries_ignored (training: 56 of 547 pairs stale at seed 1), own_write_any_record (176 of 635) and
+alloc_repeats (midline: 43 mispredictions). tat_write_unchecked was made again against the new lines (231 of 613).
+``signoff run signoff/bpu.toml --only design,bench,faults`` at b7b55ae: bench 16 of 16, faults 13 of 13. With the
+marks taken out one at a time in bench builds, the training run failed without the a_correct term (4 of 548 pairs
+stale), without the buffer compare (201 of 687) and without the watch entries or a_pushed (above). Without the
+head-of-buffer compare with the write of the cycle before it passed at seeds 1 to 8, so no bench run reaches that
+case.
+
+``signoff run --only coverage,mutants``: coverage passed (5 of 5). The mutants check stopped before drawing a
+mutant, because with no mutant on ``+test=two_ahead_alias`` fails on the RTL as the check's Yosys reading gives it
+("trained long ring transferred a block in only 138 of 200 cycles"). That run passes in Verilator on the RTL and on
+the flow's synthesized netlist in a zero-delay gate simulation with Liberty cell models. On the check's reading,
+the BTB write data of the new words written from 11,016 ns on carry all-ones tag, slot, kind and target bits 15:0
+(ffff9c41b0a9ffff against e1979c41b0a92930 at index 92 of bank 4), while the record stage's tag and target registers
+hold the same values in both simulations. With release 2.1's bpu_update.v the check passes this run, and with
+release 2.2's lines but every write checked it passes too, so the marks are involved. The cause was not found.
+
+The flow
+--------
+
+``make flow spare-flow`` started at 19:14 in a fresh clone of 4eeeb93 with an empty build folder, 12 threads (the
+flow's thread count was raised from 8 for this run).
+
+.. list-table:: Flow stages in run 18 as far as they ran
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 52,789 cells, 17,095 um2 with the macros
+   * - floorplan check
+     - synthesized utilization 55.2% (listed miss), placed 57.8%, every other figure on target
+   * - global route
+     - no overflow on any layer, 604,329 um; flow-mode setup -1.20 ps (TNS -6.35 ps) after repair
+   * - detailed route
+     - 72.9 minutes, 0 violations at the end
+   * - ECO stage
+     - 18 hold buffers; its routing was still running at 21:13
+
+Not run on release 2.2: the rest of the ECO stage, the vt stage, GDS, the spare stages, ``make signoff``, the own
+checks on the release's database, the IR corners and the integration figures.

@@ -15,45 +15,49 @@ doc/scan_chains.rst.
 
 ## Status
 
-**Release 2.1**, built from commit dc4446e, is a new run of the flow from the RTL of release 2.0 with one more mend,
-on release 1.2's frozen floorplan, pins, macro placement and grid, with the spare stages run on its routed
-database. Its sign-off gave SIGNOFF FAIL on one routing violation, now listed in signoff/pending, so release 2.1 is not signed off (run 17). Two figures of the specification stand open in signoff/pending, the enqueue rate on code with calls and the
-starting utilization, with the spare route stage's checker markers and that routing violation.
+**Release 2.2** (RTL and bench at commit b7b55ae) mends two faults of release 2.1 in the RTL and the bench. It is
+**not laid out to sign-off**: its layout run (run 18, `make flow spare-flow` from a clean clone of 4eeeb93, 12
+threads) was still in its flow stages when this state was committed, and `make signoff` has not been run on it.
+The sign-off command's mutants check also stops on release 2.2's RTL (open items below), so `make ci` fails there.
+The last laid-out database is release 2.1's (run 17), which gave SIGNOFF FAIL on one routing violation; the layout
+rows of the table below are that run's and describe release 2.1's RTL, not release 2.2's.
 
-Release 2.1 mends a fault of release 2.0 (review row R21-1). A rewrite of a branch's BTB target, granted after the
-branch's lookup, cleared the two-ahead ways at its index, and the pair that the branch's retire formed next was then
-written with the old target's block. Every two-ahead write now first takes a check grant that reads the branch's
-BTB word, and is made only when that word holds the second block's start address. The training run's short
-indirect loop fails on release 2.0's RTL (260 of 619 pairs stale after an indirect jump, 184 of 434 after a call)
-and passes on release 2.1's, and the sign-off fault tat_write_unchecked brings the cause back and must fail the
-bench. Each check grant costs one prediction cycle, so code that retrains its pairs often loses rate (below).
+Release 2.2's mends (review rows R22-1 and R22-2, runs/18-release-2-2.rst):
 
-Release 2.0 mended six faults of release 1.2, each with a bench test and a sign-off fault (review rows R20-1 to
-R20-6): stale targets and kinds rewritten in the BTB and TAT words, a not-taken step that leaves a conditional
-branch, TAT invalidation on every BTB write that can change a target, the BTB counters' hysteresis with `CTRL[2]`
-clear, BIST results cleared only by a start, and a late BIST start taken and aborted.
+- Release 2.1 took a check grant, one prediction cycle, before every two-ahead write and so lowered the enqueue rate
+  on code with calls below release 2.0's. A two-ahead write now takes the check grant only when A's BTB word may
+  differ from B's start address: A was not predicted exactly from its own word, or a grant that can change a target
+  wrote A's word after A's lookup and A's own update did not write it again just before. The update unit marks such
+  writes itself, through the buffer and 16 watch entries (doc/plan.rst, Two-ahead pairing). The short indirect loop
+  of `+test=training` still shows no stale pair, and the calls workload of `+test=callsites` again reads release
+  2.0's figures at seeds 1 to 8 (1.689 at seed 1, 1.591 to 1.771), which the bench now judges.
+- With the new grant timing, `+test=midline`'s alternating branch was mispredicted 43 times after warm-up: repeated
+  tagged-table allocations of one history took alternate ways and evicted the branch's other history at the same
+  index. A repeated allocation is no longer made, and one of another tag at the last allocation's table and index
+  takes the other way.
+
+The spare route stage again fails on any checker marker on a routed net (dc4446e's listing rule is taken out), and
+signoff/pending no longer lists release 2.1's routing violation or the spare-route markers: both are to be judged
+again on run 18's layout.
 
 The sources in rtl/, tb/ and constraints/ hold release 1.1's and release 1.2's patches. The patches, release 1.1's
 ECO stages, release 1.2's configuration and the 900 MHz grade's first stages (eco/fast/, signoff/bpu_fast.toml)
 stay in the tree as they are, outside the build and CI. They run at commit d0ac1ad, where `make signoff` rebuilds
 and signs off release 1.2 and `make signoff RELEASE=1.1` release 1.1. Release 2.0 is rebuilt and signed off by
-`make signoff` at commit 729cdcd. The 900 MHz grade is not built (runs/15-release-1-3-start.rst).
+`make signoff` at commit 729cdcd. Release 2.1's layout and its sign-off (SIGNOFF FAIL) are rebuilt by
+`make signoff` at commit dc4446e. The 900 MHz grade is not built (runs/15-release-1-3-start.rst).
 
-The synthesis has 49,177 cells against 45,791 at RTL freeze, 1,710 of them for the two-ahead write check (the
-flow's synthesis reports of runs 16 and 17). In the outline frozen at RTL freeze the starting utilization is
-therefore 53.7%, 0.7 point over the floorplan check's window of 51 to 53%. That figure stands open in
-signoff/pending; the check prints it and fails on any other miss.
+The synthesis of release 2.2 has 52,789 cells (run 18's synthesis report) against 45,791 at RTL freeze and 49,177
+in release 2.1; the marks and watch entries and the allocation rule take 3,612 of them. In the outline frozen at
+RTL freeze the starting utilization is therefore 55.2%, 2.2 points over the floorplan check's window of 51 to 53%.
+That figure stands open in signoff/pending; run 18's floorplan check printed it as the listed miss and passed every
+other figure.
 
-The closing run, run 17 (runs/17-release-2-1.rst), started `make flow spare-flow` at 09:38 in a clean clone of
-cc967d9 with an empty build folder, 8 threads. Detailed routing took 77.9 minutes and left one M2 spacing marker.
-The ECO stage added 32 hold buffers, met DRT-1231 on one scan input and routed the block again (91.6 minutes, 881
-router markers), and the vt stage swapped 108 cells to SLVT, which took setup from -24.7 ps to met. The spare route
-stage stopped twice on 5 checker markers at the end of one tie net's M3 wire. dc4446e lists them in signoff/pending
-(spare-route), and the spare stages then passed: 50 groups, 700 cells, 100 tie nets routed, no held wire changed.
-`make signoff SIGNOFF_ARGS=--record` at dc4446e gave SIGNOFF FAIL (29 passed, failed: routing) on one M2 spacing
-violation against the keep-out's obstruction, which signoff/pending now lists; sign-off was not run again after
-that row. Every own check passed on the release's database. CI (`bash .ci/run` with an empty HOME) passed in a
-fresh clone of dcb60ce in 14 min 13 s; the later commits change the spare route stage, signoff/pending and documents.
+Bench figures below are from `signoff run signoff/bpu.toml --only design,bench,faults` at b7b55ae (bench 16 of 16,
+faults 13 of 13) and from bench binaries of the same RTL for seeds 2 to 8.
+
+The rows of timing, power, IR, scan, SLVT and layout are release 2.1's layout (run 17); release 2.2's layout has
+not reached them.
 
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
@@ -63,14 +67,14 @@ fresh clone of dcb60ce in 14 min 13 s; the later commits change the spare route 
 | Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 17 (dc4446e), sign-off | met |
 | Clock slew at register pins | 60 ps at TT | 55.5 ps | run 17 (dc4446e), sign-off | met |
 | Next-block loop in one cycle | one cycle at 800 MHz | +28.7 ps at SS, 25 cells, 482.6 um of wire, BTB bank 0 through the selection to a TAT way's address | run 17 (dc4446e), make loop-report | met |
-| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 17 (dc4446e) | met |
-| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) on the workload ring (one call in 48 hops); 1.614 where about one line in ten calls a leaf function (6.4% of blocks end in a call, 6.4% in a return), 1.584 to 1.762 over seeds 1 to 8 | bench, +test=workload and +test=callsites, run 17 (cc967d9) | met on the workload ring, missed with calls (signoff/pending) |
-| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 17 (dc4446e) | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, release 2.2 (b7b55ae) | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) on the workload ring (one call in 48 hops); 1.689 where about one line in ten calls a leaf function (6.4% of blocks end in a call, 6.4% in a return), 1.591 to 1.771 over seeds 1 to 8, equal to release 2.0 | bench, +test=workload and +test=callsites, release 2.2 (b7b55ae) | met on the workload ring, missed with calls (signoff/pending) |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, release 2.2 (b7b55ae) | met |
 | Twelve scan chains within 2% | 2% | 565 to 566 flops, 0.18% | run 17 (dc4446e), make scan-chains | met |
 | SLVT share | at most 35% of cells | 1.0% (626 cells, spares counted) | run 17 (dc4446e), make vt-share | met |
 | Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.7 mV at TT, 20.7 mV at SS, 17.2 mV at FF; VSS 11.3, 12.4 and 10.6 mV | run 17 (dc4446e), sign-off ir (TT) and make ir-corners | met |
-| DRC and LVS | no error beyond a stock block's | drc and LVS pass; sign-off's routing check finds 1 M2 spacing violation at the keep-out | run 17 (dc4446e), sign-off | routing violation open (signoff/pending) |
-| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um as frozen at RTL freeze (52.6% start then); the RTL of release 2.1 starts at 53.7% | run 17 (dc4446e), make check-floorplan-routed | outline met, starting utilization 0.7 point over (signoff/pending) |
+| DRC and LVS | no error beyond a stock block's | release 2.1: drc and LVS pass, sign-off's routing check finds 1 M2 spacing violation at the keep-out | run 17 (dc4446e), sign-off | open: release 2.2 not yet signed off |
+| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um as frozen at RTL freeze (52.6% start then); the RTL of release 2.2 starts at 55.2% | run 18 (4eeeb93), flow floorplan check | outline met, starting utilization 2.2 points over (signoff/pending) |
 
 Figures of timing and power rest on the SRAM macros' typical-only views and are estimates. Sign-off's figures
 against release 2.0 (run 16): cell area 7,474.0 um2 against 7,209.3, total power at TT 121.94 mW against 121.53,
@@ -79,20 +83,31 @@ against +6.5.
 
 RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
 22 macros (10,959 um2), which fixed the core at 250.56 x 125.28 um and the die at 254.88 x 129.6 um. The mends of
-releases 2.0 and 2.1 are the RTL changes after freeze, each with its failing test (runs/16-release-2-0.rst,
-runs/17-release-2-1.rst).
+releases 2.0, 2.1 and 2.2 are the RTL changes after freeze, each with its failing test (runs/16-release-2-0.rst,
+runs/17-release-2-1.rst, runs/18-release-2-2.rst).
 
 Open, not run, or a weakness:
 
-- Two of the specification's figures stand open in signoff/pending: the enqueue rate on code with calls (1.614
-  against 1.7) and the starting utilization (53.7%). Meeting the first needs pairs across calls and returns, which
-  the specified pairing rules forbid, so it is listed rather than attempted. The check grant of every two-ahead
-  write lowers it further, from 1.689 to 1.614 at seed 1, because that code trains its pairs again after BTB
-  evictions.
-- The spare route stage's own check stands open in signoff/pending: 5 checker markers at the end of one tie net's
-  M3 wire (`spare_32_tie_low`), which the router does not report and a second routing pass of that net left as
-  they were. The stage fails on any marker on a net that the row does not name; that rule was not run on such a
-  bad input.
+- Release 2.2 is not laid out to sign-off. Run 18 was left running in its flow stages; its ECO and spare stages,
+  `make signoff` and the own checks on its database have not run, so its setup, hold, slew, power, IR, routing,
+  DRC and LVS figures do not exist yet. The spare route stage's and sign-off's routing results on it are not known.
+- The sign-off command's mutants check stops before drawing a mutant: with no mutant on, `+test=two_ahead_alias`
+  fails on the RTL as that check's Yosys reading gives it ("trained long ring transferred a block in only 138 of
+  200 cycles"). The same run passes on the RTL in Verilator and on run 18's synthesized netlist (a zero-delay gate
+  simulation with Liberty cell models, built outside the project's scripts: `+test=two_ahead_alias` from four
+  random starts, `+test=training`, `midline`, `callsites` and `workload` from one). On the check's
+  reading the BTB write data of the first new words after cycle 8,800 carries all-ones tag, kind, slot and low
+  target bits where the Verilator run writes the retired values, while the record stage's registers agree in both.
+  The cause was not found. With release 2.1's bpu_update.v the check passes this run, so the new lines trigger it.
+  `make ci` therefore fails at its first step, and the mutants bar was not judged on release 2.2.
+- Two of the specification's figures stand open in signoff/pending: the enqueue rate on code with calls (1.689
+  against 1.7) and the starting utilization (55.2%). Meeting the first needs pairs across calls and returns, which
+  the specified pairing rules forbid, so it is listed rather than attempted.
+- The head-of-buffer compare with the write of the cycle before (a write by an older update while B's update already
+  waits at the head) is reached by no bench run: with it taken out, `+test=training` passed at seeds 1 to 8 (bench
+  builds of a probe, not committed).
+- The tagged-table allocation rule of R22-2 is a change beyond the two-ahead mend; it was needed because the new
+  grant timing made `+test=midline` fail, and its effect was measured only on the bench's figures.
 - The step of a not-taken conditional from 01 to 00 is made only when the retire queues no other BTB or TAT
   operation, for one word per retire, and never for B of a pair. B of a pair keeps a stale BTB word while the TAT
   predicts it right. A new BTB entry clears both TAT ways at its index without a read, so it can clear a pair that
@@ -112,7 +127,8 @@ Open, not run, or a weakness:
   (*Mercedario-BPU integration notes*, section Supply-droop detector). The parent's technology must also define the
   `OVERLAP` layer, which the kit's technology LEF leaves out.
 - The flow's ECO stage still routes the whole block (91.6 minutes in run 17, after DRT-1231 on one scan input) and
-  leaves 881 markers in its router's report. They were not looked up one by one; sign-off's routing and drc checks pass the layout.
+  leaves 881 markers in its router's report. They were not looked up one by one; in run 17 sign-off's drc check
+  passed the layout and its routing check found one violation (above).
 - No spare flip-flops. A spare flop needs its clock pin on the built tree, which the spare stages leave as it is,
   and a `dont_touch` one stops the tree builder, so a metal-only fix that needs new state cannot be made.
 - No ATPG patterns. `make scan-capture` checks 64 random patterns, 32 on each clock, and the macros' read data is
@@ -120,7 +136,7 @@ Open, not run, or a weakness:
 - The IR runs with the power corner at SS judge 3% of their own 0.63 V; the specification reads 3% of the nominal
   0.7 V at every corner.
 - The bench runs `hclk` at half the core period, so only a 2 to 1 clock ratio is simulated.
-- `signoff run signoff/bpu.toml --release` was not run on release 2.1.
+- `signoff run signoff/bpu.toml --release` was not run on release 2.1 or 2.2.
 
 ## Building and testing
 
