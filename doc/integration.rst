@@ -7,7 +7,9 @@ pins, macros and power grid, with spare cells placed and tied on the flow's fina
 Against release 2.0 the RTL has one more mend, in which every two-ahead write in the update path first takes a check
 grant that reads A's BTB word. Release 2.0 is rebuilt by ``make signoff`` at commit 729cdcd. The figures in these
 notes come from run 17 on release 2.1's final database, except where a table or the text names another run. The
-timing tables are made by ``make integration-figures`` with sign-off's SPEF.
+timing tables are made by ``make integration-figures`` with sign-off's SPEF. Release 2.2's RTL, which checks only
+the two-ahead writes that need it (run 18), has no signed-off layout yet, and these notes stay with release 2.1
+until it has one.
 
 Hand-off views
 --------------
