@@ -87,7 +87,11 @@ the flow's synthesized netlist in a zero-delay gate simulation with Liberty cell
 the BTB write data of the new words written from 11,016 ns on carry all-ones tag, slot, kind and target bits 15:0
 (ffff9c41b0a9ffff against e1979c41b0a92930 at index 92 of bank 4), while the record stage's tag and target registers
 hold the same values in both simulations. With release 2.1's bpu_update.v the check passes this run, and with
-release 2.2's lines but every write checked it passes too, so the marks are involved. The cause was not found.
+release 2.2's lines but every write checked it passes too, so the marks are involved. The record stage's registers
+of both records agree in the two simulations, and clocking the eight buffer entries of the check's netlist by
+``clk`` with their gate enables, in place of their gated clocks, left the same all-ones words, so a race between the
+gated and the ungated clock is not the cause. The write data's path in that netlist (the new-word mux, the head
+record's 8:1 mux, the entries' data inputs) was read and showed no fault; the first divergent signal was not found.
 
 The flow
 --------
