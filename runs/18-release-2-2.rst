@@ -85,13 +85,15 @@ mutant, because with no mutant on ``+test=two_ahead_alias`` fails on the RTL as 
 ("trained long ring transferred a block in only 138 of 200 cycles"). That run passes in Verilator on the RTL and on
 the flow's synthesized netlist in a zero-delay gate simulation with Liberty cell models. On the check's reading,
 the BTB write data of the new words written from 11,016 ns on carry all-ones tag, slot, kind and target bits 15:0
-(ffff9c41b0a9ffff against e1979c41b0a92930 at index 92 of bank 4), while the record stage's tag and target registers
+(ffff9c41b0a9ffff against e1979c41b0a92930 at index 92 of bank 4, and so from the first at index 84), while the record stage's tag and target registers
 hold the same values in both simulations. With release 2.1's bpu_update.v the check passes this run, and with
 release 2.2's lines but every write checked it passes too, so the marks are involved. The record stage's registers
 of both records agree in the two simulations, and clocking the eight buffer entries of the check's netlist by
 ``clk`` with their gate enables, in place of their gated clocks, left the same all-ones words, so a race between the
 gated and the ungated clock is not the cause. The write data's path in that netlist (the new-word mux, the head
 record's 8:1 mux, the entries' data inputs) was read and showed no fault; the first divergent signal was not found.
+All 275 macro writes before 10,788 ns are the same in both simulations; then, after 2.8 us in which no macro is
+written, the first new BTB word (bank 4, index 84) already differs (ffff9c41b0a9ffff against e1979c41b0a92850).
 
 The flow
 --------
