@@ -63,7 +63,7 @@ module bpu_update #(
   localparam N = NUM_TAGGED_TABLES;
   localparam [2:0] TABLES = NUM_TAGGED_TABLES;
   localparam DEPTH = 8;
-  localparam RECORD_BITS = 151;
+  localparam RECORD_BITS = 150;
   localparam WATCH = 16;
   // blocks that may have been looked up but not yet given a pointer when a grant writes
   localparam [7:0] LOOKUP_MARGIN = 8'd8;
@@ -554,7 +554,7 @@ module bpu_update #(
                           form_btb_valid[b], form_btb_mode[b],
                           form_tat_valid[b], form_tat_mode[b], form_tat_way[b], form_tat_index[b],
                           form_tat_tag5[b], form_tat_source[b], form_tat_start_high[b], form_tat_start_slot[b],
-                          a_pushed[b], rmw_here, form_rmw_table, form_rmw_way,
+                          rmw_here, form_rmw_table, form_rmw_way,
                           form_step_enable, form_step_taken, form_useful,
                           alloc_here, form_alloc_table, form_alloc_way,
                           form_alloc_taken};
@@ -622,6 +622,7 @@ module bpu_update #(
   wire [2:0]  buffer_tail_next = buffer_tail + 3'd1;
   wire        pop;
   wire [DEPTH-1:0] buffer_mark;
+  wire [DEPTH-1:0] buffer_pushed;
 
   // A's record, when it was queued, stands just before B's
   assign a_pushed[0] = prev_pushed;
@@ -636,9 +637,10 @@ module bpu_update #(
       reg  [RECORD_BITS-1:0] data;
       reg  [HASH_BITS-1:0]   hash;
       reg                    marked;
-      // record fields below the two-ahead source slot: B's start (26), a_pushed and the tagged-table fields (28)
-      wire [2:0]             entry_tat_bank = data[58:56];
-      wire [7:0]             entry_tat_index = data[71:64];
+      reg                    pushed_a;
+      // record fields below the two-ahead source slot: B's start (26) and the tagged-table fields (28)
+      wire [2:0]             entry_tat_bank = data[57:55];
+      wire [7:0]             entry_tat_index = data[70:63];
 
       bpu_clock_gate u_gate (
         .clk     (clk),
@@ -655,8 +657,10 @@ module bpu_update #(
       always @(posedge clk) begin
         if (write_first) begin
           marked <= push0 ? mark_new[0] : mark_new[1];
+          pushed_a <= push0 ? a_pushed[0] : a_pushed[1];
         end else if (write_second) begin
           marked <= mark_new[1];
+          pushed_a <= a_pushed[1];
         end else if (changed && (changed_bank == entry_tat_bank) && (changed_index == entry_tat_index)) begin
           marked <= 1'b1;
         end
@@ -665,6 +669,7 @@ module bpu_update #(
       assign buffer_data[b] = data;
       assign buffer_hash[b] = hash;
       assign buffer_mark[b] = marked;
+      assign buffer_pushed[b] = pushed_a;
     end
   endgenerate
 
@@ -696,7 +701,6 @@ module bpu_update #(
   wire        head_btb_valid;
   wire [1:0]  head_btb_mode;
   wire        head_tat_valid;
-  wire        head_a_pushed;
   wire [1:0]  head_tat_mode;
   wire        head_tat_way;
   wire [7:0]  head_tat_index;
@@ -719,7 +723,7 @@ module bpu_update #(
           head_btb_valid, head_btb_mode,
           head_tat_valid, head_tat_mode, head_tat_way, head_tat_index, head_tat_tag5, head_tat_source,
           head_tat_start_high, head_tat_start_slot,
-          head_a_pushed, head_rmw_valid, head_rmw_table, head_rmw_way,
+          head_rmw_valid, head_rmw_table, head_rmw_way,
           head_step_enable, head_step_taken, head_useful,
           head_alloc_valid, head_alloc_table, head_alloc_way,
           head_alloc_taken} = head_record;
@@ -810,6 +814,7 @@ module bpu_update #(
   reg  [7:0]  own_index;
   wire        head_marked = buffer_mark[buffer_head] ||
                             (changed && (changed_bank == head_tat_bank) && (changed_index == head_tat_index));
+  wire        head_a_pushed = buffer_pushed[buffer_head];
   wire        a_written = head_a_pushed && own_written && (own_bank == head_tat_bank) && (own_index == head_tat_index);
   wire        check_wanted = head_tat_write && head_marked && !a_written;
   wire        check_needed = check_wanted && !checked;

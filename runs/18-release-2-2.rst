@@ -84,8 +84,8 @@ case.
 mutant, because with no mutant on ``+test=two_ahead_alias`` fails on the RTL as the check's Yosys reading gives it
 ("trained long ring transferred a block in only 138 of 200 cycles"). That run passes in Verilator on the RTL and on
 the flow's synthesized netlist in a zero-delay gate simulation with Liberty cell models. On the check's reading,
-the BTB write data of the new words written from 11,016 ns on carry all-ones tag, slot, kind and target bits 15:0
-(ffff9c41b0a9ffff against e1979c41b0a92930 at index 92 of bank 4, and so from the first at index 84), while the record stage's tag and target registers
+the BTB write data of the new words written from 10,788 ns on carry all-ones tag, slot, kind and target bits 15:0
+(ffff9c41b0a9ffff against e1979c41b0a92930 at index 92 of bank 4), while the record stage's tag and target registers
 hold the same values in both simulations. With release 2.1's bpu_update.v the check passes this run, and with
 release 2.2's lines but every write checked it passes too, so the marks are involved. The record stage's registers
 of both records agree in the two simulations, and clocking the eight buffer entries of the check's netlist by
