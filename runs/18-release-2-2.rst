@@ -1,5 +1,5 @@
-Run 18: release 2.2, the two-ahead write checked only where needed
-===================================================================
+Runs 18 and 19: release 2.2, the two-ahead write checked only where needed
+===========================================================================
 
 Release 2.2 mends two faults of release 2.1 in the RTL and the bench, and starts a new run of the flow on the
 mended RTL. The run had not reached the spare stages or sign-off when this record was written, so release 2.2 is
@@ -86,8 +86,8 @@ mutant, because with no mutant on ``+test=two_ahead_alias`` fails on the RTL as 
 the flow's synthesized netlist in a zero-delay gate simulation with Liberty cell models. On the check's reading,
 the BTB write data of the new words written from 10,788 ns on carry all-ones tag, slot, kind and target bits 15:0
 (ffff9c41b0a9ffff against e1979c41b0a92930 at index 92 of bank 4), while the record stage's tag and target registers
-hold the same values in both simulations. With release 2.1's bpu_update.v the check passes this run, and with
-release 2.2's lines but every write checked it passes too, so the marks are involved. The record stage's registers
+hold the same values in both simulations. With release 2.1's bpu_update.v the check passes this run; with
+release 2.2's lines and every write checked it fails the same way. The record stage's registers
 of both records agree in the two simulations, and clocking the eight buffer entries of the check's netlist by
 ``clk`` with their gate enables, in place of their gated clocks, left the same all-ones words, so a race between the
 gated and the ungated clock is not the cause. The write data's path in that netlist (the new-word mux, the head
@@ -115,7 +115,25 @@ flow's thread count was raised from 8 for this run).
    * - detailed route
      - 72.9 minutes, 0 violations at the end
    * - ECO stage
-     - 18 hold buffers; its routing was still running at 21:13
+     - 18 hold buffers; its routing was stopped at 22:18, 90% into a pass with 1,750 violations
 
-Not run on release 2.2: the rest of the ECO stage, the vt stage, GDS, the spare stages, ``make signoff``, the own
-checks on the release's database, the IR corners and the integration figures.
+Run 18 was stopped at 22:18 because the RTL changed (below). Run 19, ``make flow spare-flow`` in a clean clone of
+de1318e with 12 threads, started at 22:18 and was in synthesis when this record was written.
+
+Not run on release 2.2: the vt stage, GDS, the spare stages, ``make signoff``, the own checks on the release's
+database, the IR corners and the integration figures.
+
+The mutants check, found and not found
+--------------------------------------
+
+The probes above ended in one build that passed: with the bit that names A's update as the one just before B's
+held at 0 (a_pushed, then a field of the clock-gated record), ``+test=two_ahead_alias`` passed on the check's Yosys
+reading, while every build that kept it failed the same way (138 of 200), whatever its check policy: every write
+checked, the marks alone, the exemption alone, 4 watch entries, or no allocation rule. de1318e keeps that bit in a
+``clk`` register per buffer entry, written with the entry and read at the head, as the marks are. The check then
+drew its mutants (``signoff run --only mutants`` at de1318e): control logic passed its bar, and all modules caught
+25 of 30 against 26. The survivors are the three of before (bpu_ftq.v:258, bpu_tat.v:81, and bpu_rf_64x64.v:17 in
+the control draw) and three in the new lines (``grant_check`` stuck at 0, a watch count bit inverted, a bit of a
+watch entry's remaining count stuck in its refresh compare). Why the Yosys reading and
+Verilator differed with the bit inside the gated record was not found; the flow's synthesized netlist of 4eeeb93
+passed the run in a gate simulation.

@@ -207,14 +207,24 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 7,474.0 um2 cells (700 spare and tie cells), 10,959 um2 macros, core 31,390 um2
    * - 18-release-2-2
      - 4eeeb93 (flow)
-     - release 2.2's flow at 12 threads, left running in the ECO stage's routing when this record was written; no
-       spare stages, sign-off or own checks
+     - release 2.2's flow at 12 threads, stopped at 22:18 in the ECO stage's routing when the RTL changed (de1318e);
+       no spare stages, sign-off or own checks
      - -1.20 after global route (flow mode)
      - -6.35 after global route (flow mode)
      - +3.88 before the ECO stage's hold repair
      - 0
      - 0 after detailed route (72.9 minutes)
      - 17,095 um2 in synthesis (52,789 cells and the 22 macros)
+   * - 19 (in 18-release-2-2.rst)
+     - de1318e (flow)
+     - release 2.2's flow at 12 threads, started at 22:18 in a clean clone; in synthesis when this record was
+       written
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
 
 The layout picture is run 17's (layout.png, release 2.1's final database drawn by flow/image.py without the supply
 layers, spare cells in green), and so is the placement picture (placed.png, the flow's detailed placement).

@@ -15,10 +15,10 @@ doc/scan_chains.rst.
 
 ## Status
 
-**Release 2.2** (RTL and bench at commit b7b55ae) mends two faults of release 2.1 in the RTL and the bench. It is
-**not laid out to sign-off**: its layout run (run 18, `make flow spare-flow` from a clean clone of 4eeeb93, 12
-threads) was still in its flow stages when this state was committed, and `make signoff` has not been run on it.
-The sign-off command's mutants check also stops on release 2.2's RTL (open items below), so `make ci` fails there.
+**Release 2.2** (RTL at commit de1318e) mends two faults of release 2.1 in the RTL and the bench. It is **not laid
+out to sign-off**: its layout run (run 19, `make flow spare-flow` from a clean clone of de1318e, 12 threads) had
+just started when this state was committed, and `make signoff` has not been run on it. Run 18, on the RTL of
+4eeeb93, was stopped in its ECO stage when the RTL changed (runs/18-release-2-2.rst).
 The last laid-out database is release 2.1's (run 17), which gave SIGNOFF FAIL on one routing violation; the layout
 rows of the table below are that run's and describe release 2.1's RTL, not release 2.2's.
 
@@ -53,8 +53,8 @@ RTL freeze the starting utilization is therefore 55.2%, 2.2 points over the floo
 That figure stands open in signoff/pending; run 18's floorplan check printed it as the listed miss and passed every
 other figure.
 
-Bench figures below are from `signoff run signoff/bpu.toml --only design,bench,faults` at b7b55ae (bench 16 of 16,
-faults 13 of 13) and from bench binaries of the same RTL for seeds 2 to 8.
+Bench figures below are from `signoff run signoff/bpu.toml --only design,bench` at de1318e (bench 16 of 16) and
+from bench binaries of 4eeeb93's RTL for seeds 2 to 8.
 
 The rows of timing, power, IR, scan, SLVT and layout are release 2.1's layout (run 17); release 2.2's layout has
 not reached them.
@@ -67,9 +67,9 @@ not reached them.
 | Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 17 (dc4446e), sign-off | met |
 | Clock slew at register pins | 60 ps at TT | 55.5 ps | run 17 (dc4446e), sign-off | met |
 | Next-block loop in one cycle | one cycle at 800 MHz | +28.7 ps at SS, 25 cells, 482.6 um of wire, BTB bank 0 through the selection to a TAT way's address | run 17 (dc4446e), make loop-report | met |
-| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, release 2.2 (b7b55ae) | met |
-| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) on the workload ring (one call in 48 hops); 1.689 where about one line in ten calls a leaf function (6.4% of blocks end in a call, 6.4% in a return), 1.591 to 1.771 over seeds 1 to 8, equal to release 2.0 | bench, +test=workload and +test=callsites, release 2.2 (b7b55ae) | met on the workload ring, missed with calls (signoff/pending) |
-| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, release 2.2 (b7b55ae) | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, release 2.2 (de1318e) | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) on the workload ring (one call in 48 hops); 1.689 where about one line in ten calls a leaf function (6.4% of blocks end in a call, 6.4% in a return), 1.591 to 1.771 over seeds 1 to 8, equal to release 2.0 | bench, +test=workload and +test=callsites, release 2.2 (de1318e) | met on the workload ring, missed with calls (signoff/pending) |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, release 2.2 (de1318e) | met |
 | Twelve scan chains within 2% | 2% | 565 to 566 flops, 0.18% | run 17 (dc4446e), make scan-chains | met |
 | SLVT share | at most 35% of cells | 1.0% (626 cells, spares counted) | run 17 (dc4446e), make vt-share | met |
 | Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.7 mV at TT, 20.7 mV at SS, 17.2 mV at FF; VSS 11.3, 12.4 and 10.6 mV | run 17 (dc4446e), sign-off ir (TT) and make ir-corners | met |
@@ -88,18 +88,19 @@ runs/17-release-2-1.rst, runs/18-release-2-2.rst).
 
 Open, not run, or a weakness:
 
-- Release 2.2 is not laid out to sign-off. Run 18 was left running in its flow stages; its ECO and spare stages,
-  `make signoff` and the own checks on its database have not run, so its setup, hold, slew, power, IR, routing,
-  DRC and LVS figures do not exist yet. The spare route stage's and sign-off's routing results on it are not known.
-- The sign-off command's mutants check stops before drawing a mutant: with no mutant on, `+test=two_ahead_alias`
-  fails on the RTL as that check's Yosys reading gives it ("trained long ring transferred a block in only 138 of
-  200 cycles"). The same run passes on the RTL in Verilator and on run 18's synthesized netlist (a zero-delay gate
-  simulation with Liberty cell models, built outside the project's scripts: `+test=two_ahead_alias` from four
-  random starts, `+test=training`, `midline`, `callsites` and `workload` from one). On the check's
-  reading the BTB write data of the first new words after cycle 8,800 carries all-ones tag, kind, slot and low
-  target bits where the Verilator run writes the retired values, while the record stage's registers agree in both.
-  The cause was not found. With release 2.1's bpu_update.v the check passes this run, so the new lines trigger it.
-  `make ci` therefore fails at its first step, and the mutants bar was not judged on release 2.2.
+- Release 2.2 is not laid out to sign-off. Run 19 had just started; its flow and spare stages, `make signoff` and
+  the own checks on its database have not run, so its setup, hold, slew, power, IR, routing, DRC and LVS figures
+  do not exist yet, and the spare route stage's and sign-off's routing results on it are not known.
+- The sign-off command's mutants check misses its bar over all modules on release 2.2 (25 of 30 caught, 26
+  needed; `signoff run --only mutants` at de1318e). Beside the three survivors below, three are in the new
+  lines of bpu_update.v: `grant_check` stuck at 0 (a check grant then acts as a first grant and the marked write
+  is lost), bit 5 of a watch entry's count inverted, and one bit of a watch entry's remaining count stuck in the
+  refresh compare. Each makes the marks or the checked writes fewer or longer-lived, which no bench run measures
+  closely enough; better tests were not written in this session. Before de1318e the check stopped earlier: with
+  the bit that names A's update as the one before B's inside the clock-gated record, `+test=two_ahead_alias`
+  failed on the check's Yosys reading of the RTL, though it passed in Verilator; with that bit in a `clk`
+  register per entry it passes (runs/18-release-2-2.rst). Why the two readings differed was not found.
+  `make ci` therefore fails at its mutants step.
 - Two of the specification's figures stand open in signoff/pending: the enqueue rate on code with calls (1.689
   against 1.7) and the starting utilization (55.2%). Meeting the first needs pairs across calls and returns, which
   the specified pairing rules forbid, so it is listed rather than attempted.
