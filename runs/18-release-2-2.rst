@@ -134,6 +134,7 @@ checked, the marks alone, the exemption alone, 4 watch entries, or no allocation
 drew its mutants (``signoff run --only mutants`` at de1318e): control logic passed its bar, and all modules caught
 25 of 30 against 26. The survivors are the three of before (bpu_ftq.v:258, bpu_tat.v:81, and bpu_rf_64x64.v:17 in
 the control draw) and three in the new lines (``grant_check`` stuck at 0, a watch count bit inverted, a bit of a
-watch entry's remaining count stuck in its refresh compare). Why the Yosys reading and
+watch entry's remaining count stuck in its refresh compare). At de1318e ``signoff run --only
+lock,design,bench,coverage,faults`` (in three runs) passed: bench 16 of 16, coverage 5 of 5, faults 13 of 13. Why the Yosys reading and
 Verilator differed with the bit inside the gated record was not found; the flow's synthesized netlist of 4eeeb93
 passed the run in a gate simulation.

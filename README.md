@@ -53,7 +53,9 @@ RTL freeze the starting utilization is therefore 55.2%, 2.2 points over the floo
 That figure stands open in signoff/pending; run 18's floorplan check printed it as the listed miss and passed every
 other figure.
 
-Bench figures below are from `signoff run signoff/bpu.toml --only design,bench` at de1318e (bench 16 of 16) and
+At de1318e `signoff run signoff/bpu.toml` with `--only lock,design,bench,coverage,faults` passed (bench 16 of 16,
+coverage 5 of 5, faults 13 of 13) and `--only mutants` failed (open items). Bench figures below are from that
+bench run and
 from bench binaries of 4eeeb93's RTL for seeds 2 to 8.
 
 The rows of timing, power, IR, scan, SLVT and layout are release 2.1's layout (run 17); release 2.2's layout has
