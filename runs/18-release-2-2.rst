@@ -118,7 +118,9 @@ flow's thread count was raised from 8 for this run).
      - 18 hold buffers; its routing was stopped at 22:18, 90% into a pass with 1,750 violations
 
 Run 18 was stopped at 22:18 because the RTL changed (below). Run 19, ``make flow spare-flow`` in a clean clone of
-de1318e with 12 threads, started at 22:18 and was in synthesis when this record was written.
+de1318e with 12 threads, started at 22:18. Its synthesis has 52,083 cells (17,013 um2 with the macros), and its
+floorplan check printed a synthesized utilization of 55.0% (the listed miss) and 57.4% placed, with every other
+figure on target; it was in its clock-tree and routing stages when this record was written.
 
 Not run on release 2.2: the vt stage, GDS, the spare stages, ``make signoff``, the own checks on the release's
 database, the IR corners and the integration figures.

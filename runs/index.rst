@@ -217,14 +217,14 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 17,095 um2 in synthesis (52,789 cells and the 22 macros)
    * - 19 (in 18-release-2-2.rst)
      - de1318e (flow)
-     - release 2.2's flow at 12 threads, started at 22:18 in a clean clone; in synthesis when this record was
-       written
+     - release 2.2's flow at 12 threads, started at 22:18 in a clean clone; past its floorplan check when this
+       record was written
      - not reached
      - not reached
      - not reached
      - not reached
      - not reached
-     - not reached
+     - 17,013 um2 in synthesis (52,083 cells and the 22 macros)
 
 The layout picture is run 17's (layout.png, release 2.1's final database drawn by flow/image.py without the supply
 layers, spare cells in green), and so is the placement picture (placed.png, the flow's detailed placement).

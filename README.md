@@ -47,16 +47,15 @@ and signs off release 1.2 and `make signoff RELEASE=1.1` release 1.1. Release 2.
 `make signoff` at commit 729cdcd. Release 2.1's layout and its sign-off (SIGNOFF FAIL) are rebuilt by
 `make signoff` at commit dc4446e. The 900 MHz grade is not built (runs/15-release-1-3-start.rst).
 
-The synthesis of release 2.2 has 52,789 cells (run 18's synthesis report) against 45,791 at RTL freeze and 49,177
-in release 2.1; the marks and watch entries and the allocation rule take 3,612 of them. In the outline frozen at
-RTL freeze the starting utilization is therefore 55.2%, 2.2 points over the floorplan check's window of 51 to 53%.
+The synthesis of release 2.2 has 52,083 cells (run 19's synthesis report) against 45,791 at RTL freeze and 49,177
+in release 2.1; the marks and watch entries and the allocation rule take 2,906 of them. In the outline frozen at
+RTL freeze the starting utilization is therefore 55.0%, 2.0 points over the floorplan check's window of 51 to 53%.
 That figure stands open in signoff/pending; run 18's floorplan check printed it as the listed miss and passed every
 other figure.
 
 At de1318e `signoff run signoff/bpu.toml` with `--only lock,design,bench,coverage,faults` passed (bench 16 of 16,
 coverage 5 of 5, faults 13 of 13) and `--only mutants` failed (open items). Bench figures below are from that
-bench run and
-from bench binaries of 4eeeb93's RTL for seeds 2 to 8.
+bench run and from bench binaries of 4eeeb93's RTL for seeds 2 to 8.
 
 The rows of timing, power, IR, scan, SLVT and layout are release 2.1's layout (run 17); release 2.2's layout has
 not reached them.
@@ -76,7 +75,7 @@ not reached them.
 | SLVT share | at most 35% of cells | 1.0% (626 cells, spares counted) | run 17 (dc4446e), make vt-share | met |
 | Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.7 mV at TT, 20.7 mV at SS, 17.2 mV at FF; VSS 11.3, 12.4 and 10.6 mV | run 17 (dc4446e), sign-off ir (TT) and make ir-corners | met |
 | DRC and LVS | no error beyond a stock block's | release 2.1: drc and LVS pass, sign-off's routing check finds 1 M2 spacing violation at the keep-out | run 17 (dc4446e), sign-off | open: release 2.2 not yet signed off |
-| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um as frozen at RTL freeze (52.6% start then); the RTL of release 2.2 starts at 55.2% | run 18 (4eeeb93), flow floorplan check | outline met, starting utilization 2.2 points over (signoff/pending) |
+| Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um as frozen at RTL freeze (52.6% start then); the RTL of release 2.2 starts at 55.0% | run 19 (de1318e), flow floorplan check | outline met, starting utilization 2.0 points over (signoff/pending) |
 
 Figures of timing and power rest on the SRAM macros' typical-only views and are estimates. Sign-off's figures
 against release 2.0 (run 16): cell area 7,474.0 um2 against 7,209.3, total power at TT 121.94 mW against 121.53,
@@ -104,7 +103,7 @@ Open, not run, or a weakness:
   register per entry it passes (runs/18-release-2-2.rst). Why the two readings differed was not found.
   `make ci` therefore fails at its mutants step.
 - Two of the specification's figures stand open in signoff/pending: the enqueue rate on code with calls (1.689
-  against 1.7) and the starting utilization (55.2%). Meeting the first needs pairs across calls and returns, which
+  against 1.7) and the starting utilization (55.0%). Meeting the first needs pairs across calls and returns, which
   the specified pairing rules forbid, so it is listed rather than attempted.
 - The head-of-buffer compare with the write of the cycle before (a write by an older update while B's update already
   waits at the head) is reached by no bench run: with it taken out, `+test=training` passed at seeds 1 to 8 (bench
