@@ -2181,9 +2181,9 @@ module bpu_tb;
     wait_cycles(2500);
     set_window(cycle + 1, 3000);
     wait_cycles(3000);
-    $display("calls workload: blocks per cycle %0.3f, %0d calls and %0d returns in every %0d blocks (%0.1f%% each), %0d blocks in 3000 cycles, %0d redirects",
-             real'(window_blocks) / 3000.0, calls, calls, blocks, 100.0 * calls / blocks, window_blocks, window_redirects);
     rate = real'(window_blocks) / 3000.0;
+    $display("calls workload: blocks per cycle %0.3f, %0d calls and %0d returns in every %0d blocks (%0.1f%% each), %0d blocks in 3000 cycles, %0d redirects",
+             rate, calls, calls, blocks, 100.0 * calls / blocks, window_blocks, window_redirects);
     if (seed >= 1 && seed <= 8) begin
       // the figures are printed to three places, so the rate is compared at that rounding
       if ($rtoi(rate * 1000.0 + 0.5) < $rtoi(calls_floor[seed - 1] * 1000.0 + 0.5))
