@@ -382,8 +382,8 @@ registers*. The last column names what covers each case, not a result.
        written after A's lookup by a grant that can change a target (buffered and forming updates at once, later
        ones through 16 watch entries), unless A's own update just before wrote A's word with A's target.
      - ``+test=callsites`` (calls workload judged against release 2.0's figure at seeds 1 to 8), ``+test=training``
-       (short indirect loop), sign-off ``faults`` (tat_write_unchecked, watch_entries_ignored,
-       own_write_any_record)
+       (short indirect loop; a ring of jumps in BTB bank 6 whose checked pair writes must be made), sign-off
+       ``faults`` (tat_write_unchecked, watch_entries_ignored, own_write_any_record)
    * - R22-2
      - With R22-1's grant timing the alternating branch of ``+test=midline`` was mispredicted 43 times after
        warm-up: allocations of one history, queued before the first took effect, took alternate ways and evicted

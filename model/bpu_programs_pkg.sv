@@ -443,6 +443,41 @@ package bpu_programs_pkg;
     return code;
   endfunction
 
+  // A ring of hops lines at even lines from 700, each ending in a jump at slot 12 or 13 (BTB bank 6). The last line's
+  // conditional branch goes back to the first for the given number of passes, then falls through to a jump that
+  // leaves for a self loop at line 900. starts holds each hop's block start address.
+  function automatic program_model drain_ring_program(longint unsigned seed, logic [47:0] base, int hops, int passes,
+                                                      output logic [47:0] starts[$]);
+    program_model code;
+    int labels[$];
+    int park;
+    code = new(seed);
+    code.segment_base[0] = base;
+    for (int h = 0; h < hops; h++) labels.push_back(code.new_label());
+    park = code.new_label();
+    for (int h = 0; h < hops; h++) begin
+      int slot;
+      slot = 12 + h % 2;
+      code.place(700 + 2 * h, code.random.below(slot + 1));
+      code.mark(labels[h]);
+      code.pad_to(slot);
+      if (h == hops - 1) begin
+        code.branch(KIND_COND, labels[0], PATTERN_LOOP, passes);
+        code.jump(park);
+      end else begin
+        code.jump(labels[h + 1]);
+      end
+    end
+    code.place(900, 0);
+    code.mark(park);
+    code.pad_to(5);
+    code.jump(park);
+    code.finish(labels[0]);
+    starts.delete();
+    for (int h = 0; h < hops; h++) starts.push_back(code.address(code.label_index[labels[h]]));
+    return code;
+  endfunction
+
   // an even ring of blocks in distinct lines, each ending in a jump or an always-taken branch,
   // with the ending slots spread over every btb bank
   function automatic program_model ring_program(longint unsigned seed);

@@ -140,3 +140,22 @@ watch entry's remaining count stuck in its refresh compare). At de1318e ``signof
 lock,design,bench,coverage,faults`` (in three runs) passed: bench 16 of 16, coverage 5 of 5, faults 13 of 13. Why the Yosys reading and
 Verilator differed with the bit inside the gated record was not found; the flow's synthesized netlist of 4eeeb93
 passed the run in a gate simulation.
+
+A better test for the mutants
+-----------------------------
+
+``grant_check`` stuck at 0 makes a check grant act as the update's first grant: the record leaves the buffer with
+the check's BTB read as its only operation, so a marked pair write whose check would pass is never made. The
+TAT source-bank compare stuck at 0 (bpu_tat.v:81, bank 6 of way 0) hides a pair in way 0 whose A ends in bank 6,
+and a later pass writes the pair again into the other way. Both only slow training, which no judged figure
+caught. ``+test=training`` now ends with a ring of seven lines, each ending in a jump in BTB bank 6, that runs
+three passes, leaves for a self loop while its updates drain, and is started again at the same addresses after a
+core reset that keeps the tables. A trace of the update unit in a bench build (an added display, not committed)
+showed 8 pair writes for the ring at seed 1, 5 of them after a check grant that found A's word current and 3
+exempt because A's own update had just written the word, in both TAT ways. The pass after the drain shows the
+pairs at hops 0, 2 and 4 at seeds 1 to 8. A bench build of the mutants check's netlist, with the new bench, showed
+1 of the 3 with ``grant_check`` stuck at 0 and 1 of 3 with the bank-6 compare stuck, and the run failed with each.
+With the new bench, ``signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants,faults`` on
+de1318e's RTL passed: bench 16 of 16, coverage 5 of 5, mutants 27 of 30 over all modules (19 of 20 in control
+logic), faults 13 of 13. The survivors are the two watch-entry mutants, bpu_ftq.v:258, and bpu_rf_64x64.v:17 in
+the control draw.

@@ -2677,6 +2677,38 @@ module bpu_tb;
     target_end.delete();
   endtask
 
+  // Pair writes that take a check grant and find A's word current are made. A ring of seven lines, each ending in a
+  // jump in BTB bank 6, runs three passes and leaves for a self loop while its updates drain; a core reset then
+  // starts it again at the same addresses with the tables kept. A's BTB word is new in the first pass, so most pair
+  // writes of the next passes are formed while that word is watched and take a check grant first, and the new pairs
+  // take the two TAT ways in turn. The pass after the drain looks up hops 0, 2, 4 and 6, so it must show the pairs
+  // that start at hops 0, 2 and 4 (the pair after hop 6 leaves the ring and is not judged).
+  task automatic checked_pair_phase(logic [47:0] base);
+    localparam int HOPS = 7;
+    logic [47:0] starts[$];
+    bit shown[HOPS];
+    int count;
+    ahb_write(REG_CTRL, CTRL_RESET);
+    switch_program(drain_ring_program(seed, base, HOPS, 3, starts));
+    wait_cycles(1500);
+    switch_program(drain_ring_program(seed, base, HOPS, 3, starts));
+    foreach (shown[h]) shown[h] = 1'b0;
+    repeat (100) begin
+      @(posedge clk);
+      if (fetch0_valid && fetch1_valid && fetch0_ready && fetch1_ready) begin
+        for (int h = 0; h + 1 < HOPS; h++) if (fetch0_addr == starts[h] && fetch1_addr == starts[h + 1]) shown[h] = 1'b1;
+      end
+    end
+    count = 0;
+    foreach (shown[h]) count += shown[h];
+    note($sformatf("ring restarted after three passes and a drain: %0d of its pairs shown (hops 0, 2 and 4: %0d%0d%0d)",
+                   count, shown[0], shown[2], shown[4]));
+    if (!(shown[0] && shown[2] && shown[4])) begin
+      fail($sformatf("after three passes and a drain, the ring's pairs at hops 0, 2 and 4 shown as %0d%0d%0d, not all three",
+                     shown[0], shown[2], shown[4]));
+    end
+  endtask
+
   task automatic test_training();
     int register_cycles;
     // programs change under the predictor here, so stale predictions are counted per branch instead
@@ -2689,6 +2721,7 @@ module bpu_tb;
     retarget_phase(32'hF, 48'h6D2E_4A40_0000);
     indirect_phase(48'h6D2E_4A50_0000);
     indirect_loop_phase(4000);
+    checked_pair_phase(48'h6D2E_4A60_0000);
   endtask
 
   // watchdog

@@ -53,9 +53,10 @@ RTL freeze the starting utilization is therefore 55.0%, 2.0 points over the floo
 That figure stands open in signoff/pending; run 18's floorplan check printed it as the listed miss and passed every
 other figure.
 
-At de1318e `signoff run signoff/bpu.toml` with `--only lock,design,bench,coverage,faults` passed (bench 16 of 16,
-coverage 5 of 5, faults 13 of 13) and `--only mutants` failed (open items). Bench figures below are from that
-bench run and from bench binaries of 4eeeb93's RTL for seeds 2 to 8.
+On the RTL of de1318e with the bench of this commit, `signoff run signoff/bpu.toml --only
+lock,design,bench,coverage,mutants,faults` passed: bench 16 of 16, coverage 5 of 5, mutants 27 of 30 over all
+modules and 19 of 20 in control logic, faults 13 of 13. Bench figures below are from that bench run and from bench
+binaries of 4eeeb93's RTL for seeds 2 to 8.
 
 The rows of timing, power, IR, scan, SLVT and layout are release 2.1's layout (run 17); release 2.2's layout has
 not reached them.
@@ -92,16 +93,10 @@ Open, not run, or a weakness:
 - Release 2.2 is not laid out to sign-off. Run 19 had just started; its flow and spare stages, `make signoff` and
   the own checks on its database have not run, so its setup, hold, slew, power, IR, routing, DRC and LVS figures
   do not exist yet, and the spare route stage's and sign-off's routing results on it are not known.
-- The sign-off command's mutants check misses its bar over all modules on release 2.2 (25 of 30 caught, 26
-  needed; `signoff run --only mutants` at de1318e). Beside the three survivors below, three are in the new
-  lines of bpu_update.v: `grant_check` stuck at 0 (a check grant then acts as a first grant and the marked write
-  is lost), bit 5 of a watch entry's count inverted, and one bit of a watch entry's remaining count stuck in the
-  refresh compare. Each makes the marks or the checked writes fewer or longer-lived, which no bench run measures
-  closely enough; better tests were not written in this session. Before de1318e the check stopped earlier: with
-  the bit that names A's update as the one before B's inside the clock-gated record, `+test=two_ahead_alias`
-  failed on the check's Yosys reading of the RTL, though it passed in Verilator; with that bit in a `clk`
-  register per entry it passes (runs/18-release-2-2.rst). Why the two readings differed was not found.
-  `make ci` therefore fails at its mutants step.
+- `+test=two_ahead_alias` once failed on the mutants check's Yosys reading of the RTL while it passed in
+  Verilator, when the bit that names A's update as the one before B's sat inside the clock-gated buffer record.
+  With that bit in a `clk` register per entry (de1318e) both readings pass; why they differed was not found
+  (runs/18-release-2-2.rst).
 - Two of the specification's figures stand open in signoff/pending: the enqueue rate on code with calls (1.689
   against 1.7) and the starting utilization (55.0%). Meeting the first needs pairs across calls and returns, which
   the specified pairing rules forbid, so it is listed rather than attempted.
@@ -118,10 +113,13 @@ Open, not run, or a weakness:
 - The bench's tests of the BIST resets use two `clk` to `hclk` phases. A core reset five or more cycles after a run
   ends is not required to give done, and a reset one cycle after the run gives none, because the acknowledge is then
   high for one `clk` cycle only.
-- Three mutants survive: a stuck compare in bpu_tat.v:81 (the source-bank match of a two-ahead way) and a stuck read
-  enable in bpu_rf_64x64.v:17, as before, and the read enable of the queue's even redirect flag register in
-  bpu_ftq.v:258. That register is read only in the cycle after each retire-copy read, where it holds the same value
-  with or without the enable, so no port shows the mutant.
+- Four mutants survive; every bench run passes with each of them on. Two are in the watch entries of
+  bpu_update.v: bit 5 of entry 2's count inverted, which by reasoning keeps entry 2 in use with the word its
+  registers held at power-up and so only adds check grants, and bit 6 of entry 13's remaining count stuck at 1 in
+  the refresh compare, which matters only when 14 words are watched at once and entry 13's word is rewritten while
+  watched. No bench run was written for either. The others, as in release 2.1, are the read enable of the queue's
+  even redirect flag register in bpu_ftq.v:258 (read only in the cycle after each retire-copy read, where it holds
+  the same value with or without the enable) and a stuck read enable in bpu_rf_64x64.v:17 (control logic).
 - The ECO route stage's report still names its reference database release 1.0.
 - The supply-droop detector can be placed in the keep-out and joined to the M6 straps there, but the abstract gives
   its signals no way out of the keep-out: M1 to M5 are obstructed around it, M6 and above over it, and the block
