@@ -57,6 +57,8 @@ On the RTL of de1318e with the bench of this commit, `signoff run signoff/bpu.to
 lock,design,bench,coverage,mutants,faults` passed: bench 16 of 16, coverage 5 of 5, mutants 27 of 30 over all
 modules and 19 of 20 in control logic, faults 13 of 13. Bench figures below are from that bench run and from bench
 binaries of 4eeeb93's RTL for seeds 2 to 8.
+`bash .ci/run` in a clean clone of cf13f17 with an empty HOME passed (exit 0 after 1,459 s, held to 3 cores by
+`taskset` beside the layout run).
 
 The rows of timing, power, IR, scan, SLVT and layout are release 2.1's layout (run 17); release 2.2's layout has
 not reached them.
