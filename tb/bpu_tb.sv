@@ -2155,9 +2155,13 @@ module bpu_tb;
 
   task automatic test_callsites();
     int coin;
+    int register_cycles;
+    // the power-on sequence of the plan: BIST clears the tables before the first execute redirect, so the figures
+    // below do not depend on what the macros held at power-up
+    run_bist(32'h0, register_cycles);
     start_program(callsites_program(seed, coin));
     coin_index = coin;
-    warmup_end = 1500;
+    warmup_end = cycle + 1500;
     restart();
     wait_cycles(12000);
     note($sformatf("%0d mispredicted coin-flip branches after warm-up, %0d mispredicted returns", coin_misses, return_misses));
