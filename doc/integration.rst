@@ -2,14 +2,15 @@ Mercedario-BPU integration notes
 ================================
 
 The block is delivered as one flat hard macro, ``bpu``, with the same views for every one of the twelve cores. The
-release is 2.1, built by run 17. It is a new run of the whole flow from the mended RTL on release 1.2's floorplan,
-pins, macros and power grid, with spare cells placed and tied on the flow's final database (section Spare cells).
-Against release 2.0 the RTL has one more mend, in which every two-ahead write in the update path first takes a check
-grant that reads A's BTB word. Release 2.0 is rebuilt by ``make signoff`` at commit 729cdcd. The figures in these
-notes come from run 17 on release 2.1's final database, except where a table or the text names another run. The
-timing tables are made by ``make integration-figures`` with sign-off's SPEF. Release 2.2's RTL, which checks only
-the two-ahead writes that need it (run 18), has no signed-off layout yet, and these notes stay with release 2.1
-until it has one.
+release is 2.2, built by run 19 and signed off by ``make signoff`` (SIGNOFF PASS). It is a new run of the whole flow
+from the mended RTL on release 1.2's floorplan, pins, macros and power grid, with spare cells placed and tied on the
+flow's final database (section Spare cells). Its pins, outline, macros and grid are those of release 2.1. Against
+release 2.1 the update path takes the check grant only for the two-ahead writes that need it. The tables and figures
+in these notes come from run 17 on release 2.1's final database, except where a table or the text names another
+run; they were not made again from run 19. ``make integration-figures`` on run 19 gives the worst internal hold slack
+as +2.4 ps at FF in func, bist and capture (+4.3 ps in run 17), which is below the +5 ps margin named in section Timing
+margins, and the BIST select's own paths at setup +377.2 ps (SS) and hold +16.0 ps (FF). The timing tables are made
+by ``make integration-figures`` with sign-off's SPEF.
 
 Hand-off views
 --------------

@@ -1,9 +1,8 @@
 Runs 18 and 19: release 2.2, the two-ahead write checked only where needed
 ===========================================================================
 
-Release 2.2 mends two faults of release 2.1 in the RTL and the bench, and starts a new run of the flow on the
-mended RTL. The run had not reached the spare stages or sign-off when this record was written, so release 2.2 is
-not signed off.
+Release 2.2 mends two faults of release 2.1 in the RTL and the bench and lays the mended RTL out in a new run of the
+flow (run 19), which ``make signoff`` signs off (SIGNOFF PASS).
 
 The faults and their mends
 --------------------------
@@ -118,12 +117,84 @@ flow's thread count was raised from 8 for this run).
      - 18 hold buffers; its routing was stopped at 22:18, 90% into a pass with 1,750 violations
 
 Run 18 was stopped at 22:18 because the RTL changed (below). Run 19, ``make flow spare-flow`` in a clean clone of
-de1318e with 12 threads, started at 22:18. Its synthesis has 52,083 cells (17,013 um2 with the macros), and its
-floorplan check printed a synthesized utilization of 55.0% (the listed miss) and 57.4% placed, with every other
-figure on target; it was in its clock-tree and routing stages when this record was written.
+de1318e with 12 threads, started at 22:18. The session that started it ended at 22:35 in the clock-tree stage's
+repair; ``make flow spare-flow`` was started again in the same clone at 22:42 and went on from the saved clock-tree
+database (each stage reruns only when the checksums of its inputs change).
 
-Not run on release 2.2: the vt stage, GDS, the spare stages, ``make signoff``, the own checks on the release's
-database, the IR corners and the integration figures.
+.. list-table:: Flow stages in run 19
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 52,083 cells, 17,013 um2 with the macros
+   * - floorplan check
+     - synthesized utilization 55.0% (listed miss), placed 57.4%, every other figure on target
+   * - clock tree
+     - 6,012 hold buffers; setup -0.70 ps (TNS -2.28 ps) and hold +6.97 ps in flow mode
+   * - global route
+     - no overflow on any layer, 584,151 um; WNS -77.45 ps before repair, -5.12 ps after it, 274 hold buffers,
+       hold +4.12 ps
+   * - detailed route
+     - 64.6 minutes, 0 violations at the end
+   * - ECO stage
+     - setup -9.11 ps and hold +2.10 ps on its own extraction, 25 hold buffers, DRT-1231 twice (the scan enable of
+       ``u_update.entry[0].hash[25]`` and the data input of ``u_update.entry[6].data[101]``), each net cleared and
+       the block routed again; 93.5 minutes of routing, 1,647 markers left in its router's report
+   * - vt and final
+     - 126 cells to SLVT (4 swaps reverted for hold), setup from -8.88 to 0.00 ps, hold +2.34 ps in flow mode
+   * - spare stages
+     - 624 spares and 104 ties in 52 groups (largest distance from a group centre 6.79 um); 104 tie nets routed,
+       0 checker markers on routed nets, 0 held nets whose wires changed, 0 routed nets with pins left open
+
+The flow's stages ended at 01:49.
+
+Sign-off of run 19
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in the same clone, checked out at e452224 (the RTL and flow inputs of
+de1318e, so no stage ran again). It gave SIGNOFF FAIL with one check failed: ``gatesim`` failed +test=callsites on
+the synthesized and the final netlist with random initial contents (seed 2), at 1.687 blocks per cycle against
+release 2.0's 1.689. Every other check passed, routing and drc included, and so did the own checks and the IR runs
+at SS and FF. The bench's calls workload followed a program that started from whatever the macros held at power-up,
+which the plan's power-on sequence clears by BIST. In Verilator the RTL read 1.670 with the same contents and
+release 2.0's RTL 1.688. 77ec795 runs that BIST at the start of +test=callsites; release 2.0's and release 2.2's RTL
+then both read 1.689 1.640 1.763 1.621 1.660 1.771 1.591 1.686 at seeds 1 to 8, with all-ones contents and with
+random contents of seeds 1 to 3, so the judged figures stay as they were. On release 2.1's RTL the bench still
+fails the calls workload (1.614 against 1.689 at seed 1, 1.733 against 1.763 at seed 3).
+
+``make signoff SIGNOFF_ARGS=--record`` then ran again in the clone, checked out at 77ec795, from 02:49: **SIGNOFF
+PASS**, 30 checks passed (antenna, rebuilt, levels and record not applicable), gate simulation 24 of 24. The own
+checks passed on build/spare/final.odb, and the IR runs read within 21 mV at SS and FF. Its figures are in
+signoff.csv.
+
+.. list-table:: Sign-off of run 19 (77ec795)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, SS
+     - +12.9 ps in func and bist, +967.4 ps in shift and capture
+   * - hold
+     - +2.4 ps at FF and +20.8 ps at SS in every mode
+   * - clock slew at register pins, TT
+     - 52.5 ps against 60
+   * - cell area, wire, vias
+     - 7,910.0 um2 (63,141 placed cells), 480,147 um, 669,316
+   * - power at TT
+     - 122.74 mW, leakage 2.927 mW
+   * - static IR drop
+     - VDD 18.8 mV at TT, 20.8 mV at SS, 17.3 mV at FF; VSS 11.3, 12.4 and 10.4 mV
+   * - routing and drc
+     - 0 router violations; 0 judged drc violations (119,703 markers in the 16 rules that stock blocks break)
+   * - own checks
+     - 12 chains of 597 to 598 flops (0.17%), SLVT 0.8% (505 cells), loop +62.0 ps at SS (19 cells, 524.6 um),
+       spares within 25 um of every logic cell, routed floorplan, views, scan shift and capture, four-state reset
+
+``make integration-figures`` on the same database and sign-off SPEF: internal hold +2.4 ps at FF in func, bist and
+capture and +7.1 ps in shift, against the +5 ps that the integration notes keep for a parent's flat timing; the
+BIST select's own paths at setup +377.2 ps (SS) and hold +16.0 ps (FF). The notes' tables were not rewritten from
+this run.
 
 The mutants check, found and not found
 --------------------------------------

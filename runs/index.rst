@@ -216,17 +216,17 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0 after detailed route (72.9 minutes)
      - 17,095 um2 in synthesis (52,789 cells and the 22 macros)
    * - 19 (in 18-release-2-2.rst)
-     - de1318e (flow)
-     - release 2.2's flow at 12 threads, started at 22:18 in a clean clone; past its floorplan check when this
-       record was written
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - 17,013 um2 in synthesis (52,083 cells and the 22 macros)
+     - de1318e (flow), 77ec795 (sign-off)
+     - release 2.2's flow at 12 threads in a clean clone, spare stages, ``make signoff``: SIGNOFF PASS
+     - +12.9
+     - 0
+     - +2.4
+     - 0
+     - 0 after detailed route (64.6 minutes), 1,647 in the ECO stage's router report, 0 checker markers on the tie
+       nets, 0 sign-off routing and drc violations
+     - 7,910.0 um2 cells (728 spare and tie cells), 10,959 um2 macros, core 31,390 um2
 
-The layout picture is run 17's (layout.png, release 2.1's final database drawn by flow/image.py without the supply
+The layout picture is run 19's (layout.png, release 2.2's final database drawn by flow/image.py without the supply
 layers, spare cells in green), and so is the placement picture (placed.png, the flow's detailed placement).
-signoff.csv holds run 17's figures of release 2.1 (bpu), written by ``make signoff SIGNOFF_ARGS=--record`` on the
+signoff.csv holds run 19's figures of release 2.2 (bpu), written by ``make signoff SIGNOFF_ARGS=--record`` on the
 clean build, run 13's of release 1.1 (bpu_eco) and run 14's of release 1.2 (bpu_spare).

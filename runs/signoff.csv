@@ -4,19 +4,19 @@ bpu,bench_blocks_per_cycle,1.923
 bpu,bench_redirect_cycles,4
 bpu,bench_window_end_ns,6908
 bpu,bench_window_start_ns,3158
-bpu,cell_area_um2,7473.96
+bpu,cell_area_um2,7910.03
 bpu,core_area_um2,31390.2
 bpu,die_area_um2,33032.4
 bpu,excepted_endpoints,374
 bpu,exceptions,15
-bpu,hold_slack_ns,0.004341
+bpu,hold_slack_ns,0.002365
 bpu,max_delays_ns,1.25
 bpu,period_ns,1.25
-bpu,power_mw,121.935
-bpu,setup_slack_ns,0.00949
-bpu,synth_cells,49177
-bpu,timed_endpoints,61219
-bpu,wire_length_um,472112
+bpu,power_mw,122.742
+bpu,setup_slack_ns,0.012919
+bpu,synth_cells,52061
+bpu,timed_endpoints,64243
+bpu,wire_length_um,480147
 bpu_eco,bench_bist_cycles,5123
 bpu_eco,bench_blocks_per_cycle,1.923
 bpu_eco,bench_redirect_cycles,4

@@ -6,21 +6,23 @@ at 800 MHz with 22 SRAM macros, memory BIST over an AHB-Lite slave, and full sca
 tagged tables (TAGE) confirm or override the prediction one cycle later. A 128-entry queue in four register files
 hands two blocks per cycle to fetch and keeps a retire copy for training.
 
-![final layout of release 2.1, run 17: macros outlined in blue, the keep-out in red, cells in tan, spare cells in green, signal wiring by layer, supply layers left out](runs/layout.png)
+![final layout of release 2.2, run 19: macros outlined in blue, the keep-out in red, cells in tan, spare cells in green, signal wiring by layer, supply layers left out](runs/layout.png)
 
-The picture is release 2.1's final layout from run 17, drawn by flow/image.py with the supply grid left out and each
+The picture is release 2.2's final layout from run 19, drawn by flow/image.py with the supply grid left out and each
 spare cell enlarged to show it. The specification is doc/plan.rst, the ports and registers doc/interface.rst, the
 review table doc/design_review.rst, the integration notes doc/integration.rst and the scan chains
 doc/scan_chains.rst.
 
 ## Status
 
-**Release 2.2** (RTL at commit de1318e) mends two faults of release 2.1 in the RTL and the bench. It is **not laid
-out to sign-off**: its layout run (run 19, `make flow spare-flow` from a clean clone of de1318e, 12 threads) had
-just started when this state was committed, and `make signoff` has not been run on it. Run 18, on the RTL of
-4eeeb93, was stopped in its ECO stage when the RTL changed (runs/18-release-2-2.rst).
-The last laid-out database is release 2.1's (run 17), which gave SIGNOFF FAIL on one routing violation; the layout
-rows of the table below are that run's and describe release 2.1's RTL, not release 2.2's.
+**Release 2.2** (RTL at commit de1318e, bench at 77ec795) mends two faults of release 2.1 in the RTL and the bench.
+It is laid out by run 19 (`make flow spare-flow` in a clean clone of de1318e, 12 threads) and **signed off**:
+`make signoff SIGNOFF_ARGS=--record` in that clone checked out at 77ec795 (the same RTL and flow inputs, so no
+stage ran again) gave **SIGNOFF PASS** (30 checks passed; antenna, rebuilt, levels and record not applicable), with
+func, bist, shift and capture timed at SS, TT and FF. The own checks passed on the release's database and the IR
+runs at SS and FF read within 21 mV (runs/18-release-2-2.rst). Run 18, on the RTL of 4eeeb93, was stopped in its
+ECO stage when the RTL changed. From a clean checkout of this commit, `make signoff` rebuilds release 2.2's layout
+and signs it off.
 
 Release 2.2's mends (review rows R22-1 and R22-2, runs/18-release-2-2.rst):
 
@@ -36,9 +38,9 @@ Release 2.2's mends (review rows R22-1 and R22-2, runs/18-release-2-2.rst):
   index. A repeated allocation is no longer made, and one of another tag at the last allocation's table and index
   takes the other way.
 
-The spare route stage again fails on any checker marker on a routed net (dc4446e's listing rule is taken out), and
-signoff/pending no longer lists release 2.1's routing violation or the spare-route markers: both are to be judged
-again on run 18's layout.
+The spare route stage fails on any checker marker on a routed net. In run 19 it routed the 104 tie nets with no
+marker and no held wire changed, and sign-off's routing and drc checks pass the layout; signoff/pending lists
+neither.
 
 The sources in rtl/, tb/ and constraints/ hold release 1.1's and release 1.2's patches. The patches, release 1.1's
 ECO stages, release 1.2's configuration and the 900 MHz grade's first stages (eco/fast/, signoff/bpu_fast.toml)
@@ -50,39 +52,35 @@ and signs off release 1.2 and `make signoff RELEASE=1.1` release 1.1. Release 2.
 The synthesis of release 2.2 has 52,083 cells (run 19's synthesis report) against 45,791 at RTL freeze and 49,177
 in release 2.1; the marks and watch entries and the allocation rule take 2,906 of them. In the outline frozen at
 RTL freeze the starting utilization is therefore 55.0%, 2.0 points over the floorplan check's window of 51 to 53%.
-That figure stands open in signoff/pending; run 18's floorplan check printed it as the listed miss and passed every
+That figure stands open in signoff/pending; run 19's floorplan check printed it as the listed miss and passed every
 other figure.
 
-On the RTL of de1318e with the bench of this commit, `signoff run signoff/bpu.toml --only
-lock,design,bench,coverage,mutants,faults` passed: bench 16 of 16, coverage 5 of 5, mutants 27 of 30 over all
-modules and 19 of 20 in control logic, faults 13 of 13. Bench figures below are from that bench run and from bench
-binaries of 4eeeb93's RTL for seeds 2 to 8.
+Sign-off's bench, coverage, mutants and faults checks in that run: bench 16 of 16, coverage 5 of 5, mutants 27 of
+30 over all modules and 19 of 20 in control logic, faults 13 of 13, gate simulation of both netlists 24 of 24. Bench
+figures below are from that bench run and, for seeds 2 to 8, from bench binaries of the same RTL and bench.
 `bash .ci/run` in a clean clone of cf13f17 with an empty HOME passed (exit 0 after 1,459 s, held to 3 cores by
-`taskset` beside the layout run).
-
-The rows of timing, power, IR, scan, SLVT and layout are release 2.1's layout (run 17); release 2.2's layout has
-not reached them.
+`taskset` beside the layout run); 77ec795 changed only +test=callsites after it and was not run through CI.
 
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +9.5 ps (func and bist), shift +946.4 ps | run 17 (dc4446e), sign-off | met |
-| Hold at SS and FF, every mode | slack at least 0, internal at least +5 ps | +4.3 ps (FF), internal +4.3 ps at FF in func, bist and capture, +7.3 ps in shift | run 17 (dc4446e), sign-off and make integration-figures | slack met, internal margin missed by 0.7 ps |
-| BIST select's own paths (bist) | slack at least 0 | setup +408.4 ps (SS), hold +10.7 ps (FF) | run 16 (58773b2), make integration-figures | met |
-| Slew, capacitance and fanout | the Liberty limits | every pin within its limit | run 17 (dc4446e), sign-off | met |
-| Clock slew at register pins | 60 ps at TT | 55.5 ps | run 17 (dc4446e), sign-off | met |
-| Next-block loop in one cycle | one cycle at 800 MHz | +28.7 ps at SS, 25 cells, 482.6 um of wire, BTB bank 0 through the selection to a TAT way's address | run 17 (dc4446e), make loop-report | met |
-| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, release 2.2 (de1318e) | met |
-| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) on the workload ring (one call in 48 hops); 1.689 where about one line in ten calls a leaf function (6.4% of blocks end in a call, 6.4% in a return), 1.591 to 1.771 over seeds 1 to 8, equal to release 2.0 | bench, +test=workload and +test=callsites, release 2.2 (de1318e) | met on the workload ring, missed with calls (signoff/pending) |
-| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, release 2.2 (de1318e) | met |
-| Twelve scan chains within 2% | 2% | 565 to 566 flops, 0.18% | run 17 (dc4446e), make scan-chains | met |
-| SLVT share | at most 35% of cells | 1.0% (626 cells, spares counted) | run 17 (dc4446e), make vt-share | met |
-| Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.7 mV at TT, 20.7 mV at SS, 17.2 mV at FF; VSS 11.3, 12.4 and 10.6 mV | run 17 (dc4446e), sign-off ir (TT) and make ir-corners | met |
-| DRC and LVS | no error beyond a stock block's | release 2.1: drc and LVS pass, sign-off's routing check finds 1 M2 spacing violation at the keep-out | run 17 (dc4446e), sign-off | open: release 2.2 not yet signed off |
+| Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +12.9 ps (func and bist), shift and capture +967.4 ps | run 19 (77ec795), sign-off | met |
+| Hold at SS and FF, every mode | slack at least 0, internal at least +5 ps | +2.4 ps (FF), internal +2.4 ps at FF in func, bist and capture, +7.1 ps in shift | run 19 (77ec795), sign-off and make integration-figures | slack met, internal margin missed by 2.6 ps |
+| BIST select's own paths (bist) | slack at least 0 | setup +377.2 ps (SS), hold +16.0 ps (FF) | run 19 (77ec795), make integration-figures | met |
+| Slew, capacitance and fanout | the Liberty limits | every pin within its limit (worst slew 268.6 ps at SS against 320 ps) | run 19 (77ec795), sign-off | met |
+| Clock slew at register pins | 60 ps at TT | 52.5 ps | run 19 (77ec795), sign-off | met |
+| Next-block loop in one cycle | one cycle at 800 MHz | +62.0 ps at SS in func, 19 cells, 524.6 um of wire, from BTB bank 5 through the selection to BTB bank 0's address pin | run 19 (77ec795), make loop-report | met |
+| Redirect to fetch request | at most 5 cycles | 4 cycles (`FIGURE redirect_cycles 4`) | bench, +test=redirect, run 19's sign-off (77ec795) | met |
+| Blocks enqueued per cycle, taken-branch-dense code | at least 1.7 | 1.923 (`FIGURE blocks_per_cycle 1.923`) on the workload ring (one call in 48 hops); 1.689 where about one line in ten calls a leaf function (6.4% of blocks end in a call, 6.4% in a return), 1.591 to 1.771 over seeds 1 to 8, equal to release 2.0 | bench, +test=workload and +test=callsites, run 19's sign-off (77ec795) | met on the workload ring, missed with calls (signoff/pending) |
+| BIST of all 22 macros | under 30,000 cycles | 5,123 cycles (`FIGURE bist_cycles 5123`) | bench, +test=bist, run 19's sign-off (77ec795) | met |
+| Twelve scan chains within 2% | 2% | 597 to 598 flops, 0.17% | run 19 (77ec795), make scan-chains | met |
+| SLVT share | at most 35% of cells | 0.8% (505 cells, spares counted) | run 19 (77ec795), make vt-share | met |
+| Static IR drop per rail | 3% of 0.7 V, 21 mV | VDD 18.8 mV at TT, 20.8 mV at SS, 17.3 mV at FF; VSS 11.3, 12.4 and 10.4 mV | run 19 (77ec795), sign-off ir (TT) and make ir-corners | met |
+| DRC and LVS | no error beyond a stock block's | sign-off's drc (0 judged violations), LVS and routing (0 router violations) checks pass | run 19 (77ec795), sign-off | met |
 | Outline | twice as wide as tall, 53% start | die 254.88 x 129.6 um, core 250.56 x 125.28 um as frozen at RTL freeze (52.6% start then); the RTL of release 2.2 starts at 55.0% | run 19 (de1318e), flow floorplan check | outline met, starting utilization 2.0 points over (signoff/pending) |
 
 Figures of timing and power rest on the SRAM macros' typical-only views and are estimates. Sign-off's figures
-against release 2.0 (run 16): cell area 7,474.0 um2 against 7,209.3, total power at TT 121.94 mW against 121.53,
-leakage at TT 2.922 mW against 2.918, wire 472,112 um against 453,965, setup +9.5 ps against +12.5 and hold +4.3 ps
+against release 2.0 (run 16): cell area 7,910.0 um2 against 7,209.3, total power at TT 122.74 mW against 121.53,
+leakage at TT 2.927 mW against 2.918, wire 480,147 um against 453,965, setup +12.9 ps against +12.5 and hold +2.4 ps
 against +6.5.
 
 RTL freeze is at commit 9e297c1. Its synthesis gave 45,791 cells (5,545 um2 of cell area by LEF) beside the
@@ -92,9 +90,13 @@ runs/17-release-2-1.rst, runs/18-release-2-2.rst).
 
 Open, not run, or a weakness:
 
-- Release 2.2 is not laid out to sign-off. Run 19 had just started; its flow and spare stages, `make signoff` and
-  the own checks on its database have not run, so its setup, hold, slew, power, IR, routing, DRC and LVS figures
-  do not exist yet, and the spare route stage's and sign-off's routing results on it are not known.
+- Internal hold slack at FF is +2.4 ps in func, bist and capture (run 19, make integration-figures), 2.6 ps short of
+  the +5 ps that the integration notes keep for a parent's flat timing; sign-off's own hold bar (0 ps) is met. The
+  ECO stage repaired hold to +7.0 ps on the extraction it started from; after its routing, the vt stage's
+  extraction read +2.34 ps in flow mode. No further hold ECO was made on the routed database for this release.
+- The integration notes' tables (slack by path class and by port group, insertion delays, IR map) are still run 17's
+  on release 2.1; `make integration-figures` was run on run 19 for the two rows of the table above, and its other
+  figures were not carried into the notes.
 - `+test=two_ahead_alias` once failed on the mutants check's Yosys reading of the RTL while it passed in
   Verilator, when the bit that names A's update as the one before B's sat inside the clock-gated buffer record.
   With that bit in a `clk` register per entry (de1318e) both readings pass; why they differed was not found
@@ -128,9 +130,9 @@ Open, not run, or a weakness:
   has no ports for the detector. A route for those signals has to be agreed before the chip's floorplan is closed
   (*Mercedario-BPU integration notes*, section Supply-droop detector). The parent's technology must also define the
   `OVERLAP` layer, which the kit's technology LEF leaves out.
-- The flow's ECO stage still routes the whole block (91.6 minutes in run 17, after DRT-1231 on one scan input) and
-  leaves 881 markers in its router's report. They were not looked up one by one; in run 17 sign-off's drc check
-  passed the layout and its routing check found one violation (above).
+- The flow's ECO stage still routes the whole block: in run 19 DRT-1231 stopped its router twice on a flop pin of
+  the update buffer, so the block was routed three times (93.5 minutes), and its router's report keeps 1,647
+  markers. They were not looked up one by one; sign-off's drc and routing checks pass the layout.
 - No spare flip-flops. A spare flop needs its clock pin on the built tree, which the spare stages leave as it is,
   and a `dont_touch` one stops the tree builder, so a metal-only fix that needs new state cannot be made.
 - No ATPG patterns. `make scan-capture` checks 64 random patterns, 32 on each clock, and the macros' read data is
