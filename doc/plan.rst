@@ -752,8 +752,9 @@ every other block, falls below 1.7 even with no override or grant. The block bef
 and the leaf function's block can never be A of a pair, so code in which about one line in ten calls a leaf function
 also falls below 1.7: the bench's ``+test=callsites`` run measures 1.689 blocks per cycle there (seed 1, 6.4% of the
 blocks end in a call and 6.4% in a return), and 1.591 to 1.771 over seeds 1 to 8, the same figures as release 2.0's
-RTL on the same bench. In seed 1's calls workload the update unit took no check grant (counted by a probe in a
-bench build). The bench fails the run when the rate falls below release 2.0's figure at seeds 1 to 8.
+RTL on the same bench. In seed 1's measured window the update unit took no check grant (counted by a probe in a
+bench build). The run starts with the power-on BIST, so the figures do not depend on the macros' contents at
+power-up, and the bench fails it when the rate falls below release 2.0's figure at seeds 1 to 8.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
