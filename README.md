@@ -58,8 +58,7 @@ other figure.
 Sign-off's bench, coverage, mutants and faults checks in that run: bench 16 of 16, coverage 5 of 5, mutants 27 of
 30 over all modules and 19 of 20 in control logic, faults 13 of 13, gate simulation of both netlists 24 of 24. Bench
 figures below are from that bench run and, for seeds 2 to 8, from bench binaries of the same RTL and bench.
-`bash .ci/run` in a clean clone of cf13f17 with an empty HOME passed (exit 0 after 1,459 s, held to 3 cores by
-`taskset` beside the layout run); 77ec795 changed only +test=callsites after it and was not run through CI.
+`bash .ci/run` in a clean clone of e427e0a with an empty HOME passed (exit 0 after 1,040 s).
 
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
