@@ -186,7 +186,8 @@ signoff.csv.
    * - static IR drop
      - VDD 18.8 mV at TT, 20.8 mV at SS, 17.3 mV at FF; VSS 11.3, 12.4 and 10.4 mV
    * - routing and drc
-     - 0 router violations; 0 judged drc violations (119,703 markers in the 16 rules that stock blocks break)
+     - 0 router violations; 0 judged drc violations on the 68 of 338 windows that the deck ran on (119,703 markers
+       in the 16 rules that stock blocks break, not judged)
    * - own checks
      - 12 chains of 597 to 598 flops (0.17%), SLVT 0.8% (505 cells), loop +62.0 ps at SS (19 cells, 524.6 um),
        spares within 25 um of every logic cell, routed floorplan, views, scan shift and capture, four-state reset
@@ -195,6 +196,33 @@ signoff.csv.
 capture and +7.1 ps in shift, against the +5 ps that the integration notes keep for a parent's flat timing; the
 BIST select's own paths at setup +377.2 ps (SS) and hold +16.0 ps (FF). The notes' tables were not rewritten from
 this run.
+
+Excerpts of the tools' own lines (flow log, then the two ``make signoff`` logs)::
+
+   eco: u_update.entry\[0\].hash\[25\]$_DFF_P_/SE has no access point, net7245 loses its wires
+   eco: u_update.entry\[6\].data\[101\]$_DFF_P_/D has no access point, _10534_ loses its wires
+   eco: detailed route 93.5 min
+   vt: 4 swaps reverted for hold
+   vt: 126 cells to SLVT
+   insert: 624 spares and 104 tie cells placed, largest distance from a group centre 6.79 um
+   route: checker markers on routed nets 0, held nets whose wires changed 0, routed nets with pins left open 0
+
+   (e452224)
+   fail synth/test=callsites: fails from seed2: BENCH FAIL calls workload at 1.687 blocks per cycle, below
+     release 2.0's 1.689 at seed 1 (cycle 17540, 21925000)
+   SIGNOFF FAIL bpu (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, record
+
+   (77ec795)
+   SIGNOFF PASS bpu: 30 passed; not applicable: antenna, rebuilt, levels, record
+   chains: 12, 597 to 598 flops, spread 0.17% (limit 2%)
+   loop: slack +62.0 ps at SS func, 19 cells, 524.6 um of wire, through u_btb.bank[5].u_sram.u_mem to
+     u_btb.bank[0].u_sram.u_mem/addr_in[1]
+   own checks: all passed on build/spare/final.odb
+   ir bpu_ir-SS drop/VDD 20.8 mV against 21 mV within
+   ir bpu_ir-FF drop/VDD 17.3 mV against 21 mV within
+
+The IR run at SS printed ``SIGNOFF FAIL bpu_ir-SS`` on its own bar, 3% of 0.63 V; ``make ir-corners`` reads every
+corner against 21 mV, as the Makefile states, and does not take that verdict.
 
 The mutants check, found and not found
 --------------------------------------

@@ -217,7 +217,8 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 17,095 um2 in synthesis (52,789 cells and the 22 macros)
    * - 19 (in 18-release-2-2.rst)
      - de1318e (flow), 77ec795 (sign-off)
-     - release 2.2's flow at 12 threads in a clean clone, spare stages, ``make signoff``: SIGNOFF PASS
+     - release 2.2's flow at 12 threads in a clean clone, spare stages; ``make signoff`` at e452224 SIGNOFF FAIL
+       (gatesim, +test=callsites with random power-up contents), at 77ec795 SIGNOFF PASS
      - +12.9
      - 0
      - +2.4

@@ -63,7 +63,7 @@ figures below are from that bench run and, for seeds 2 to 8, from bench binaries
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
 | Setup at SS 0.63 V 100 C with OCV, every mode | slack at least 0 | +12.9 ps (func and bist), shift and capture +967.4 ps | run 19 (77ec795), sign-off | met |
-| Hold at SS and FF, every mode | slack at least 0, internal at least +5 ps | +2.4 ps (FF), internal +2.4 ps at FF in func, bist and capture, +7.1 ps in shift | run 19 (77ec795), sign-off and make integration-figures | slack met, internal margin missed by 2.6 ps |
+| Hold at SS and FF, every mode | slack at least 0, internal at least +5 ps | +2.4 ps (FF), internal +2.4 ps at FF in func, bist and capture, +7.1 ps in shift | run 19 (77ec795), sign-off and make integration-figures | slack met, internal margin missed by 2.6 ps (signoff/pending) |
 | BIST select's own paths (bist) | slack at least 0 | setup +377.2 ps (SS), hold +16.0 ps (FF) | run 19 (77ec795), make integration-figures | met |
 | Slew, capacitance and fanout | the Liberty limits | every pin within its limit (worst slew 268.6 ps at SS against 320 ps) | run 19 (77ec795), sign-off | met |
 | Clock slew at register pins | 60 ps at TT | 52.5 ps | run 19 (77ec795), sign-off | met |
@@ -92,7 +92,8 @@ Open, not run, or a weakness:
 - Internal hold slack at FF is +2.4 ps in func, bist and capture (run 19, make integration-figures), 2.6 ps short of
   the +5 ps that the integration notes keep for a parent's flat timing; sign-off's own hold bar (0 ps) is met. The
   ECO stage repaired hold to +7.0 ps on the extraction it started from; after its routing, the vt stage's
-  extraction read +2.34 ps in flow mode. No further hold ECO was made on the routed database for this release.
+  extraction read +2.34 ps in flow mode. No further hold ECO was made on the routed database for this release; the
+  miss stands in signoff/pending.
 - The integration notes' tables (slack by path class and by port group, insertion delays, IR map) are still run 17's
   on release 2.1; `make integration-figures` was run on run 19 for the two rows of the table above, and its other
   figures were not carried into the notes.
