@@ -58,7 +58,7 @@ other figure.
 Sign-off's bench, coverage, mutants and faults checks in that run: bench 16 of 16, coverage 5 of 5, mutants 27 of
 30 over all modules and 19 of 20 in control logic, faults 13 of 13, gate simulation of both netlists 24 of 24. Bench
 figures below are from that bench run and, for seeds 2 to 8, from bench binaries of the same RTL and bench.
-`bash .ci/run` in a clean clone of e427e0a with an empty HOME passed (exit 0 after 1,040 s).
+`bash .ci/run` in a clean clone of 6e14d67 with an empty HOME passed (exit 0 after 1,040 s).
 
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
