@@ -76,7 +76,8 @@ registers*. The last column names what covers each case, not a result.
        to.
      - moderate
      - Linked return stack, with the top and allocation pointers checkpointed per FTQ entry.
-     - ``+test=callsites`` (wrong paths that return and call again before the branch resolves)
+     - ``+test=callsites`` (wrong paths that return and call again before the branch resolves; eight nested calls
+       held while a mispredicted branch restores the checkpoints of even and odd entries)
    * - DR-10
      - A second BIST run read done still set from the first run and reported a pass it had not run.
      - moderate

@@ -144,6 +144,7 @@ package bpu_model_pkg;
     int stack[$];
     longint unsigned executed_blocks;
     longint unsigned executed_branches;
+    longint unsigned executed_calls;
 
     function new(longint unsigned seed);
       random = new(seed);
@@ -168,6 +169,7 @@ package bpu_model_pkg;
       pc = 0;
       executed_blocks = 0;
       executed_branches = 0;
+      executed_calls = 0;
       head_index = -1;
       head_arrivals = 0;
       reload_arrival = 0;
@@ -375,7 +377,10 @@ package bpu_model_pkg;
           end else begin
             result.next_index = target[index];
             if (other) result.next_index = alternate[index];
-            if (commit && kind[index] == KIND_CALL) stack.push_back(index + 1);
+            if (commit && kind[index] == KIND_CALL) begin
+              stack.push_back(index + 1);
+              executed_calls++;
+            end
           end
           result.target = address(result.next_index);
           break;

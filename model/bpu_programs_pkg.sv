@@ -334,6 +334,87 @@ package bpu_programs_pkg;
     return code;
   endfunction
 
+  // A ring that calls a chain of eight nested functions. The innermost one holds a coin-flip branch and then calls a
+  // leaf on either path, so nine return addresses are held when the leaf is called, and each pass makes nine calls.
+  // Sixteen jump lines close the ring, so a wrong path that returns out of the chain makes few calls before its
+  // redirect. One of them holds a second coin flip whose not-taken path passes one more line, so the first coin
+  // flip's block takes even and odd queue entries from pass to pass.
+  function automatic program_model deep_calls_program(longint unsigned seed, logic [47:0] base, output int coin_index);
+    program_model code;
+    int main;
+    int functions[8];
+    int taken_path;
+    int leaf;
+    int spacers[16];
+    int detour;
+    code = new(seed);
+    code.segment_base[0] = base;
+    main = code.new_label();
+    foreach (functions[k]) functions[k] = code.new_label();
+    taken_path = code.new_label();
+    leaf = code.new_label();
+    foreach (spacers[h]) spacers[h] = code.new_label();
+    detour = code.new_label();
+
+    code.place(0, code.random.below(4));
+    code.mark(main);
+    code.plain(1);
+    code.call(functions[0]);
+    code.plain(1);
+    code.jump(spacers[0]);
+
+    for (int k = 0; k < 7; k++) begin
+      code.place(4 + 3 * k, code.random.below(4));
+      code.mark(functions[k]);
+      code.plain(1);
+      code.call(functions[k + 1]);
+      code.plain(1);
+      code.ret();
+    end
+
+    code.place(30, 0);
+    code.mark(functions[7]);
+    code.plain(1);
+    coin_index = code.cursor;
+    code.branch(KIND_COND, taken_path, PATTERN_RANDOM, 1, 0, 50);
+    code.plain(2);
+    code.call(leaf);
+    code.plain(1);
+    code.ret();
+
+    code.place(33, 2);
+    code.mark(taken_path);
+    code.plain(1);
+    code.call(leaf);
+    code.plain(1);
+    code.ret();
+
+    code.place(36, 5);
+    code.mark(leaf);
+    code.plain(2);
+    code.ret();
+
+    for (int h = 0; h < 16; h++) begin
+      code.place(40 + 2 * h, code.random.below(8));
+      code.mark(spacers[h]);
+      code.plain(code.random.below(3));
+      if (h == 7) begin
+        code.branch(KIND_COND, spacers[h + 1], PATTERN_RANDOM, 1, 0, 50);
+        code.jump(detour);
+      end else begin
+        code.jump(h == 15 ? main : spacers[h + 1]);
+      end
+    end
+
+    code.place(73, code.random.below(8));
+    code.mark(detour);
+    code.plain(code.random.below(3));
+    code.jump(spacers[8]);
+
+    code.finish(main);
+    return code;
+  endfunction
+
   // two lines with one btb index and one two-ahead tag, the second target entered above
   // the slot that the first line's entry records
   function automatic program_model alias_program(longint unsigned seed);

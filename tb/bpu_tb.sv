@@ -281,6 +281,8 @@ module bpu_tb;
   int return_miss_by_target[logic [47:0]];
   int coin_index = -1;
   int coin_misses = 0;
+  // coin-flip mispredictions by the parity of their queue entry and the calls executed before their block, modulo 16
+  bit coin_calls[2][16];
   longint burst_blocks = 0;
   bit burst_counting = 1'b0;
 
@@ -567,6 +569,7 @@ module bpu_tb;
     fetched_t block;
     int last;
     bit miss;
+    longint unsigned calls_before;
     exe_issued = 1'b0;
     dec_issued = 1'b0;
     for (int n = 0; n < execute_width; n++) begin
@@ -586,6 +589,7 @@ module bpu_tb;
         miss = fetch_queue[1].addr != code.address(result.next_index);
       end
       if (!miss && spurious_percent > 0 && bench_random.chance(spurious_percent)) miss = 1'b1;
+      calls_before = code.executed_calls;
       result = code.run_block(last, 1'b1);
       begin
         retire_t record;
@@ -612,7 +616,10 @@ module bpu_tb;
                            fetch_queue.size() > 1 ? fetch_queue[1].addr : 48'h0));
           end
         end
-        if (index == coin_index) coin_misses++;
+        if (index == coin_index) begin
+          coin_misses++;
+          coin_calls[block.qidx % 2][calls_before % 16] = 1'b1;
+        end
         if (watched.exists(index)) begin
           miss_site.push_back(index);
           miss_pass.push_back(code.head_arrivals);
@@ -2169,6 +2176,42 @@ module bpu_tb;
     if (coin_misses < 20) fail("too few wrong paths through the shared function");
     if (return_misses != 0) fail($sformatf("%0d returns mispredicted after warm-up", return_misses));
     calls_workload();
+    deep_call_phase(48'h3C71_8E60_0000);
+  endtask
+
+  // Eight nested calls and a leaf (deep_calls_program): a mispredicted coin flip in the innermost function restores
+  // its block's checkpoint of the return stack, and the leaf's call then takes a new entry. Nine entries are held and
+  // a wrong path makes few calls before its redirect, so the allocation pointer never wraps onto a held entry and
+  // every return after warm-up must be predicted. A checkpoint restored with a wrong allocation pointer lets the
+  // leaf's call overwrite an entry that a return of the chain reads later. The calls executed before a coin flip's
+  // block, modulo 16, set the pointer in its checkpoint up to the pointer's value after the core reset; nine or more
+  // of the 16 values on even and on odd queue entries restore pointers with bit 3 clear and with bit 3 set, whatever
+  // that value.
+  task automatic deep_call_phase(logic [47:0] base);
+    int coin;
+    int values[2];
+    return_misses = 0;
+    return_miss_by_target.delete();
+    coin_misses = 0;
+    foreach (coin_calls[p, c]) coin_calls[p][c] = 1'b0;
+    ahb_write(REG_CTRL, CTRL_RESET);
+    switch_program(deep_calls_program(seed, base, coin));
+    coin_index = coin;
+    warmup_end = cycle + 1500;
+    wait_cycles(7500);
+    foreach (values[p]) begin
+      values[p] = 0;
+      foreach (coin_calls[p][c]) values[p] += coin_calls[p][c];
+    end
+    note($sformatf("deep calls: %0d mispredicted coin-flip branches after warm-up at %0d and %0d of the 16 call counts on even and odd queue entries, %0d mispredicted returns",
+                   coin_misses, values[0], values[1], return_misses));
+    foreach (return_miss_by_target[address]) note($sformatf("%0d returns to %h mispredicted", return_miss_by_target[address], address));
+    if (values[0] < 9 || values[1] < 9) begin
+      fail($sformatf("deep calls: coin-flip redirects at only %0d and %0d of the 16 call counts on even and odd queue entries, not 9 each",
+                     values[0], values[1]));
+    end
+    if (return_misses != 0) fail($sformatf("deep calls: %0d returns mispredicted after warm-up", return_misses));
+    coin_index = -1;
   endtask
 
   // Enqueue rate on a taken-branch ring with leaf calls. It is below the specification's 1.7 (a listed miss), and is
