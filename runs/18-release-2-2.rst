@@ -258,3 +258,61 @@ With the new bench, ``signoff run signoff/bpu.toml --only lock,design,bench,cove
 de1318e's RTL passed: bench 16 of 16, coverage 5 of 5, mutants 27 of 30 over all modules (19 of 20 in control
 logic), faults 13 of 13. The survivors are the two watch-entry mutants, bpu_ftq.v:258, and bpu_rf_64x64.v:17 in
 the control draw.
+
+Run 20: the return stack's checkpoints with eight calls held
+-----------------------------------------------------------
+
+With ``even_data`` declared ``[7:1]`` in bpu_ras.v (bit 3 of the allocation pointer lost in the checkpoints of
+even queue entries), every bench run passed: the call chains of the bench's programs are short, so a pointer
+restored 8 entries low took only entries that no held return read again. ``+test=callsites`` now ends with a
+phase on ``deep_calls_program``: a ring calls eight nested functions, the innermost one flips a coin and then calls
+a leaf, and a second coin flip in the ring's jump lines varies the blocks per pass. Every return after warm-up
+must be predicted, and the phase fails unless the coin-flip redirects met 9 or more of the 16 values of the call
+count (modulo 16) on even and on odd queue entries, which places bit 3 of the restored pointer both clear and set
+on each. A first version without the second coin flip met only 7 of the 16 values on one parity at seeds 2 and 4
+(a display in a bench build, not committed, showed the coin flip's block 36 entries on in every pass).
+
+Bench builds in Verilator, seeds 1 to 8, each with zero and with random initial state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - deep-call phase
+   * - as it stands (11c3418's bench)
+     - passed at every seed: 0 returns mispredicted, 60 to 78 coin-flip misses, 12 to 16 of the 16 values on each
+       parity; the calls workload passed its judged figure
+   * - ``even_data`` declared ``[7:1]``
+     - failed at every seed, 10 to 26 returns mispredicted
+   * - ``odd_data`` declared ``[7:1]`` (seeds 1 to 3, zero initial state only)
+     - failed, 17 to 22 returns mispredicted
+
+``signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants,faults`` on 11c3418 passed: bench 16 of 16,
+coverage 5 of 5, mutants 27 of 30 over all modules and 19 of 20 in control logic (the same four survivors), faults
+13 of 13. ``bash .ci/run`` in a clean clone of 11c3418 with an empty HOME, on three cores beside the flow, passed
+(exit 0 after 1,672 s).
+
+Run 20 is run 19's flow again, ``make flow spare-flow`` at 12 threads in a clean clone of 14cdc52 (de1318e's RTL and
+flow inputs); the spare stages ended at 03:16. ``make signoff SIGNOFF_ARGS=--record`` in that clone,
+checked out at 11c3418, gave **SIGNOFF PASS**: 29 checks passed, and lock (no lock folder beside the clone),
+antenna, rebuilt, levels and record not applicable; gate simulation 24 of 24. The figures it wrote left
+signoff.csv unchanged, so run 19's figures above stand for run 20 too.
+
+Excerpts (flow log, then make signoff at 11c3418)::
+
+   [INFO GRT-0018] Total wirelength: 584151 um   (0 overflow on every layer)
+   eco: detailed route 102.2 min
+   vt: 126 cells to SLVT
+   insert: 624 spares and 104 tie cells placed, largest distance from a group centre 6.79 um
+   route: checker markers on routed nets 0, held nets whose wires changed 0, routed nets with pins left open 0
+
+   PASS  gatesim      24 of 24 items passed, 768 s
+   figures: ... synth_cells=52061 ... cell_area_um2=7910 wire_length_um=4.8015e+05 power_mw=122.74 period_ns=1.25
+     setup_slack_ns=0.012919 hold_slack_ns=0.002365 ...
+   SIGNOFF PASS bpu: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+   chains: 12, 597 to 598 flops, spread 0.17% (limit 2%)
+   loop: slack +62.0 ps at SS func, 19 cells, 524.6 um of wire, through u_btb.bank[5].u_sram.u_mem to
+     u_btb.bank[0].u_sram.u_mem/addr_in[1]
+   own checks: all passed on build/spare/final.odb
+   ir bpu_ir-SS drop/VDD 20.8 mV against 21 mV within
+   ir bpu_ir-FF drop/VDD 17.3 mV against 21 mV within

@@ -226,6 +226,16 @@ SS and FF. Figures that rest on the SRAM macros' typical-only views are estimate
      - 0 after detailed route (64.6 minutes), 1,647 in the ECO stage's router report, 0 checker markers on the tie
        nets, 0 sign-off routing and drc violations
      - 7,910.0 um2 cells (728 spare and tie cells), 10,959 um2 macros, core 31,390 um2
+   * - 20 (in 18-release-2-2.rst)
+     - de1318e (flow), 11c3418 (sign-off)
+     - run 19's flow again at 12 threads in a clean clone, spare stages; ``make signoff`` at 11c3418 (the bench's
+       deep-call phase) SIGNOFF PASS with signoff.csv unchanged
+     - +12.9
+     - 0
+     - +2.4
+     - 0
+     - 0 after detailed route, 0 sign-off routing and drc violations
+     - 7,910.0 um2 cells, as run 19
 
 The layout picture is run 19's (layout.png, release 2.2's final database drawn by flow/image.py without the supply
 layers, spare cells in green), and so is the placement picture (placed.png, the flow's detailed placement).

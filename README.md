@@ -15,13 +15,15 @@ doc/scan_chains.rst.
 
 ## Status
 
-**Release 2.2** (RTL at commit de1318e, bench at 77ec795) mends two faults of release 2.1 in the RTL and the bench.
+**Release 2.2** (RTL at commit de1318e, bench at 11c3418) mends two faults of release 2.1 in the RTL and the bench.
 It is laid out by run 19 (`make flow spare-flow` in a clean clone of de1318e, 12 threads) and **signed off**:
 `make signoff SIGNOFF_ARGS=--record` in that clone checked out at 77ec795 (the same RTL and flow inputs, so no
 stage ran again) gave **SIGNOFF PASS** (30 checks passed; antenna, rebuilt, levels and record not applicable), with
 func, bist, shift and capture timed at SS, TT and FF. The own checks passed on the release's database and the IR
 runs at SS and FF read within 21 mV (runs/18-release-2-2.rst). Run 18, on the RTL of 4eeeb93, was stopped in its
-ECO stage when the RTL changed. From a clean checkout of this commit, `make signoff` rebuilds release 2.2's layout
+ECO stage when the RTL changed. Run 20 built the same flow again in a clean clone, and `make signoff` there at
+11c3418, whose bench adds a deep-call phase to `+test=callsites`, gave SIGNOFF PASS with the same figures
+(runs/signoff.csv unchanged). From a clean checkout of this commit, `make signoff` rebuilds release 2.2's layout
 and signs it off.
 
 Release 2.2's mends (review rows R22-1 and R22-2, runs/18-release-2-2.rst):
@@ -57,8 +59,12 @@ other figure.
 
 Sign-off's bench, coverage, mutants and faults checks in that run: bench 16 of 16, coverage 5 of 5, mutants 27 of
 30 over all modules and 19 of 20 in control logic, faults 13 of 13, gate simulation of both netlists 24 of 24. Bench
-figures below are from that bench run and, for seeds 2 to 8, from bench binaries of the same RTL and bench.
-`bash .ci/run` in a clean clone of 6e14d67 with an empty HOME passed (exit 0 after 1,040 s).
+figures below are from that bench run and, for seeds 2 to 8, from bench binaries of the same RTL and bench. Run 20's
+sign-off at 11c3418 read the same counts, and its figures left runs/signoff.csv as it was. The deep-call phase
+of `+test=callsites` holds nine return addresses while mispredicted branches restore the return stack's
+checkpoints on even and odd queue entries, and requires every return after warm-up to be predicted.
+`bash .ci/run` in a clean clone of 11c3418 with an empty HOME passed (exit 0 after 1,672 s, on three cores beside a
+flow run).
 
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
