@@ -63,8 +63,8 @@ figures below are from that bench run and, for seeds 2 to 8, from bench binaries
 sign-off at 11c3418 read the same counts, and its figures left runs/signoff.csv as it was. The deep-call phase
 of `+test=callsites` holds nine return addresses while mispredicted branches restore the return stack's
 checkpoints on even and odd queue entries, and requires every return after warm-up to be predicted.
-`bash .ci/run` in a clean clone of 11c3418 with an empty HOME passed (exit 0 after 1,672 s, on three cores beside a
-flow run).
+`bash .ci/run` in a clean clone with an empty HOME passed at 11c3418 (exit 0 after 1,672 s, on three cores beside a
+flow run) and at ddfa0e9 (exit 0 after 1,065 s).
 
 | Target (specification) | Limit | Measured | Source (run, commit) | State |
 | --- | --- | --- | --- | --- |
