@@ -270,7 +270,8 @@ a leaf, and a second coin flip in the ring's jump lines varies the blocks per pa
 must be predicted, and the phase fails unless the coin-flip redirects met 9 or more of the 16 values of the call
 count (modulo 16) on even and on odd queue entries, which places bit 3 of the restored pointer both clear and set
 on each. A first version without the second coin flip met only 7 of the 16 values on one parity at seeds 2 and 4
-(a display in a bench build, not committed, showed the coin flip's block 36 entries on in every pass).
+(a display in a bench build at seed 2, not committed, showed the coin flip's block 36 entries on in each of the
+passes it printed).
 
 Bench builds in Verilator, seeds 1 to 8, each with zero and with random initial state:
 
@@ -300,7 +301,8 @@ signoff.csv unchanged, so run 19's figures above stand for run 20 too.
 
 Excerpts (flow log, then make signoff at 11c3418)::
 
-   [INFO GRT-0018] Total wirelength: 584151 um   (0 overflow on every layer)
+   Total          3499647        823868           23.54%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 584151 um
    eco: detailed route 102.2 min
    vt: 126 cells to SLVT
    insert: 624 spares and 104 tie cells placed, largest distance from a group centre 6.79 um
